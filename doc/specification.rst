@@ -1,0 +1,655 @@
+Kranji-NPD specification
+========================
+
+Kranji-NPD is the NPRACH detector of the NB-IoT regenerative payload. It
+correlates eight time-multiplexed I/Q streams (four beams, two antennas each)
+against the 48 NPRACH subcarriers, tracks the phase and frequency of every
+candidate preamble across repetitions so that the repetitions add coherently,
+and after the last repetition of a period reports detections with their time of
+arrival on the east port. It is one synchronous block on one clock
+(``core_clk``, 138.24 MHz), implemented flat on IHP SG13G2 with nine kit SRAMs.
+
+The ports, configuration words and report fields are given in the interface
+description (``interface.rst``). This document gives the function bit by bit,
+the schedule and the budgets. The reference model in ``model/`` follows it
+exactly, and where the two disagree this document is right.
+
+Notation
+--------
+
+* All values are two's complement integers. ``x >> n`` is an arithmetic shift
+  right, which rounds towards minus infinity.
+* ``satN(x)`` clamps ``x`` to the range of an N-bit signed number.
+* ``wrap12(x)`` is ``x`` modulo 4096, mapped to -2048 to 2047.
+* ``bitlen(x)`` is the number of bits of a non-negative integer (``bitlen(0)``
+  is 0).
+* An angle of 12 bits is in units of 1/4096 of a turn.
+* ``round(x)`` for a real number is ``floor(x + 0.5)``.
+
+Signal structure
+----------------
+
+Each stream is sampled at 240 ksps, so a word arrives every 72 cycles when all
+eight streams are sent in turn. An NPRACH symbol is 64 samples (3.75 kHz
+subcarrier spacing), and a symbol group is a cyclic prefix followed by five
+symbols.
+
+.. list-table::
+   :header-rows: 1
+
+   * - format
+     - cyclic prefix
+     - group length
+     - group duration
+   * - 0
+     - 16 samples
+     - 336 samples
+     - 1.4 ms
+   * - 1
+     - 64 samples
+     - 384 samples
+     - 1.6 ms
+
+Subcarrier ``k`` (0 to 47) lies at ``(k - 23.5) x 3.75 kHz``, which is
+``(2k - 47)/128`` cycles per sample. A repetition is four groups, at hop
+positions 0 to 3, and a period holds ``R = 2^L`` repetitions (``L`` from 0 to
+7). The candidate ``c`` (0 to 47) of a beam is the preamble whose first group
+sits on subcarrier ``c``. There are 48 candidates in each of four beams, 192
+in all, each with one phase and frequency loop that combines both antennas.
+
+The channelizer marks the stream-0 word that opens each group with
+``smp_group`` and the one that opens a period with ``smp_period``. It sends
+words continuously, also in the 40 ms gap that the standard inserts after
+every 64 repetitions. Samples outside a group are counted as time but are not
+integrated, so the gap needs no special handling.
+
+Period and group sequencing
+---------------------------
+
+The ingest keeps the sample index ``s`` of the running group. ``s`` is 0 at the
+stream-0 word that carries ``smp_group`` (or ``smp_period``) and advances by one
+on every later stream-0 word. Words of streams 1 to 7 use the current ``s``.
+Words are sent in stream order 0 to 7 at every sample time.
+
+A word with ``cp <= s < cp + 320`` is integrated with ``m = s - cp`` (0 to 319),
+where ``cp`` is the cyclic prefix of the period's format. Other words are not
+integrated. The group ends when the stream-7 word with ``m = 319`` has been
+accepted. A ``smp_group`` that arrives before that also ends the group, which
+is then drained with the samples that it holds.
+
+Groups are numbered ``i = 0`` to ``4R - 1`` within the period, with repetition
+``r = i / 4`` and hop position ``h = i mod 4``. After the last group of the
+period has been drained, the block waits for the next ``smp_period``.
+
+The ingest counts accepted stream-0 words from the start of the period in a
+16-bit counter (saturating). ``dt`` of group ``i`` is the count at its first
+word minus the count at the first word of group ``i - 1``, saturated at
+65535. ``dt`` of group 0 is 0.
+
+Hopping
+~~~~~~~
+
+Hopping follows 3GPP TS 36.211, section 10.1.6.1. Within the candidate's
+12-subcarrier band (``band = c / 12``), the relative subcarrier of the first
+group is ``n0 = c mod 12``. The standard's recursion reduces to one offset per
+repetition, ``F(r)``, shared by every candidate:
+
+* ``F(0) = 0`` and ``F(r) = (F(r - 1) + f(r) + 6) mod 12``.
+* ``f(-1) = 0`` and ``f(t) = (f(t - 1) + (sum(j = 0..8) c(10t + 1 + j) 2^j) mod 11 + 1) mod 12``.
+* ``c(n)`` is the Gold sequence of TS 36.211, section 7.2, with
+  ``c_init`` equal to the configured cell identity: ``x1(0) = 1``,
+  ``x1(1..30) = 0``, ``x2(n) = bit n of c_init``,
+  ``x1(n + 31) = x1(n + 3) xor x1(n)``,
+  ``x2(n + 31) = x2(n + 3) xor x2(n + 2) xor x2(n + 1) xor x2(n)`` and
+  ``c(n) = x1(n + 1600) xor x2(n + 1600)``.
+
+With ``base = (n0 + F(r)) mod 12``, the relative subcarrier at hop position
+``h`` is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``h``
+     - relative subcarrier
+     - hop from the previous group
+   * - 0
+     - ``base``
+     - ``f(r) + 6`` modulo 12
+   * - 1
+     - ``base xor 1``
+     - one tone, up from an even subcarrier, down from an odd one
+   * - 2
+     - ``((base xor 1) + 6) mod 12``
+     - six tones
+   * - 3
+     - ``(base + 6) mod 12``
+     - one tone
+
+The subcarrier is ``k = 12 band + relative subcarrier``. ``k0(h)`` is the
+subcarrier of hop position ``h`` in repetition 0 (``F = 0``). The ingest
+computes ``f`` and ``F`` for each repetition and hands ``F(r)`` to the tracker
+with each group.
+
+Tone correlator
+---------------
+
+Lane ``L`` (0 or 1) serves subcarriers ``24L`` to ``24L + 23`` and owns
+``acc_ramL``. For each integrated word of stream ``q`` and every subcarrier
+``k`` of the lane:
+
+* ``n = ((2k - 47) m) mod 128``
+* ``C = round(2047 cos(2 pi n / 128))``, ``S = round(2047 sin(2 pi n / 128))``
+* ``re = x_i C + x_q S`` and ``im = x_q C - x_i S``, where ``x_i`` and ``x_q``
+  are the word's ``smp_i`` and ``smp_q``.
+* ``u = (re + 2048) >> 12`` and ``v = (im + 2048) >> 12``
+* at ``m = 0`` the accumulator word is set to ``(u, v)``, otherwise to
+  ``(sat24(I + u), sat24(Q + v))``.
+
+The accumulator address is ``32 q + (k mod 24)``. Because the first sample of
+a group overwrites the word, the accumulators are never cleared. The group
+value ``Y(q, k)`` is the accumulator word after the group's last sample.
+
+A full-scale tone (both rails at 32767) gives at most ``2^23.3`` at the end of
+a group, which the saturation holds. An input of normal level leaves several
+bits of headroom.
+
+Tracker
+-------
+
+The tracker drains a group once its last word has passed the lanes. It
+visits the 192 candidates in the order ``n = 0`` to 191 with
+``b = n / 48``, ``j = n mod 3``, ``c = 16 j + ((n / 3) mod 16)``, so that
+consecutive candidates use different coherent banks. The computation for
+candidate ``(b, c)`` in group ``(r, h)`` follows.
+
+Group values
+~~~~~~~~~~~~
+
+The tracker reads ``Y(2b, k)`` and ``Y(2b + 1, k)`` (antenna ``a = 0`` and 1)
+from the accumulator of lane ``k / 24``, the loop state word ``{phi, nu, tau}``
+from ``state_ram`` and the coherent sums ``S(a, h)`` of both antennas.
+In group 0 of a period the state is taken as zero, whatever the memory holds.
+
+Phase prediction and de-rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``phi_pred = (phi + ((nu dt + 128) >> 8)) mod 4096``
+* ``theta = -(k - k0(h)) tau 16`` turns the candidate's timing estimate into
+  the phase between its current subcarrier and the one that hop position ``h``
+  had in repetition 0.
+* ``psi = (phi_pred + theta) mod 4096`` and ``a10 = ((psi + 2) >> 2) mod 1024``
+* ``C = round(2047 cos(2 pi a10 / 1024))``, ``S = round(2047 sin(2 pi a10 / 1024))``
+* ``Z.re = sat24((Y.re C + Y.im S + 1024) >> 11)`` and
+  ``Z.im = sat24((Y.im C - Y.re S + 1024) >> 11)`` for each antenna.
+
+Phase error
+~~~~~~~~~~~
+
+For ``r >= 1`` the de-rotated values are compared with the running sums of
+their hop position (before this group's update):
+
+* ``Zn = norm12(Z(0), Z(1))`` and ``Sn = norm12(S(0, h), S(1, h))``, where
+  ``norm12`` shifts all four components of its arguments right by
+  ``max(0, bitlen(M) - 11)``, ``M`` being the largest magnitude among them, so
+  that each result fits 12 bits.
+* ``P = sum over a of Zn(a) conj(Sn(a))``, that is
+  ``P.re = sum(Zn.re Sn.re + Zn.im Sn.im)`` and
+  ``P.im = sum(Zn.im Sn.re - Zn.re Sn.im)``.
+* ``e = angle(P)``.
+
+In repetition 0, ``e = 0``.
+
+Loop update
+~~~~~~~~~~~
+
+For ``r >= 1``:
+
+* ``phi' = (phi_pred + (e >> kp)) mod 4096``
+* ``nu' = sat12(nu + ((256 e) >> ki))``
+
+In repetition 0, ``phi' = phi_pred`` and ``nu' = nu``. ``kp`` and ``ki`` are
+the configured shifts. ``nu`` is in units of ``2^-20`` turns per sample
+(0.2289 Hz), so its range is about +-469 Hz.
+
+Coherent sums
+~~~~~~~~~~~~~
+
+``V = (Z + 2^L) >> (L + 1)`` for each component. In repetition 0
+``S'(a, h) = V``, later ``S'(a, h) = sat24(S(a, h) + V)``. A sum of ``R``
+values of at most ``2^23`` each is at most ``2^22``, so the saturation acts
+only on out-of-range input.
+
+Timing estimate
+~~~~~~~~~~~~~~~
+
+In every group with ``h = 3`` the tracker refines the timing estimate from the
+sums of all four hop positions, after this group's update (``S'(a, 3)`` for hop
+3, the stored sums for hops 0 to 2):
+
+* All 16 components pass through one ``norm12``, giving ``N(a, h)``.
+* The hop directions come from repetition 0, because the sums are held in its
+  subcarrier frame: ``d01 = +1`` if ``k0(1) > k0(0)``, ``d12 = +1`` if
+  ``k0(2) > k0(1)``, ``d23 = +1`` if ``k0(3) > k0(2)``, else -1.
+* ``Q(x, y, d) = x conj(y)`` for ``d = +1`` and ``y conj(x)`` for ``d = -1``.
+* ``D1 = sum over a of Q(N(a,1), N(a,0), d01) + Q(N(a,3), N(a,2), d23)`` and
+  ``D6 = sum over a of Q(N(a,2), N(a,1), d12)``.
+* ``p1 = wrap12(-angle(D1))`` is the coarse phase per subcarrier step.
+* ``q = -angle(D6) mod 4096``. For ``t = 0`` to 5,
+  ``p(t) = floor((q + 4096 t) / 6)``. The candidate whose ``wrap12(p(t) - p1)``
+  has the smallest magnitude is taken (the lowest ``t`` on a tie), and
+  ``p = wrap12(p(t))``.
+* ``tau' = clamp((p + 8) >> 4, -128, 127)``.
+
+``p`` is the phase that the time of arrival turns on one subcarrier step, in
+1/4096 of a turn, so one unit is 65.1 ns and the range is +-133 us. ``tau``
+keeps the top 8 bits of it (1.04 us). In groups with ``h`` from 0 to 2,
+``tau' = tau``.
+
+The state word written back is ``{phi', nu', tau'}``.
+
+Angle
+~~~~~
+
+``angle(x, y)`` is a vectoring CORDIC with 14 iterations on exact integers:
+
+* ``(0, 0)`` gives 0.
+* If ``x < 0``, ``(x, y)`` becomes ``(-x, -y)`` and ``z = 32768``, else
+  ``z = 0``.
+* For ``i = 0`` to 13: if ``y >= 0``, ``(x, y, z)`` becomes
+  ``(x + (y >> i), y - (x >> i), z + A(i))``, otherwise
+  ``(x - (y >> i), y + (x >> i), z - A(i))``.
+* The result is ``wrap12((z + 8) >> 4)``.
+
+``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1`` are
+``round(atan(2^-i) 65536 / (2 pi))``. Inputs reach 26 bits, so 28-bit
+registers hold every step exactly.
+
+Detector
+--------
+
+In the last group of a complete period the tracker hands the detector, for
+each candidate in drain order, the top 16 bits of its eight final sums
+(``S' >> 8``), ``p`` and ``nu'``. The detector computes
+
+* ``E = sum over the eight sums of (re^2 + im^2)`` and
+  ``metric = min(E >> 2, 2^32 - 1)``,
+
+and queues a detection report when ``metric`` is greater than the period's
+threshold (unsigned). The report carries the beam, ``c``, ``p`` as the time of
+arrival, ``nu'`` as the frequency and ``metric``. After the last candidate the
+detector queues the end record. A period that was closed early gets its end
+record without a detector pass.
+
+Report queue
+------------
+
+The queue has 16 entries in front of the east output register. A detection is
+queued while fewer than 15 entries are in use and is otherwise dropped and
+counted, so one entry is always free for an end record. An end record is
+queued when an entry is free. If the queue is full, its newest entry is
+always an end record still waiting, and the new end record is merged into it:
+counts add (saturating), flags are ORed and the cycle figures take the larger.
+Every period is thus accounted for in exactly one end record, which the
+period count of the record makes visible.
+
+Reports leave at one a cycle while ``rpt_ready`` is high. Their order is the
+drain order, then the end record.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - address
+     - word
+   * - ``acc_ram0``, ``acc_ram1``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - ``{stream[2:0], k mod 24 [4:0]}``, 192 words used
+     - ``{I[23:0], Q[23:0]}``
+   * - ``state_ram``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - ``{beam[1:0], c[5:0]}``, 192 words used
+     - ``{phi[11:0], nu[11:0], tau[7:0]}``
+   * - ``coh_ram0`` to ``coh_ram5``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - bank ``3a + c / 16``, address ``{h[1:0], beam[1:0], (c mod 16)[3:0]}``
+     - ``{I[23:0], Q[23:0]}``
+
+Each memory sits behind a wrapper that registers its request, ties the BIST
+inputs low, ``A_DLY`` high and ``A_BM`` to all ones, holds ``A_MEN`` low while
+``scan_en`` is high, and captures the read data in an output register with no
+logic between. A request presented in cycle 0 is registered at the end of
+cycle 0, reaches the macro at the end of cycle 1, and its data is in the
+output register from cycle 3. The wrapper's clock gate must be enabled in
+cycles 0 to 2 of every request. SRAM contents are never reset.
+
+Schedule
+--------
+
+Lanes
+~~~~~
+
+An integrated word starts both lanes at once. Each lane reads one accumulator
+word every even cycle and writes one every odd cycle, so a word's 48 tone
+updates take 48 cycles plus the pipeline. The words of one sample time are 72
+cycles apart, which leaves at least 16 idle cycles. A word to be integrated
+that arrives while the lanes still work on the previous one, or while a drain
+is running, is dropped and sets the overrun flag of the period's end record.
+
+Drain
+~~~~~
+
+The drain starts once the lanes are idle after the group's last word. It
+issues one candidate every four cycles. Each memory has fixed slots in the
+four-cycle frame of candidate ``n``, so that reads and writes never meet on a
+port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - slot 0
+     - slot 1
+     - slot 2
+     - slot 3
+   * - accumulator of the candidate's lane
+     - read antenna 0
+     - read antenna 1
+     -
+     -
+   * - ``state_ram``
+     - read candidate ``n``
+     -
+     - write back a candidate issued earlier
+     -
+   * - banks ``j`` and ``3 + j`` (``j = n mod 3``)
+     - read hop ``h``
+     - read another hop (``h = 3`` only)
+     - write back a candidate issued earlier (same bank)
+     - read another hop (``h = 3`` only)
+
+The third extra read of a repetition end takes slot 1 of frame ``n + 1``, in
+which the banks of candidate ``n`` are otherwise idle. Every candidate's
+results are written back a fixed number of frames after its issue, in the
+same bank and state slot. 192 candidates issue in 768 cycles, and the pipeline
+must not exceed 128 cycles, so a drain takes at most 896 cycles. The next
+group's cyclic prefix (at least 16 sample times, 9,216 cycles) leaves the
+accumulators untouched until the drain has read them.
+
+Detector and reports
+~~~~~~~~~~~~~~~~~~~~
+
+In the final group the detector takes one candidate every four cycles from
+the tracker and computes the eight squares with four squarers. Its pipeline is
+at most 64 cycles. The report queue and east register add at most 8.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+From the final word of the final group to the transfer of the period's end
+record, with ``rpt_ready`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles (at most)
+   * - lane flush
+     - 60
+   * - drain
+     - 896
+   * - detector pipeline
+     - 64
+   * - queue and east register
+     - 8
+   * - total (limit 1,800)
+     - 1,028
+
+The detections leave while the drain is still running, so the end record is
+last. The bench measures the total as ``report_latency_cycles``. The end record
+also carries the longest drain and the longest tone update of its period,
+measured in hardware, from which the bench takes ``drain_cycles`` and
+``tone_update_cycles``.
+
+Timing estimate and gap
+-----------------------
+
+Between two groups of a candidate the loop phase advances by
+``nu dt``, where ``dt`` counts every sample time, also those in the gap. A
+residual offset of 10 Hz turns 144 degrees over the 40 ms gap, which the
+prediction removes once the loop has learnt ``nu``.
+
+A time of arrival ``T`` turns a subcarrier step by ``2 pi 3750 T``, so 10 us is
+13.5 degrees per step and up to 148 degrees across the 11 steps within a band.
+Hopping moves a hop position by up to 11 steps between repetitions, so the sums
+add coherently only once ``theta`` removes this phase. The 6-tone difference
+resolves ``p`` six times more finely than the 1-tone one, and the 1-tone one
+removes the six-fold ambiguity, which holds while the 1-tone error stays below
+30 degrees (about 22 us).
+
+Fixed-point summary
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - input sample
+     - 16-bit I and Q
+   * - twiddles (lane and de-rotation)
+     - 12-bit, magnitude 2047
+   * - group value, de-rotated value, coherent sum
+     - 24-bit I and Q, saturating
+   * - loop phase ``phi``
+     - 12 bits, 1/4096 turn, wrapping
+   * - loop frequency ``nu``
+     - 12 bits signed, ``2^-20`` turn per sample, saturating
+   * - timing ``tau``
+     - 8 bits signed, 1/256 turn per subcarrier step
+   * - time of arrival ``p``
+     - 12 bits signed, 1/4096 turn per subcarrier step
+   * - energy metric
+     - 32 bits unsigned, saturating
+   * - ``dt``
+     - 16 bits unsigned, saturating
+
+Clocks, reset and test
+----------------------
+
+There is one clock, ``clk``. Clock gates stop each lane outside its tone
+updates, the tracker outside drains, the detector outside the final drain,
+and each memory outside its requests. Each gate's test enable is ``scan_en``.
+
+``rst_n`` may fall at any time. It is sampled by a two-flop synchronizer
+without reset. The second stage resets the east port's registers, and a third
+flop, one cycle later, resets the rest of the logic, so both assertion and
+release reach every register on a clock edge. The east registers are thus
+reset first, and the queue behind them is cleared one cycle later, so that
+the MAC never sees a report that is partly cleared. A report that transfers
+before the east reset is whole and is not sent again. Reports still queued are
+lost.
+
+``rst_n`` must be held low for at least 8 cycles. If it is first sampled high
+at clock edge 0, the east registers leave reset after edge 1 and the rest after
+edge 2, so the first word accepted is the one sampled at edge 3, the first
+cycle after reset. While ``test_mode`` is high, the synchronizer is bypassed
+and ``rst_n`` resets every register directly.
+
+After reset the block is idle until a committed configuration meets a
+``smp_period``. The memory contents are not reset and are never read before
+they are written in a period.
+
+Full scan replaces every flop with a scan flop in eight balanced chains. The
+scan ports stand in the RTL with ``scan_out`` tied low until the chains are
+stitched.
+
+Unit interfaces
+---------------
+
+The units below are connected in ``kranji_npd``. Signals are on ``clk``; a
+pulse lasts one cycle.
+
+Ingest to lanes
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``lane_go``
+     - 1
+     - pulse: start the 48 tone updates of one word
+   * - ``lane_stream``
+     - 3
+     - stream of the word
+   * - ``lane_i``, ``lane_q``
+     - 16 each
+     - sample
+   * - ``lane_m``
+     - 9
+     - sample index within the group, 0 to 319
+   * - ``lane_busy``
+     - 1 (from each lane)
+     - high from ``lane_go`` until the lane's last write has been issued
+   * - ``lane_last_write``
+     - 1 (from each lane)
+     - pulse with the last write request of the word
+
+Ingest to tracker
+~~~~~~~~~~~~~~~~~
+
+A request is taken when ``req_valid`` and ``req_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``req_valid``, ``req_ready``
+     - 1, 1
+     - handshake; ``req_ready`` is high while the tracker is idle
+   * - ``req_close``
+     - 1
+     - 1: close the period early (no drain, end record only); 0: drain a group
+   * - ``req_final``
+     - 1
+     - the group is the last of a complete period (detector pass and end record)
+   * - ``req_rep``, ``req_hop``
+     - 7, 2
+     - ``r`` and ``h``
+   * - ``req_log2r``
+     - 3
+     - ``L``
+   * - ``req_kp``, ``req_ki``
+     - 4, 4
+     - loop shifts
+   * - ``req_threshold``
+     - 32
+     - energy threshold
+   * - ``req_dt``
+     - 16
+     - ``dt`` of the group
+   * - ``req_offset``
+     - 4
+     - ``F(r)``
+   * - ``req_overrun``
+     - 1
+     - an integrated word of the period was dropped (with ``req_final`` or ``req_close``)
+   * - ``req_tone_cycles``
+     - 12
+     - longest tone update of the period (with ``req_final`` or ``req_close``)
+
+Lanes and tracker to the accumulators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane drives its accumulator wrapper and passes the tracker's read
+requests through while it is idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``trk_acc_ce``
+     - 2
+     - read request to ``acc_ram0`` or ``acc_ram1``
+   * - ``trk_acc_addr``
+     - 8
+     - address
+   * - ``trk_acc_en``
+     - 1
+     - clock enable of both accumulator memories, high while a drain runs
+   * - ``acc_rdata0``, ``acc_rdata1``
+     - 48 each
+     - the wrappers' output registers, read by lane and tracker
+
+Tracker to the coherent and state memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``coh_ce[5:0]``, ``coh_we[5:0]``, ``coh_addr[47:0]`` (bank ``x`` in bits
+``8x + 7 : 8x``), ``coh_wdata[287:0]`` and ``coh_rdata[287:0]`` (bank ``x`` in
+bits ``48x + 47 : 48x``), ``coh_en`` (clock enable of the six banks),
+``state_ce``, ``state_we``, ``state_addr[7:0]``, ``state_wdata[31:0]``,
+``state_rdata[31:0]`` and ``state_en``.
+
+Tracker to detector
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``det_active``
+     - 1
+     - high while a final drain or a close runs; enables the detector's clock
+   * - ``det_valid``
+     - 1
+     - pulse: one candidate's final values
+   * - ``det_beam``, ``det_tone``
+     - 2, 6
+     - ``b`` and ``c``
+   * - ``det_toa``, ``det_freq``
+     - 12, 12
+     - ``p`` and ``nu'``
+   * - ``det_sums``
+     - 256
+     - sum ``4a + h`` in bits ``32x + 31 : 32x`` as ``{re[15:0], im[15:0]}``
+   * - ``det_threshold``
+     - 32
+     - threshold of the period, held while ``det_active`` is high
+   * - ``det_end``
+     - 1
+     - pulse after the last candidate (or alone for a close)
+   * - ``det_end_closed``, ``det_end_overrun``
+     - 1, 1
+     - flags of the end record
+   * - ``det_end_drain_cycles``, ``det_end_tone_cycles``
+     - 12, 12
+     - longest drain and longest tone update of the period
+
+Detector to report queue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rq_valid`` (pulse) with ``rq_beam[1:0]``, ``rq_tone[5:0]``, ``rq_toa[11:0]``,
+``rq_freq[11:0]`` and ``rq_metric[31:0]`` for a detection, and ``rq_end``
+(pulse, after the period's last ``rq_valid``) with ``rq_end_closed``,
+``rq_end_overrun``, ``rq_end_drain_cycles[11:0]`` and
+``rq_end_tone_cycles[11:0]``. The queue never pushes back; it drops and
+counts.
+
+Reset and clock gate
+~~~~~~~~~~~~~~~~~~~~
+
+``npd_reset_sync`` takes ``clk``, ``rst_n`` and ``test_mode`` and gives
+``east_rst_n`` and ``core_rst_n``. ``npd_clock_gate`` takes ``clk``,
+``enable`` and ``scan_en`` and gives ``gclk`` through ``sg13g2_slgcp_1``.

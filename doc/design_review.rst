@@ -1,0 +1,151 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by readers who had
+no part in it and worked concrete cases through it. A second reading of the
+plan and the requirements added two cases (15 and 16). The table keeps each
+fault, its severity, the fix taken into the specification, and the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Candidate 3, format 0, time of arrival 10 us: hopping moves it to other
+       subcarriers in every repetition, each with its own phase (13.5 degrees
+       per step), so the loop takes the difference for oscillator error and
+       128 repetitions add with about square-root gain.
+     - blocking
+     - A timing estimate in the loop-state word, refined at every repetition
+       end from the direction-corrected 1- and 6-tone phase differences, adds
+       the subcarrier-dependent phase to each de-rotation (specification,
+       Tracker).
+     - bench run ``workload`` (time offsets on every beam, two repetitions);
+       model study ``r128``
+   * - 2
+     - The lanes' gated clock stops after a group's last sample, so an
+       accumulator memory on that clock gives the drain stale data; the
+       coherent banks would do the same under the tracker's gate.
+     - serious
+     - Each memory wrapper has its own clock gate, enabled by any of its users.
+     - bench run ``workload`` with clock gating active, against the model
+   * - 3
+     - The twiddle index restarted at every symbol. With the half-subcarrier
+       offset a tone turns by pi per symbol, so five symbols summed as
+       1, -1, 1, -1, 1.
+     - serious
+     - ``m`` counts 0 to 319 from the end of the prefix, modulo 128.
+     - bench run ``tones``
+   * - 4
+     - A residual offset of 10 Hz turns 149 degrees across the 40 ms gap
+       against 5 predicted, so repetitions 64 to 127 partly cancel the first
+       64.
+     - serious
+     - The ingest counts every sample time between groups (``dt``) and the
+       tracker advances each phase by ``nu dt``. Gap samples are not
+       integrated.
+     - model study ``r128``; long RTL simulation (``make sim-long``)
+   * - 5
+     - Three lanes did not fit two single-port accumulator memories, and the
+       lane map gave lane 2 subcarriers 48 to 71.
+     - minor
+     - The three-lane map (16 subcarriers a lane, a third accumulator memory)
+       is stated; the lane count is chosen from the first synthesis.
+     - first synthesis cell count
+   * - 6
+     - ``rpt_ready`` low for 120 ms with 20 detections fills the 16-entry
+       queue, the end record of a period is lost and the MAC files its
+       reports under the next period.
+     - serious
+     - One entry is kept for the end record, drops are counted in it, and an
+       end record that finds the queue full merges into the one waiting.
+     - bench run ``backpressure``
+   * - 7
+     - A group value of 70,000 summed coherently passes ``2^23`` at repetition
+       120 of 128, and a 45 degree rotation of 6,000,000 overflows at R = 1.
+     - serious
+     - De-rotated values are shifted right by ``L + 1`` with rounding, and the
+       sums saturate.
+     - bench run ``fullscale``; model study ``fullscale``
+   * - 8
+     - ``rst_n`` falling 5 ns after an edge cleared ``rpt_valid`` and the
+       payload between edges, inside the MAC's setup window.
+     - serious
+     - The east registers take the reset on a clock edge. A transfer that
+       completes before that edge is whole and is not sent again.
+     - bench reset runs (reset in each cycle of a report transfer)
+   * - 9
+     - ``smp_period`` at repetition 70 of 128 either lost the old period
+       silently or drained the new one with the old hopping.
+     - serious
+     - It closes the running period early (the drain finishes, no detector
+       pass, end record flagged), and each drain carries its own period's
+       parameters.
+     - bench run ``config``
+   * - 10
+     - ``A_DIN`` hold is about 1.02 to 1.06 ns at the slow corner and 0.38 to
+       0.41 ns at the fast one, so delay cells sized at fast leave about 515
+       inputs 0.26 ns short at slow.
+     - serious
+     - The memory clocks are advanced by about 0.8 ns at the slow corner, and
+       hold is repaired at both corners.
+     - placed and routed hold at both corners, with the memory clock arrivals
+       (clock tree stage, not yet run)
+   * - 11
+     - 3,072 squares of 24-bit sums in 600 cycles needed six squarers of
+       1,000 to 1,400 cells each.
+     - serious
+     - The tracker feeds the detector during the final drain, one candidate
+       every four cycles, into four squarers on the top 16 bits of each sum.
+     - ``report_latency_cycles`` in the ``workload`` run
+   * - 12
+     - The cell estimate left out the memories' output registers (416 flops),
+       about 1,400 tie cells, the clock tree, hold buffers and the lanes'
+       multipliers.
+     - minor
+     - The unit estimates were revised, and the first synthesis is counted by
+       unit.
+     - first synthesis report (run records)
+   * - 13
+     - The east strip of 191 x 1,080 um held the report queue and the whole
+       detector at 107% of its area.
+     - minor
+     - The detector also takes the middle band east of ``state_ram``.
+     - placement density of the first placement (run records)
+   * - 14
+     - ``cells = 64000`` lets synthesis pass at up to 96,000 logic cells, three
+       times the requirement.
+     - not adopted
+     - The ceiling stays at twice the estimate, because synthesis settings
+       alone move the count by about half. The planned 32,000 is tracked in
+       every run record, and the lane count is chosen against it.
+     - run records
+   * - 15
+     - R = 128 at a group-value SNR of -5 dB per antenna: the timing estimate
+       after the first repetition comes from four noisy hop products and is
+       nearly random. A candidate that moves six subcarriers multiplies its
+       error by six, so later repetitions add at wrong phases and the estimate
+       taken from the sums never improves.
+     - serious
+     - Open. The products of the running sums contain, besides the wanted
+       per-repetition products, cross terms between repetitions that are as
+       large as the signal while the estimate is wrong. The model study
+       ``lowsnr`` measures the coherent gain at this operating point; the fix
+       depends on its result.
+     - model study ``lowsnr``
+   * - 16
+     - Report A is on the port, B is next in the queue, and ``rst_n`` falls just
+       before the edge that transfers A. With an asynchronous clear the queue
+       and east registers clear at different times, and the MAC can take a mix
+       of B and cleared bits.
+     - serious
+     - ``rst_n`` is synchronized on assertion as well as release. The east
+       registers are reset first, the queue and all other logic one cycle
+       later. ``test_mode`` bypasses the synchronizer.
+     - bench reset runs (reset in each cycle of a report transfer)

@@ -334,8 +334,11 @@ Lanes
 
 An integrated word starts both lanes at once. Each lane reads one accumulator
 word every even cycle and writes one every odd cycle, so a word's 48 tone
-updates take 48 cycles plus the pipeline. The words of one sample time are 72
-cycles apart, which leaves at least 16 idle cycles. A word to be integrated
+updates take 48 cycles plus the pipeline. The lanes take the next word at the
+latest 56 cycles after the previous one, and the longest tone update is at
+most 56 cycles. The words of one sample time are nominally 72 cycles apart,
+which leaves at least 16 idle cycles. Any spacing of 56 cycles or more is
+served. A word to be integrated
 that arrives while the lanes still work on the previous one, or while a drain
 is running, is dropped and sets the overrun flag of the period's end record.
 

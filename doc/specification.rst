@@ -75,26 +75,33 @@ A word with ``cp <= s < cp + 320`` is integrated with ``m = s - cp`` (0 to 319),
 where ``cp`` is the cyclic prefix of the period's format. Other words are not
 integrated. The group ends when the stream-7 word with ``m = 319`` has been
 accepted. A ``smp_group`` that arrives before that also ends the group, which
-is then drained with the samples that it holds.
+is then drained with the samples that it holds. If that group is the last of
+the period, the period is complete and gets its detector pass, and further
+``smp_group`` flags are ignored until the next ``smp_period``. A group that
+ends before every stream has taken its first sample is drained from whatever
+the accumulators hold, so its values, and the reports of that period, are
+undefined, while the sequencing goes on unchanged.
 
 Groups are numbered ``i = 0`` to ``4R - 1`` within the period, with repetition
 ``r = i / 4`` and hop position ``h = i mod 4``. After the last group of the
 period has been drained, the block waits for the next ``smp_period``.
 
-The ingest counts accepted stream-0 words from the start of the period in a
-16-bit counter (saturating). ``dt`` of group ``i`` is the count at its first
-word minus the count at the first word of group ``i - 1``, saturated at
-65535. ``dt`` of group 0 is 0.
+The ingest counts accepted stream-0 words between group starts. ``dt`` of
+group ``i`` is the number of stream-0 words from the first word of group
+``i - 1`` to the first word of group ``i``, saturated at 65535. ``dt`` of group
+0 is 0. A count from the period start would saturate within a period of 64
+repetitions, so only the difference is kept.
 
 Hopping
 ~~~~~~~
 
 Hopping follows 3GPP TS 36.211, section 10.1.6.1. Within the candidate's
 12-subcarrier band (``band = c / 12``), the relative subcarrier of the first
-group is ``n0 = c mod 12``. The standard's recursion reduces to one offset per
-repetition, ``F(r)``, shared by every candidate:
+group is ``n0 = c mod 12``. The first group of repetition ``r > 0`` sits at
+``(n0 + f(r)) mod 12``, because ``f`` is already cumulative, so one offset per
+repetition, ``F(r)``, shared by every candidate, gives the whole pattern:
 
-* ``F(0) = 0`` and ``F(r) = (F(r - 1) + f(r) + 6) mod 12``.
+* ``F(0) = 0`` and ``F(r) = f(r)`` for ``r > 0``.
 * ``f(-1) = 0`` and ``f(t) = (f(t - 1) + (sum(j = 0..8) c(10t + 1 + j) 2^j) mod 11 + 1) mod 12``.
 * ``c(n)`` is the Gold sequence of TS 36.211, section 7.2, with
   ``c_init`` equal to the configured cell identity: ``x1(0) = 1``,
@@ -114,7 +121,7 @@ With ``base = (n0 + F(r)) mod 12``, the relative subcarrier at hop position
      - hop from the previous group
    * - 0
      - ``base``
-     - ``f(r) + 6`` modulo 12
+     - to ``n0 + f(r)`` modulo 12 (``r > 0``)
    * - 1
      - ``base xor 1``
      - one tone, up from an even subcarrier, down from an odd one
@@ -127,8 +134,9 @@ With ``base = (n0 + F(r)) mod 12``, the relative subcarrier at hop position
 
 The subcarrier is ``k = 12 band + relative subcarrier``. ``k0(h)`` is the
 subcarrier of hop position ``h`` in repetition 0 (``F = 0``). The ingest
-computes ``f`` and ``F`` for each repetition and hands ``F(r)`` to the tracker
-with each group.
+computes ``f`` for each repetition and hands ``F(r)`` to the tracker with each
+group. ``f(0)`` is computed, since ``f(1)`` depends on it, but no group uses
+it.
 
 Tone correlator
 ---------------
@@ -149,8 +157,8 @@ The accumulator address is ``32 q + (k mod 24)``. Because the first sample of
 a group overwrites the word, the accumulators are never cleared. The group
 value ``Y(q, k)`` is the accumulator word after the group's last sample.
 
-A full-scale tone (both rails at 32767) gives at most ``2^23.3`` at the end of
-a group, which the saturation holds. An input of normal level leaves several
+A full-scale input gives at most 6,670,418 (about ``2^22.7``) at the end of a
+group, so the saturation acts only as a guard. An input of normal level leaves several
 bits of headroom.
 
 Tracker
@@ -283,7 +291,8 @@ record without a detector pass.
 Report queue
 ------------
 
-The queue has 16 entries in front of the east output register. A detection is
+The queue has 16 entries in front of the east output register, which holds
+one more report. A detection is
 queued while fewer than 15 entries are in use and is otherwise dropped and
 counted, so one entry is always free for an end record. An end record is
 queued when an entry is free. If the queue is full, its newest entry is
@@ -483,8 +492,8 @@ cycle after reset. While ``test_mode`` is high, the synchronizer is bypassed
 and ``rst_n`` resets every register directly.
 
 After reset the block is idle until a committed configuration meets a
-``smp_period``. The memory contents are not reset and are never read before
-they are written in a period.
+``smp_period``. The memory contents are not reset. In a period whose groups
+are complete, no word is read before it is written.
 
 Full scan replaces every flop with a scan flop in eight balanced chains. The
 scan ports stand in the RTL with ``scan_out`` tied low until the chains are

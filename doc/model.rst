@@ -1,0 +1,451 @@
+Kranji-NPD reference model
+==========================
+
+The reference model in ``model/npd_model.py`` computes the reports of the
+block from the words on the west port, bit for bit as the specification
+describes them. It is plain Python on integers, with NumPy used only to run
+the tone correlator over a whole group at once. We use it to write the bench
+cases, to give the unit benches of the RTL their tables and arithmetic, and to
+run the studies that a simulation of the RTL cannot reach in reasonable time.
+
+Coverage
+--------
+
+The model follows the data path of the specification from the sample words to
+the report queue:
+
+* configuration staging, commit and the rules of "Where requests meet" in the
+  interface description
+* period and group sequencing with the sample index ``s``, the cyclic prefix of
+  each format and the ``dt`` count
+* the Gold sequence, ``f(t)`` and ``F(r)``, and the subcarrier of every
+  candidate at every hop position
+* the tone correlator with its 24-bit saturation and the never-cleared
+  accumulators
+* the tracker in drain order: phase prediction, timing rotation,
+  de-rotation, ``norm12``, the phase error from the CORDIC ``angle``, the loop
+  update, the coherent sums and the timing estimate at each repetition end
+* the detector and the report queue, with drops, end records and merging
+
+The pieces are module-level functions (``angle``, ``norm12``, ``lane_twiddle``,
+``lane_table``, ``derotation_table``, ``gold_sequence``, ``hop_sequence``,
+``hop_offsets``, ``subcarrier``, ``drain_order``, ``correlate``,
+``timing_estimate``, ``detector_metric``) and two classes, ``Tracker`` for
+the drain of one group and ``Block`` for the word stream. Unit benches can
+import them directly.
+
+The model has no cycle timing beyond what the report queue needs. A drain is
+taken to start 60 cycles after the group's last integrated word, candidate
+``n`` reaches the queue ``4n + 192`` cycles later, and the end record follows
+the drain budget of 896 cycles plus the detector pipeline. Reports leave one a
+cycle while ``rpt_ready`` is high. These figures only decide drops and merges,
+so a case must hold ``rpt_ready`` low over spans far longer than a drain.
+
+Words that would meet busy lanes or a running drain are an overrun in the
+hardware, and whether they are dropped depends on exact timing. The model
+raises ``ModelError`` for them instead of guessing, and it does the same for a
+group drained without the first sample of some stream, since the accumulator
+then holds an older group. Every generated case therefore keeps the overrun
+flag at 0.
+
+The end record's TOA and FREQ fields carry the longest drain and the longest
+tone update measured in hardware. The model does not predict them, so the
+expected files hold ``000`` in both and the bench does not compare them.
+
+Interpretations
+---------------
+
+Where the specification leaves a choice, the model takes the following one.
+
+* ``dt`` is the number of stream-0 words from the first word of the previous
+  group to the first word of this group, saturated at 65,535. A 16-bit count
+  from the start of the period would saturate after 65,535 sample times, which
+  R = 64 and R = 128 periods exceed.
+* ``F(r)`` follows the recursion of the specification,
+  ``F(r) = (F(r - 1) + f(r) + 6) mod 12``. The signal generator uses the same
+  function, so the cases are consistent with it.
+* A ``smp_group`` that ends the last group of a period before its stream-7
+  word with ``m = 319`` makes that group the final one, with a detector pass.
+* After the last group has ended, further ``smp_group`` flags are ignored
+  until the next ``smp_period``. A ``smp_period`` without any commit since
+  reset is ignored, and the block stays idle.
+* The east output register is not one of the 16 queue entries. With
+  ``rpt_ready`` low, one detection waits in the register and fifteen in the
+  queue, so the end record counts 16 detections queued.
+* Words after the end of a group are not integrated, however long the gap to
+  the next ``smp_group``.
+
+Signals
+-------
+
+``model/signals.py`` builds a case on a timeline of sample times at 240 ksps.
+A preamble has a beam, a starting subcarrier ``c``, an amplitude per sample, a
+time of arrival, a frequency offset with a linear drift, and one phase per
+antenna. Each group is a tone on the subcarrier that the hopping pattern of
+the period's cell gives, continuous over the cyclic prefix and the five
+symbols and referenced to the start of the first symbol. The delay shifts the
+tone and its window, and the frequency offset turns its phase with absolute
+time, so that the gap and the group spacing act on it as on a real UE. White
+complex Gaussian noise is added on all eight streams, and the sum is rounded
+and clipped to 16-bit I and Q.
+
+The words are sent in stream order 0 to 7 at every sample time, with
+``smp_group`` on the stream-0 word that opens a group and ``smp_period`` as
+well on the first group of a period. After every 64 repetitions the generator
+inserts the 40 ms gap (9,600 sample times) as words without flags.
+Configuration words are placed between sample times. Every case uses fixed
+seeds, so regenerating it gives the same files.
+
+Cases
+-----
+
+``python3 model/gen_cases.py`` writes ``tests/cases/NAME/stimulus.txt`` and
+``expected.txt`` for every case and checks the intent of each one (for
+example that every preamble of the workload is found, or that the
+backpressure case ends in a merged record). The loop shifts are ``kp = 1`` and
+``ki = 10`` unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - spacing
+     - words
+     - content
+   * - ``workload``
+     - 72
+     - 21,573
+     - format 0, R = 2, six preambles on all four beams, 1 to 12.5 us and -25
+       to +30 Hz with drift, noise of 2,000 per component, threshold 20,000
+   * - ``format1``
+     - 60
+     - 12,357
+     - format 1, R = 1, three preambles
+   * - ``nodetect``
+     - 60
+     - 10,821
+     - noise only, threshold 40,000; the end record alone
+   * - ``backpressure``
+     - 60
+     - 21,557
+     - two R = 1 periods with one commit, threshold 6,200 (47 and 35
+       detections), ``rpt_ready`` low until 2,000 cycles after the last word;
+       16 detections and one merged end record (66 dropped, 2 periods)
+   * - ``config``
+     - 60
+     - 13,230
+     - see below
+   * - ``fullscale``
+     - 60
+     - 10,821
+     - clipped full-scale preambles on beams 0 and 1, a 32,767 preamble on
+       beam 2, a normal one on beam 3, threshold 2^24
+   * - ``tones``
+     - 60
+     - 10,821
+     - no noise, one full-scale preamble per stream (subcarriers 0, 47, 23,
+       24, 12, 35, 11 and 36 at the first group), each on one antenna only
+   * - ``reset``
+     - 60
+     - 10,821
+     - an ordinary R = 1 period with four detections
+
+The ``config`` case starts with a ``smp_period`` before any commit, which is
+ignored. A first period (format 0, cell 11) has three groups cut short by
+``smp_group`` and a full final group. During it we stage a new cell and an
+all-ones threshold and commit them, then stage format 1 and a threshold of
+30,000 and commit again, and finally stage new loop shifts without a commit.
+Reserved words with indices 5 and 6 are sent before and during the period.
+The second period opens on the first stream-0 word after the last sample of
+the first period, runs with the second commit and is closed by a
+``smp_period`` at ``m = 100`` of its second group. The third period starts
+with that word, without a new commit, and completes.
+
+``python3 model/gen_cases.py --long OUTDIR`` writes a case of 128 repetitions
+in format 0, with the gap and one preamble on every beam (``kp = 3``,
+``ki = 15``), into a build folder. It holds 1,453,125 words at a spacing of 72
+cycles, about 105 million cycles of simulation, and is not committed.
+
+File formats
+------------
+
+Both files begin with ``# generated by model/gen_cases.py``. Lines starting
+with ``#`` are comments. A stimulus line holds one word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - format
+     - meaning
+   * - ``IDLE``
+     - decimal
+     - idle cycles (``smp_valid`` low) before the word
+   * - ``TAG``
+     - 1 hex digit
+     - ``smp_tag``
+   * - ``I``, ``Q``
+     - 4 hex digits each
+     - ``smp_i`` and ``smp_q``, two's complement
+   * - ``GROUP``, ``PERIOD``
+     - 0 or 1
+     - ``smp_group`` and ``smp_period``
+
+The last line is ``END IDLE``, the idle cycles to wait for the last reports
+(3,000 in every case). An expected line holds one report in output order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - hex digits
+     - meaning
+   * - ``LAST``
+     - 1
+     - ``rpt_last``
+   * - ``BEAM``
+     - 1
+     - ``rpt_beam``
+   * - ``TONE``
+     - 2
+     - ``rpt_tone``
+   * - ``TOA``
+     - 3
+     - ``rpt_toa``, ``000`` for an end record (not compared)
+   * - ``FREQ``
+     - 3
+     - ``rpt_freq``, ``000`` for an end record (not compared)
+   * - ``METRIC``
+     - 8
+     - ``rpt_metric``
+
+A comment line in each expected file states the ``rpt_ready`` pattern that
+the file assumes.
+
+Self-checks
+-----------
+
+``python3 model/test_model.py`` runs 18 checks and exits non-zero if any of
+them fails or crashes. They cover the twiddle and arctangent tables, the
+accuracy of ``angle`` (within 0.7 LSB from magnitudes of 2^14, 1.5 LSB from
+2^11) and the 28-bit width of its registers, the bounds of ``norm12``, the
+Gold sequence against a separate shift-register form, the hop pattern (every
+band's 12 candidates on its 12 subcarriers in every group, the 1- and 6-tone
+steps), the drain order, the correlator against its scalar definition
+including saturation, full-scale coherent sums at R = 1 and R = 128, the
+detector's saturation, a clean preamble, the report queue, the configuration
+rules, and the reproduction of every committed case.
+
+The table check compares each twiddle with its conjugate, half-turn and
+quarter-turn partners. It is run once on a table with one corrupted value and
+must fail there, and ``python3 model/test_model.py --corrupt-table`` corrupts
+the model's own lane table, after which three checks fail and the exit status
+is 1.
+
+Studies
+-------
+
+``python3 model/study.py NAME`` runs a study on the group-level path of the
+model (``run_period``), which uses the same correlator and tracker as the
+word-level path but skips the word sequencing. A check confirms that both
+paths give the same reports. The studies place the preamble on beam 1,
+candidate 17, use noise of 4,000 per component and cell 77, and run the
+candidates of that beam only. Loop shifts are ``kp = 3`` and ``ki = 15`` unless
+stated.
+
+Repetitions
+~~~~~~~~~~~
+
+``python3 model/study.py repetitions --trials 8 --snr 6`` runs periods of 1 to
+128 repetitions at a group SNR of +6 dB per antenna, with a time of arrival of
+6 us (92 units), a 20 Hz offset and a 10 Hz/s drift. The gain is the rise of
+the preamble's metric above the mean noise metric, relative to the input SNR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - R
+     - ideal (dB)
+     - format 0 gain (dB)
+     - format 1 gain (dB)
+     - format 0 rms TOA error
+     - format 1 rms TOA error
+   * - 1
+     - 0.0
+     - 0.2
+     - 0.0
+     - 25
+     - 249
+   * - 8
+     - 9.0
+     - 6.0
+     - 5.6
+     - 375
+     - 341
+   * - 32
+     - 15.1
+     - 13.8
+     - 13.4
+     - 61
+     - 191
+   * - 64
+     - 18.1
+     - 16.9
+     - 16.2
+     - 73
+     - 273
+   * - 128
+     - 21.1
+     - 20.3
+     - 20.2
+     - 45
+     - 64
+
+The gain keeps rising from R = 64 to R = 128 in both formats, so the prediction
+``nu dt`` bridges the 40 ms gap. The shortfall at small R comes from the loop,
+which at ``ki = 15`` has learnt about two thirds of the offset after eight
+repetitions, and from timing estimates that still miss by a step of the
+six-fold ambiguity in some trials. The timing estimate has a bias from the frequency offset,
+because the 6-tone difference compares hop positions 1 and 2, which lie one
+group apart. An offset of ``f`` adds ``f`` times the group duration to the
+6-tone phase and moves ``p`` by a sixth of it, 19 units (1.2 us) at 20 Hz in
+format 0. The 1-tone pairs cancel it, because their hop directions are always
+opposite.
+
+Frequency offset
+~~~~~~~~~~~~~~~~
+
+``python3 model/study.py offset`` runs a preamble without noise at R = 32 in
+format 0 and compares its metric with that of an ideal coherent sum. The loss
+grows with the offset even where the loop has learnt ``nu`` correctly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset (Hz)
+     - loss, 1/10 (dB)
+     - loss, 2/12 (dB)
+     - loss, 3/15 (dB)
+     - ``p`` at 0 us, 2/12
+   * - 15
+     - 0.2
+     - 0.2
+     - 0.5
+     - -26
+   * - 30
+     - 0.7
+     - 0.7
+     - 1.5
+     - -54
+   * - 45
+     - 2.6
+     - 1.7
+     - 5.5
+     - -82
+   * - 60
+     - 8.6
+     - 3.9
+     - 4.0
+     - -114
+
+The column heads give ``kp``/``ki``, and the time of arrival is 0. Two effects
+add up. The groups of repetition 0 are summed without a frequency correction,
+because ``nu`` is 0 until the first update, so the four hop positions keep a
+phase offset of the frequency times their spacing that later repetitions are
+pulled towards. The 6-tone difference then carries the same offset into
+``p``, and ``theta`` spreads the resulting timing error over the hops. The
+tracked range of ``nu`` (about 469 Hz) is therefore far wider than the range
+over which the sums stay coherent, which ends between 30 and 45 Hz for a
+loss of 1 dB.
+
+Full scale
+~~~~~~~~~~
+
+``python3 model/study.py fullscale`` drives both antennas of one beam with a
+clipped full-scale preamble (rails at +32,767 and -32,768) and no noise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - R
+     - largest group value
+     - largest coherent sum
+     - metric
+     - ``p``
+   * - 1
+     - 5,902,897
+     - 2,950,008
+     - 298,933,727
+     - 46
+   * - 128
+     - 6,252,510
+     - 3,077,625
+     - 298,214,646
+     - 47
+
+Both formats give the same figures. The group value stays below 2^23 and the
+coherent sum below 2^22, so no saturation acts and nothing wraps; the metric at
+R = 128 is within 0.3 % of the one at R = 1. The correlator check shows the
+same for every subcarrier, with a largest group value of 6,670,418 (2^22.7), so the
+24-bit saturation of the accumulators is never reached from a 16-bit input.
+
+Lowest SNR
+~~~~~~~~~~
+
+``python3 model/study.py lowsnr --trials 20`` (``--format 1`` for format 1)
+runs R = 128 with the gap at a group SNR of -5 dB per antenna. One run of a
+row takes about 0.8 s, and the whole study about 145 s per format. Ideal
+coherent addition gives 21.1 dB. "Top" counts the trials in which the
+preamble's metric is the largest of its beam.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - format 0 gain (dB)
+     - format 0 top
+     - format 1 gain (dB)
+     - format 1 top
+   * - -5 dB, 22 us, 20 Hz
+     - 13.6
+     - 13/20
+     - 10.4
+     - 7/20
+   * - -5 dB, 22 us, 0 Hz
+     - 16.5
+     - 12/20
+     - 15.6
+     - 13/20
+   * - -5 dB, 0 us, 0 Hz
+     - 15.6
+     - 11/20
+     - 15.2
+     - 11/20
+   * - +10 dB, 22 us, 20 Hz
+     - 20.6
+     - 20/20
+     - 19.9
+     - 20/20
+
+The rms error of ``p`` at -5 dB stays between 530 and 1,160 units at every
+repetition end up to R = 128, which is the spread of a uniformly wrong
+estimate. At +10 dB it stays below 160 units. Other loop shifts do not help:
+at -5 dB, 22 us and 20 Hz, ``kp``/``ki`` of 1/10, 2/12, 2/14 and 4/15 give 6.5,
+7.7, 15.7 and 9.8 dB in format 0 (10 trials each).
+
+Three variants of the tracker, which are not the specified design, locate the
+loss. With ``tau`` held at 0 and a time of arrival of 0, the gain at -5 dB and
+20 Hz is 19.8 dB (format 0) and 19.7 dB (format 1), and the reported ``p``
+converges to within 16 and 70 units. The phase and frequency loop therefore
+works at this SNR. With ``tau`` held at its true value of 21 and a time of
+arrival of 22 us, the gain is 19.5 and 19.7 dB. With ``tau`` held at 0 and
+22 us, it falls to 4 dB, so the timing rotation is needed.
+
+At -5 dB the specified design does not reach coherent gain. The timing
+estimate taken at the end of the first repetitions is noise, the rotation
+``theta`` it drives turns later repetitions by up to 11 steps of that error,
+and those repetitions add at wrong phases, so the sums from which the next
+estimates are taken never improve. The estimate needs either more signal
+before ``tau`` is applied (for example a gate on the magnitude of ``D1`` and
+``D6``) or a source that gains from repetitions without depending on
+``tau``, such as hop-pair products summed over repetitions.

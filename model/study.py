@@ -1,0 +1,209 @@
+import argparse
+import math
+import sys
+import time
+
+import numpy as np
+
+import npd_model as model
+from signals import Preamble, Stimulus, group_snr_amplitude, toa_units, freq_units, SAMPLE_RATE
+
+KP, KI = 3, 15
+NOISE = 4000.0
+BEAM, TONE = 1, 17
+IDEAL_128 = 10 * math.log10(128)
+
+
+def beam_candidates(beam=BEAM):
+    return [(b, c) for b, c in model.DRAIN_ORDER if b == beam]
+
+
+def run(config, preambles, seed, noise=NOISE, candidates=None, trace=None):
+    stimulus = Stimulus(seed=seed, noise=noise)
+    starts = stimulus.period(config, preambles)
+    streams = sorted({2 * b + a for b, _ in candidates for a in (0, 1)})
+    samples, row = stimulus.samples(streams)
+    full = np.zeros((model.STREAMS, samples.shape[1]), dtype=samples.dtype)
+    for stream, index in row.items():
+        full[stream] = samples[index]
+    results = model.run_period(full, starts, config, candidates, trace)
+    return results, stimulus.length
+
+
+def split(results, beam=BEAM, tone=TONE):
+    target = next(c for c in results if (c.beam, c.tone) == (beam, tone))
+    noise = [c.metric for c in results if (c.beam, c.tone) != (beam, tone)]
+    return target, float(np.mean(noise))
+
+
+def gain_db(signal, noise, snr_db):
+    excess = signal - noise
+    if excess <= 0:
+        return float('-inf')
+    return 10 * math.log10(excess / noise) - snr_db
+
+
+def final_freq(preamble, samples):
+    return freq_units(preamble.freq + preamble.drift * samples / SAMPLE_RATE)
+
+
+# (A) GAIN AND TIMING AGAINST R
+
+def study_repetitions(trials, snr):
+    toa = 6e-6
+    print(f"(a) group SNR {snr:+.0f} dB per antenna, TOA {toa * 1e6:.0f} us "
+          f"(p = {toa_units(toa):.0f}), 20 Hz offset, 10 Hz/s drift, kp {KP}, ki {KI}, {trials} trials")
+    print("format    R   signal   noise  gain dB  ideal dB  p mean  p rms err  nu mean  nu true")
+    for fmt in (0, 1):
+        for log2r in range(8):
+            config = model.Config(format=fmt, log2r=log2r, cell=77, kp=KP, ki=KI)
+            signal, noise, toas, freqs = [], [], [], []
+            for trial in range(trials):
+                rng = np.random.default_rng(1000 + trial)
+                ue = Preamble(BEAM, TONE, group_snr_amplitude(snr, NOISE), toa, 20.0, 10.0,
+                              tuple(rng.uniform(0, 2 * math.pi, 2)))
+                results, length = run(config, [ue], 2000 + 17 * trial + log2r, candidates=beam_candidates())
+                target, mean_noise = split(results)
+                signal.append(target.metric)
+                noise.append(mean_noise)
+                toas.append(target.toa)
+                freqs.append(target.freq)
+            true_nu = final_freq(ue, length)
+            error = np.array(toas) - toa_units(toa)
+            print(f"{fmt:6d} {1 << log2r:4d} {np.mean(signal):8.0f} {np.mean(noise):7.0f} "
+                  f"{gain_db(np.mean(signal), np.mean(noise), snr):8.1f} {10 * math.log10(1 << log2r):9.1f} "
+                  f"{np.mean(toas):7.1f} {np.sqrt(np.mean(error ** 2)):10.1f} {np.mean(freqs):8.1f} "
+                  f"{true_nu:8.1f}")
+
+
+# (B) FULL SCALE
+
+def study_full_scale():
+    print("(b) clipped full-scale preamble on both antennas (rails at +32767 and -32768), no noise")
+    print("format    R  max |Y|   max |S|  S limit  final |S|  metric     p")
+    rail = 1.2 * 32768 * math.sqrt(2)
+    for fmt in (0, 1):
+        for log2r in (0, 7):
+            config = model.Config(format=fmt, log2r=log2r, cell=5, kp=KP, ki=KI)
+            largest = {'y': 0, 's': 0}
+
+            def trace(index, accumulators, tracker):
+                values = accumulators[2 * BEAM] + accumulators[2 * BEAM + 1]
+                largest['y'] = max(largest['y'], max(abs(part) for word in values for part in word))
+                sums = tracker.sums[BEAM][TONE]
+                largest['s'] = max(largest['s'], max(abs(part) for word in sums for part in word))
+
+            ue = Preamble(BEAM, TONE, rail, 3e-6, 0.0, 0.0, (0.7, 2.1))
+            results, _ = run(config, [ue], 5, noise=0.0, candidates=[(BEAM, TONE)], trace=trace)
+            target = results[0]
+            final = max(abs(part) for word in target.sums16 for part in word) << 8
+            print(f"{fmt:6d} {1 << log2r:4d} {largest['y']:8d} {largest['s']:9d} {1 << 22:8d} "
+                  f"{final:9d} {target.metric:10d} {target.toa:5d}")
+
+
+# (C) LOWEST SNR AT R = 128
+
+def held_timing(tau):
+    specified = model.timing_estimate
+
+    def estimate(sums, first):
+        return specified(sums, first)[0], tau
+    return estimate
+
+
+def low_snr_row(label, trials, fmt, snr, delay, freq, kp=KP, ki=KI, variant=None):
+    config = model.Config(format=fmt, log2r=7, cell=77, kp=kp, ki=ki)
+    marks = (0, 1, 3, 7, 15, 31, 63, 127)
+    signal, noise, hits = [], [], 0
+    errors = {r: [] for r in marks}
+    specified = model.timing_estimate
+    if variant is not None:
+        model.timing_estimate = variant
+    try:
+        for trial in range(trials):
+            rng = np.random.default_rng(3000 + trial)
+            ue = Preamble(BEAM, TONE, group_snr_amplitude(snr, NOISE), delay, freq,
+                          10.0 if freq else 0.0, tuple(rng.uniform(0, 2 * math.pi, 2)))
+
+            def trace(index, accumulators, tracker):
+                if index % 4 == 3 and index // 4 in errors:
+                    errors[index // 4].append(tracker.toa[BEAM][TONE] - toa_units(delay))
+
+            results, _ = run(config, [ue], 4000 + trial, candidates=beam_candidates(), trace=trace)
+            target, mean_noise = split(results)
+            signal.append(target.metric)
+            noise.append(mean_noise)
+            hits += target.metric > max(c.metric for c in results if (c.beam, c.tone) != (BEAM, TONE))
+    finally:
+        model.timing_estimate = specified
+    gain = gain_db(np.mean(signal), np.mean(noise), snr)
+    spread = " ".join(f"{np.sqrt(np.mean(np.square(errors[r]))):6.0f}" for r in marks)
+    print(f"{label:38s} {kp:2d} {ki:2d} {gain:7.1f} {hits:3d}/{trials:<3d} {spread}")
+    sys.stdout.flush()
+
+
+def study_low_snr(trials, fmt):
+    toa = 22e-6
+    true_tau = (round(toa_units(toa)) + 8) >> 4
+    print(f"(c) format {fmt}, R = 128 with the gap, {trials} trials per row, "
+          f"ideal coherent gain {IDEAL_128:.1f} dB; 20 Hz rows add a 10 Hz/s drift")
+    print("setting                                kp ki gain dB  top   rms error of p after repetition r")
+    print(" " * 61 + " ".join(f"{r:6d}" for r in (0, 1, 3, 7, 15, 31, 63, 127)))
+    low_snr_row('-5 dB, 22 us, 20 Hz', trials, fmt, -5.0, toa, 20.0)
+    low_snr_row('-5 dB, 22 us, 0 Hz', trials, fmt, -5.0, toa, 0.0)
+    low_snr_row('-5 dB, 0 us, 0 Hz', trials, fmt, -5.0, 0.0, 0.0)
+    low_snr_row('+10 dB, 22 us, 20 Hz', trials, fmt, 10.0, toa, 20.0)
+    for kp, ki in ((1, 10), (2, 12), (2, 14), (4, 15)):
+        low_snr_row('-5 dB, 22 us, 20 Hz', trials // 2, fmt, -5.0, toa, 20.0, kp, ki)
+    print("diagnostic variants, not the specified design:")
+    low_snr_row('-5 dB, 22 us, 20 Hz, tau held at 0', trials, fmt, -5.0, toa, 20.0,
+                variant=held_timing(0))
+    low_snr_row('-5 dB, 0 us, 20 Hz, tau held at 0', trials, fmt, -5.0, 0.0, 20.0,
+                variant=held_timing(0))
+    low_snr_row(f'-5 dB, 22 us, 20 Hz, tau = {true_tau} (true)', trials, fmt, -5.0, toa, 20.0,
+                variant=held_timing(true_tau))
+    print("p is in units of 65.1 ns; 683 units is one step of the six-fold ambiguity; "
+          "top counts the trials in which the preamble's metric beats all 47 other candidates of its beam")
+
+
+# (D) FREQUENCY OFFSET
+
+def study_offset():
+    print("(d) no noise, format 0, R = 32, loss against an ideal coherent sum of the same preamble")
+    print("kp ki   TOA    Hz  loss dB      nu  nu true     p  p true")
+    amplitude = 2000.0
+    ideal = 8 * (amplitude * model.SYMBOL_SAMPLES * 2047 / 4096 / 2 / 256) ** 2 / 4
+    for kp, ki in ((1, 10), (2, 12), (3, 15)):
+        for toa in (0.0, 10e-6):
+            for freq in (0.0, 15.0, 30.0, 45.0, 60.0, 75.0, 90.0):
+                config = model.Config(format=0, log2r=5, cell=77, kp=kp, ki=ki)
+                ue = Preamble(BEAM, TONE, amplitude, toa, freq, 0.0, (0.3, 1.0))
+                results, _ = run(config, [ue], 1, noise=0.0, candidates=[(BEAM, TONE)])
+                target = results[0]
+                loss = 10 * math.log10(ideal / max(target.metric, 1))
+                print(f"{kp:2d} {ki:2d} {toa * 1e6:4.0f}us {freq:5.0f} {loss:8.1f} {target.freq:7d} "
+                      f"{freq_units(freq):8.0f} {target.toa:5d} {toa_units(toa):7.0f}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('name', choices=('repetitions', 'fullscale', 'lowsnr', 'offset', 'all'))
+    parser.add_argument('--trials', type=int, default=None)
+    parser.add_argument('--format', type=int, default=0, choices=(0, 1))
+    parser.add_argument('--snr', type=float, default=6.0, help='group SNR per antenna for the repetition study')
+    args = parser.parse_args()
+    started = time.time()
+    if args.name in ('repetitions', 'all'):
+        study_repetitions(args.trials or 4, args.snr)
+    if args.name in ('fullscale', 'all'):
+        study_full_scale()
+    if args.name in ('offset', 'all'):
+        study_offset()
+    if args.name in ('lowsnr', 'all'):
+        study_low_snr(args.trials or 20, args.format)
+    print(f"run time {time.time() - started:.0f} s")
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

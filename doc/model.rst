@@ -61,9 +61,10 @@ Where the specification leaves a choice, the model takes the following one.
   group to the first word of this group, saturated at 65,535. A 16-bit count
   from the start of the period would saturate after 65,535 sample times, which
   R = 64 and R = 128 periods exceed.
-* ``F(r)`` follows the recursion of the specification,
-  ``F(r) = (F(r - 1) + f(r) + 6) mod 12``. The signal generator uses the same
-  function, so the cases are consistent with it.
+* ``F(r)`` is ``f(r)`` for ``r > 0``, as in TS 36.211, section 10.1.6.1, and
+  a self-check compares the whole pattern with the standard's recursion. The
+  signal generator uses the same function, so the cases are consistent with
+  it.
 * A ``smp_group`` that ends the last group of a period before its stream-7
   word with ``m = 319`` makes that group the final one, with a detector pass.
 * After the last group has ended, further ``smp_group`` flags are ignored
@@ -225,7 +226,7 @@ the file assumes.
 Self-checks
 -----------
 
-``python3 model/test_model.py`` runs 18 checks and exits non-zero if any of
+``python3 model/test_model.py`` runs 19 checks and exits non-zero if any of
 them fails or crashes. They cover the twiddle and arctangent tables, the
 accuracy of ``angle`` (within 0.7 LSB from magnitudes of 2^14, 1.5 LSB from
 2^11) and the 28-bit width of its registers, the bounds of ``norm12``, the
@@ -251,7 +252,8 @@ word-level path but skips the word sequencing. A check confirms that both
 paths give the same reports. The studies place the preamble on beam 1,
 candidate 17, use noise of 4,000 per component and cell 77, and run the
 candidates of that beam only. Loop shifts are ``kp = 3`` and ``ki = 15`` unless
-stated.
+stated. The figures below are from the model at the commit that adds this
+section, with the hop offsets of TS 36.211.
 
 Repetitions
 ~~~~~~~~~~~
@@ -268,8 +270,8 @@ the preamble's metric above the mean noise metric, relative to the input SNR.
      - ideal (dB)
      - format 0 gain (dB)
      - format 1 gain (dB)
-     - format 0 rms TOA error
-     - format 1 rms TOA error
+     - format 0 rms error of ``p``
+     - format 1 rms error of ``p``
    * - 1
      - 0.0
      - 0.2
@@ -278,46 +280,42 @@ the preamble's metric above the mean noise metric, relative to the input SNR.
      - 249
    * - 8
      - 9.0
-     - 6.0
-     - 5.6
-     - 375
-     - 341
+     - 7.2
+     - 7.2
+     - 457
+     - 275
    * - 32
      - 15.1
-     - 13.8
-     - 13.4
-     - 61
-     - 191
+     - 14.4
+     - 13.9
+     - 45
+     - 42
    * - 64
      - 18.1
-     - 16.9
-     - 16.2
-     - 73
-     - 273
+     - 17.4
+     - 17.7
+     - 49
+     - 49
    * - 128
      - 21.1
+     - 20.7
      - 20.3
-     - 20.2
-     - 45
-     - 64
+     - 29
+     - 72
 
 The gain keeps rising from R = 64 to R = 128 in both formats, so the prediction
 ``nu dt`` bridges the 40 ms gap. The shortfall at small R comes from the loop,
-which at ``ki = 15`` has learnt about two thirds of the offset after eight
-repetitions, and from timing estimates that still miss by a step of the
-six-fold ambiguity in some trials. The timing estimate has a bias from the frequency offset,
-because the 6-tone difference compares hop positions 1 and 2, which lie one
-group apart. An offset of ``f`` adds ``f`` times the group duration to the
-6-tone phase and moves ``p`` by a sixth of it, 19 units (1.2 us) at 20 Hz in
-format 0. The 1-tone pairs cancel it, because their hop directions are always
-opposite.
+which has learnt only part of the offset after a few repetitions, and from
+timing estimates that still miss by a step of the six-fold ambiguity in some
+trials. The 6-tone difference compares hop positions 1 and 2, which lie one
+group apart, so a frequency offset adds to it and biases ``p`` by about a
+sixth of the offset times the group duration.
 
 Frequency offset
 ~~~~~~~~~~~~~~~~
 
 ``python3 model/study.py offset`` runs a preamble without noise at R = 32 in
-format 0 and compares its metric with that of an ideal coherent sum. The loss
-grows with the offset even where the loop has learnt ``nu`` correctly.
+format 0 and compares its metric with that of an ideal coherent sum.
 
 .. list-table::
    :header-rows: 1
@@ -326,77 +324,51 @@ grows with the offset even where the loop has learnt ``nu`` correctly.
      - loss, 1/10 (dB)
      - loss, 2/12 (dB)
      - loss, 3/15 (dB)
-     - ``p`` at 0 us, 2/12
-   * - 15
-     - 0.2
-     - 0.2
-     - 0.5
-     - -26
    * - 30
-     - 0.7
-     - 0.7
-     - 1.5
-     - -54
-   * - 45
-     - 2.6
-     - 1.7
-     - 5.5
-     - -82
+     - 0.1
+     - 0.1
+     - 0.6
    * - 60
-     - 8.6
-     - 3.9
-     - 4.0
-     - -114
+     - 0.3
+     - 0.3
+     - 2.1
+   * - 75
+     - 0.4
+     - 0.4
+     - 3.0
+   * - 90
+     - 8.4
+     - 9.6
+     - 14.1
 
-The column heads give ``kp``/``ki``, and the time of arrival is 0. Two effects
-add up. The groups of repetition 0 are summed without a frequency correction,
-because ``nu`` is 0 until the first update, so the four hop positions keep a
-phase offset of the frequency times their spacing that later repetitions are
-pulled towards. The 6-tone difference then carries the same offset into
-``p``, and ``theta`` spreads the resulting timing error over the hops. The
-tracked range of ``nu`` (about 469 Hz) is therefore far wider than the range
-over which the sums stay coherent, which ends between 30 and 45 Hz for a
-loss of 1 dB.
+The column heads give ``kp``/``ki``, and the time of arrival is 0. The groups
+of repetition 0 are summed without a frequency correction, because ``nu`` is 0
+until the first update, so the hop positions keep a phase offset of the
+frequency times their spacing. The tracked range of ``nu`` (about 469 Hz) is
+therefore far wider than the range over which the sums stay coherent, which
+ends between 75 and 90 Hz.
 
 Full scale
 ~~~~~~~~~~
 
 ``python3 model/study.py fullscale`` drives both antennas of one beam with a
-clipped full-scale preamble (rails at +32,767 and -32,768) and no noise.
-
-.. list-table::
-   :header-rows: 1
-
-   * - R
-     - largest group value
-     - largest coherent sum
-     - metric
-     - ``p``
-   * - 1
-     - 5,902,897
-     - 2,950,008
-     - 298,933,727
-     - 46
-   * - 128
-     - 6,252,510
-     - 3,077,625
-     - 298,214,646
-     - 47
-
-Both formats give the same figures. The group value stays below 2^23 and the
-coherent sum below 2^22, so no saturation acts and nothing wraps; the metric at
-R = 128 is within 0.3 % of the one at R = 1. The correlator check shows the
-same for every subcarrier, with a largest group value of 6,670,418 (2^22.7), so the
-24-bit saturation of the accumulators is never reached from a 16-bit input.
+clipped full-scale preamble (rails at +32,767 and -32,768) and no noise. In
+both formats the largest group value is 5,902,897 at R = 1 and 6,252,510 at
+R = 128, and the largest coherent sum 2,950,008 and 3,066,735, against the
+limit of 4,194,304 (``2^22``). No saturation acts and nothing wraps, and the
+metric at R = 128 (298,379,656) is within 0.2 % of the one at R = 1. The
+correlator check gives a largest group value of 6,670,418 (``2^22.7``) over
+every subcarrier, so the 24-bit saturation of the accumulators is never
+reached from a 16-bit input.
 
 Lowest SNR
 ~~~~~~~~~~
 
 ``python3 model/study.py lowsnr --trials 20`` (``--format 1`` for format 1)
-runs R = 128 with the gap at a group SNR of -5 dB per antenna. One run of a
-row takes about 0.8 s, and the whole study about 145 s per format. Ideal
-coherent addition gives 21.1 dB. "Top" counts the trials in which the
-preamble's metric is the largest of its beam.
+runs R = 128 with the gap at a group SNR of -5 dB per antenna and a time of
+arrival of 22 us. One study takes about 145 s. Ideal coherent addition gives
+21.1 dB. "Top" counts the trials in which the preamble's metric is the
+largest of its beam.
 
 .. list-table::
    :header-rows: 1
@@ -406,46 +378,40 @@ preamble's metric is the largest of its beam.
      - format 0 top
      - format 1 gain (dB)
      - format 1 top
-   * - -5 dB, 22 us, 20 Hz
-     - 13.6
-     - 13/20
-     - 10.4
+   * - -5 dB, 20 Hz with 10 Hz/s drift
+     - 8.5
      - 7/20
-   * - -5 dB, 22 us, 0 Hz
-     - 16.5
+     - 12.3
+     - 7/20
+   * - -5 dB, 0 Hz
+     - 14.8
+     - 10/20
+     - 16.1
      - 12/20
-     - 15.6
-     - 13/20
-   * - -5 dB, 0 us, 0 Hz
-     - 15.6
-     - 11/20
-     - 15.2
-     - 11/20
-   * - +10 dB, 22 us, 20 Hz
-     - 20.6
+   * - +10 dB, 20 Hz (control)
+     - 20.8
      - 20/20
-     - 19.9
+     - 20.9
      - 20/20
 
-The rms error of ``p`` at -5 dB stays between 530 and 1,160 units at every
-repetition end up to R = 128, which is the spread of a uniformly wrong
-estimate. At +10 dB it stays below 160 units. Other loop shifts do not help:
-at -5 dB, 22 us and 20 Hz, ``kp``/``ki`` of 1/10, 2/12, 2/14 and 4/15 give 6.5,
-7.7, 15.7 and 9.8 dB in format 0 (10 trials each).
+The rms error of ``p`` stays between 600 and 1,300 units at every repetition
+end up to R = 128, which is the spread of a uniformly wrong estimate (683
+units is one step of the six-fold ambiguity). At +10 dB it stays near 20 to 36
+units. Other loop shifts do not help: at -5 dB and 20 Hz, ``kp``/``ki`` of
+1/10, 2/12, 2/14 and 4/15 give 2.8, 7.1, 14.0 and 12.1 dB in format 0 (10
+trials each).
 
 Three variants of the tracker, which are not the specified design, locate the
 loss. With ``tau`` held at 0 and a time of arrival of 0, the gain at -5 dB and
-20 Hz is 19.8 dB (format 0) and 19.7 dB (format 1), and the reported ``p``
-converges to within 16 and 70 units. The phase and frequency loop therefore
-works at this SNR. With ``tau`` held at its true value of 21 and a time of
-arrival of 22 us, the gain is 19.5 and 19.7 dB. With ``tau`` held at 0 and
-22 us, it falls to 4 dB, so the timing rotation is needed.
+20 Hz is 19.6 dB in both formats, so the phase and frequency loop works at this
+SNR. With ``tau`` held at its true value of 21 at 22 us, the gain is 20.0 and
+19.6 dB. With ``tau`` held at 0 at 22 us, it falls to 5.6 and 4.4 dB, so the
+timing rotation is needed.
 
 At -5 dB the specified design does not reach coherent gain. The timing
 estimate taken at the end of the first repetitions is noise, the rotation
 ``theta`` it drives turns later repetitions by up to 11 steps of that error,
 and those repetitions add at wrong phases, so the sums from which the next
-estimates are taken never improve. The estimate needs either more signal
-before ``tau`` is applied (for example a gate on the magnitude of ``D1`` and
-``D6``) or a source that gains from repetitions without depending on
-``tau``, such as hop-pair products summed over repetitions.
+estimates are taken never improve. The estimate needs a source that gains
+from repetitions without depending on ``tau``, such as hop-pair products
+summed over repetitions, or more signal before ``tau`` is applied.

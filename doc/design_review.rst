@@ -133,11 +133,15 @@ run that covers it.
        error by six, so later repetitions add at wrong phases and the estimate
        taken from the sums never improves.
      - serious
-     - Open. The products of the running sums contain, besides the wanted
-       per-repetition products, cross terms between repetitions that are as
-       large as the signal while the estimate is wrong. The model study
-       ``lowsnr`` measures the coherent gain at this operating point; the fix
-       depends on its result.
+     - Open, confirmed by the model: at -5 dB, 22 us and 20 Hz the gain is
+       8.5 dB of the ideal 21.1 in format 0 and 12.3 dB in format 1, and the
+       estimate never converges, while ``tau`` held at its true value gives
+       20.0 dB. The products of the running sums carry cross terms between
+       repetitions as large as the wanted per-repetition products while the
+       estimate is wrong. Hop-pair products summed over repetitions need the
+       previous group's values of every candidate, and the free memory words
+       (64 in ``state_ram``, 128 in the accumulators) do not hold them, so the
+       fix changes the memory plan and is not made yet.
      - model study ``lowsnr``
    * - 16
      - Report A is on the port, B is next in the queue, and ``rst_n`` falls just

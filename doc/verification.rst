@@ -1,0 +1,319 @@
+Verification
+============
+
+The top-level testbench drives ``kranji_npd`` at its ports only and checks
+every report against the reference model. The model writes each test case as
+a word list and the report list it expects (``model/gen_cases.py`` into
+``tests/cases/NAME/``). The bench replays the words cycle by cycle, plays the
+payload MAC on the east port, and compares each report in order. It was
+written from the specification and the interface description, without the
+RTL.
+
+Testbench
+---------
+
+``tb/kranji_npd_tb.sv`` is one module. The same binary serves every run, and
+``+test=NAME`` selects the case and what is done with it. ``+dir=PATH``
+reads the case from another folder (the long run), and ``+seed=N`` changes the
+random traffic. ``+period_ns`` sets the clock (7.2338 ns by default).
+
+Every input changes on the falling edge, half a cycle from the sampling edge,
+so no run depends on the order of events at an edge. While ``smp_valid`` is
+low the other west inputs carry random values, which the block must ignore.
+``scan_en``, ``scan_in`` and ``test_mode`` are held low, except in the one
+reset in test mode described below.
+
+Case files
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line
+     - fields
+   * - ``stimulus.txt``
+     - ``IDLE TAG I Q GROUP PERIOD``
+     - idle cycles before the word (decimal), tag (1 hex digit), I and Q (4
+       hex digits each), ``smp_group`` and ``smp_period`` (0 or 1)
+   * - ``stimulus.txt``
+     - ``END IDLE``
+     - cycles to wait after the last word
+   * - ``expected.txt``
+     - ``LAST BEAM TONE TOA FREQ METRIC``
+     - hex, with 1, 1, 2, 3, 3 and 8 digits
+
+Lines starting with ``#`` are comments. The bench checks the exact form of
+every field before it converts it, and a line that does not match fails the
+run. A comment of the form "rpt_ready is held low from reset until N cycles
+after the last word" sets the ready pattern of the case.
+
+Checks
+~~~~~~
+
+The MAC side records a transfer in every cycle with ``rpt_valid`` and
+``rpt_ready`` high. Each transfer is compared with the next expected report.
+For a detection every field is compared. For an end record ``rpt_toa`` and
+``rpt_freq`` are hardware measurements that the model does not predict, so
+they are held to the bounds of the schedule instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field of a complete period's end record
+     - lower bound
+     - upper bound
+     - reason
+   * - longest drain (``rpt_toa``)
+     - 764
+     - 896
+     - candidate 191 issues 764 cycles after candidate 0, drain budget
+   * - longest tone update (``rpt_freq``)
+     - 47
+     - 56
+     - 24 writes a lane, one every other cycle, lane bound
+
+A record of a period closed early is held to the upper bounds only.
+Every end record must also have ``rpt_beam``, ``rpt_tone`` and metric bits
+31 to 22 at zero. A report beyond the expected list fails at once, and a
+missing one fails at the end of the case.
+
+The port is watched in every cycle from cycle 3 on:
+
+* a report waiting with ``rpt_ready`` low must stay valid and unchanged until
+  it is taken, unless the east reset clears it,
+* ``rpt_valid`` must be low while the east registers are in reset,
+* ``rpt_valid`` and ``rpt_last`` must not be X or Z outside reset, nor the
+  report fields while ``rpt_valid`` is high (this only acts in a four-state
+  simulator),
+* after a reset no report may appear before the replayed case opens its
+  first period.
+
+For the reset checks the bench keeps its own copy of the synchronizer (two
+flops for the east registers, as the interface description gives in its Reset
+section), or follows ``rst_n`` directly while ``test_mode`` is high.
+
+Every run has a watchdog of the case's cycles times the number of replays,
+plus 20,000 cycles, and each wait for a report gives up after 4,000 cycles.
+A run ends with ``BENCH PASS`` only when no check has failed. Otherwise each
+fault is printed as ``BENCH FAIL`` with its cycle, and the run stops after 20.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 28 8 8
+
+   * - run
+     - drives and checks
+     - covers
+     - cycles
+     - seconds
+   * - ``workload``
+     - All eight streams, one word every 72 cycles, two repetitions, time and
+       frequency offsets, a detection on every beam, ``rpt_ready`` high.
+       Prints the three figures and checks them.
+     - throughput and latency goals, design review cases 1, 2 and 11
+     - 1,556,214
+     - 2.8
+   * - ``format1``
+     - One period in format 1 (64-sample prefix).
+     - format 1 timing of the ingest
+     - 744,390
+     - 1.4
+   * - ``nodetect``
+     - Noise only, so the list is the end record alone.
+     - threshold, end record without detections
+     - 652,230
+     - 1.2
+   * - ``fullscale``
+     - Inputs at full scale, accumulators above ``2^22``.
+     - saturation, design review case 7
+     - 652,230
+     - 1.2
+   * - ``tones``
+     - One noiseless full-scale tone on each stream, on subcarriers at the
+       lane and band edges (0, 11, 12, 23, 24, 35, 36, 47).
+     - lane twiddles and ``m`` over 320 samples, design review case 3
+     - 652,230
+     - 1.3
+   * - ``config``
+     - Three periods. A ``smp_period`` before any commit, groups ended early
+       by ``smp_group``, words staged and committed twice during a period, a
+       reserved word, a period closed in its second group, and a period
+       started without a new commit.
+     - configuration rules and the early close, design review case 9
+     - 796,770
+     - 1.5
+   * - ``backpressure``
+     - ``rpt_ready`` low from reset until 2,000 cycles after the last word of
+       two periods, then high. The list holds 16 detections and one merged end
+       record (two periods, 66 detections dropped). The first report must
+       have waited the whole time, and the 17 reports must then leave in 17
+       cycles.
+     - queue reserve, drop count and merge, report hold, design review case 6
+     - 1,296,390
+     - 2.6
+   * - ``reset`` (traffic)
+     - Random traffic, then resets in mid-traffic, each followed by a replay
+       (see below).
+     - reset from any state, access in the first cycle after reset
+     - 1,489,786
+     - 3.0
+   * - ``reset`` (transfer)
+     - Resets around report transfers and one in test mode, each followed by
+       a replay (see below).
+     - design review cases 8 and 16
+     - 3,245,666
+     - 6.0
+
+The seconds are wall time of the simulation alone (``make sim-bench``), 21 in
+all for the nine runs on a loaded machine. The sign-off bench check reports
+19 to 24 seconds of simulation. Building the bench with Verilator
+takes about 12 seconds more.
+
+Figures
+~~~~~~~
+
+The workload run prints the figures that sign-off takes as its goals, and
+fails when one is above its goal or above the bound of the schedule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured as
+     - result
+     - schedule bound
+     - goal
+   * - ``drain_cycles``
+     - largest ``rpt_toa`` of the end records
+     - 790
+     - 896
+     - 1,152
+   * - ``report_latency_cycles``
+     - from the cycle in which the final word of the final group is presented
+       to the cycle in which the period's end record transfers
+     - 887
+     - 1,028
+     - 1,800
+   * - ``tone_update_cycles``
+     - largest ``rpt_freq`` of the end records
+     - 54
+     - 56
+     - 72
+
+The bench finds the final word of a period from the words themselves. It
+follows the staged and committed ``FORMAT`` fields, the period and group marks
+and the sample index of stream 0, as the ingest does, and takes the stream-7
+word with ``m = 319`` in group ``4R - 1``.
+
+Reset runs
+~~~~~~~~~~
+
+Every reset holds ``rst_n`` low for exactly 8 cycles, the minimum. Random
+words are presented in every cycle of the reset and in the two cycles after it
+(sampled at edges 1 and 2 of the release), and must all be ignored. The first
+word of the replay is then presented in the first cycle after reset (sampled
+at edge 3). Each replay starts the case from its beginning and must deliver
+the whole expected list, or the part of it that comes before the next reset.
+
+The traffic run does the following:
+
+#. Random words for 9,000 to 15,000 cycles with ``rpt_ready`` random. A
+   configuration with a low threshold and one or two repetitions is committed
+   and a period opened first. Groups and periods then open at random, at
+   least 1,200 cycles apart, and words come faster than the lanes take them,
+   so drains, overruns, early closes, detections and full queues occur. Then
+   a reset at a random cycle.
+#. A stream-0 word with ``smp_period`` in the first cycle, which must be
+   ignored because nothing was committed since reset (a period started on it
+   would add an end record). Replay until the lanes work on a word of group 1,
+   and reset 20 cycles after that word.
+#. The ``CELL`` word in the first cycle, with the rest of the configuration
+   block after it and the idle samples ahead of it left out. The case's cell
+   identity is not zero, so a lost word changes every report. Replay to the
+   final word, and reset 400 cycles later while the final drain runs and
+   reports leave.
+#. The case's first sample in the first cycle, and the whole case.
+
+With ``+seed=3``, the seed of the run in ``design.json``, the random traffic
+ends after 173 reports.
+
+The transfer run replays the case five times:
+
+#. The first report waits 1,100 cycles with ``rpt_ready`` low, so every later
+   report of the period is queued behind it. ``rst_n`` falls with
+   ``rpt_ready`` rising for edge 0. The first report transfers at edge 0 and
+   the second, loaded behind it, at edge 1. Exactly two must arrive.
+#. As before, with ``rpt_ready`` rising for edge 1. The first report
+   transfers at edge 1, and the second, which the east register loads at that
+   edge, is lost to the east reset. Exactly one must arrive.
+#. Detections are taken as they come and the end record waits. ``rpt_ready``
+   rises for edge 2, after the east reset, so nothing may arrive.
+#. The end record waits, and ``test_mode`` and ``rst_n`` are taken low
+   together. ``rpt_valid`` must be low a quarter cycle later. ``test_mode``
+   returns low while ``rst_n`` is still low, and the release goes through the
+   synchronizer.
+#. The whole case.
+
+Four-state check
+----------------
+
+``tb/reset_x_tb.sv`` runs in Icarus Verilog (``iverilog -g2012``) with the
+kit's cell and SRAM models. From time zero ``rst_n`` is low for 8 cycles, with
+every other input at a known level and ``rpt_ready`` high. ``rpt_valid``,
+``rpt_last`` and ``scan_out`` must be known from the third cycle of reset and
+for 400 cycles of idle after it. It prints ``XCHECK PASS`` or ``XCHECK FAIL``.
+Icarus 13 returns 1 for ``$isunknown`` of a concatenation even when every bit
+is known, so the check tests the reduction XOR for X instead.
+
+Long run
+--------
+
+The long case is one period of 128 repetitions in format 0, one word every 72
+cycles, with time and frequency offsets on all four beams, so the gap handling
+and the loop over many repetitions are checked against the model. It is
+104.6 million cycles and takes a little over three minutes, which keeps it
+outside CI. It passes with the same figures as the workload run (drain 790,
+tone update 54 and latency 887 cycles).
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - does
+   * - ``sim-bench``
+     - builds the bench with Verilator and the kit models, runs every entry of
+       the bench's plusargs in ``design.json``, and prints result, cycles and
+       seconds for each
+   * - ``sim-xcheck``
+     - builds and runs the four-state check in Icarus Verilog
+   * - ``sim-long``
+     - writes the long case into ``build/long`` and runs the bench on it
+
+What is not covered
+-------------------
+
+* The overrun flag is never compared. The model refuses a word that meets
+  busy lanes or a running drain, so no case has one. Overruns occur only in
+  the random traffic, whose reports are not scored.
+* The interface does not say what happens when a group ends while the
+  previous group still waits for its drain. The random traffic keeps group
+  and period marks 1,200 cycles apart to stay out of this case.
+* No case has ``smp_period`` during the final drain of a period, or a commit
+  in the cycle before ``smp_period``.
+* The saturation of the end-record counts (255 detections, 15 periods) and of
+  the frequency ``nu`` (about 469 Hz) is not reached.
+* In CI no case has more than two repetitions, so repetition indices above 1
+  are only reached in the long run. The loop shifts ``kp`` and ``ki`` are the
+  same in every period of every case.
+* ``scan_en`` and the scan chains are left to the scan shift simulation.
+  ``test_mode`` is used only for the one direct reset.
+* The bench compares reports, not internal values. A fault that changes
+  ``rpt_*`` only while ``rpt_valid`` is low goes unseen, because the interface
+  gives the fields no value then.

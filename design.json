@@ -47,6 +47,7 @@
       "+test=fullscale",
       "+test=tones",
       "+test=config",
+      "+test=finalgroup",
       "+test=backpressure",
       "+test=reset +mode=traffic +seed=3",
       "+test=reset +mode=transfer"

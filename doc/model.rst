@@ -41,12 +41,16 @@ the drain budget of 896 cycles plus the detector pipeline. Reports leave one a
 cycle while ``rpt_ready`` is high. These figures only decide drops and merges,
 so a case must hold ``rpt_ready`` low over spans far longer than a drain.
 
-Words that would meet busy lanes or a running drain are an overrun in the
-hardware, and whether they are dropped depends on exact timing. The model
-raises ``ModelError`` for them instead of guessing, and it does the same for a
-group drained without the first sample of some stream, since the accumulator
-then holds an older group. Every generated case therefore keeps the overrun
-flag at 0.
+A word to be integrated that arrives 47 cycles or less after the previous
+integrated word is dropped, because the lanes need at least 48 cycles for a
+word. It is not integrated and sets the overrun flag of its period's end
+record, which a close also carries. A dropped stream-7 word with ``m = 319``
+still ends its group. A word 56 cycles or more after the previous one is
+always served. Between these bounds, and for a word that meets a running
+drain, the outcome depends on exact timing, so the model raises
+``ModelError`` instead of guessing. It does the same for a group drained
+without the first sample of some stream, since the accumulator then holds an
+older group.
 
 The end record's TOA and FREQ fields carry the longest drain and the longest
 tone update measured in hardware. The model does not predict them, so the
@@ -67,6 +71,8 @@ Where the specification leaves a choice, the model takes the following one.
   it.
 * A ``smp_group`` that ends the last group of a period before its stream-7
   word with ``m = 319`` makes that group the final one, with a detector pass.
+  The stream-0 word that carries the flag has ``s = 0``, as for any other
+  group end, so it is not integrated.
 * After the last group has ended, further ``smp_group`` flags are ignored
   until the next ``smp_period``. A ``smp_period`` without any commit since
   reset is ignored, and the block stays idle.
@@ -94,8 +100,10 @@ The words are sent in stream order 0 to 7 at every sample time, with
 ``smp_group`` on the stream-0 word that opens a group and ``smp_period`` as
 well on the first group of a period. After every 64 repetitions the generator
 inserts the 40 ms gap (9,600 sample times) as words without flags.
-Configuration words are placed between sample times. Every case uses fixed
-seeds, so regenerating it gives the same files.
+Configuration words are placed between sample times. A case can send one
+sample word after fewer idle cycles than the spacing, which is how overruns
+and exact request timing are produced. Every case uses fixed seeds, so
+regenerating it gives the same files.
 
 Cases
 -----
@@ -115,13 +123,14 @@ backpressure case ends in a merged record). The loop shifts are ``kp = 1`` and
      - content
    * - ``workload``
      - 72
-     - 21,573
-     - format 0, R = 2, six preambles on all four beams, 1 to 12.5 us and -25
+     - 43,077
+     - format 0, R = 4, six preambles on all four beams, 1 to 12.5 us and -25
        to +30 Hz with drift, noise of 2,000 per component, threshold 20,000
    * - ``format1``
      - 60
      - 12,357
-     - format 1, R = 1, three preambles
+     - format 1, R = 1, five preambles, two of them at 100 us (-60 Hz) and
+       150 us (+60 Hz), which give ``p`` of 1,474 and -1,741 (wrapped)
    * - ``nodetect``
      - 60
      - 10,821
@@ -134,8 +143,13 @@ backpressure case ends in a merged record). The loop shifts are ``kp = 1`` and
        16 detections and one merged end record (66 dropped, 2 periods)
    * - ``config``
      - 60
-     - 13,230
+     - 27,605
      - see below
+   * - ``finalgroup``
+     - 60
+     - 3,661
+     - format 0, R = 1, groups of 112 sample times, the final one ended by
+       ``smp_group``, two preambles
    * - ``fullscale``
      - 60
      - 10,821
@@ -161,6 +175,25 @@ The second period opens on the first stream-0 word after the last sample of
 the first period, runs with the second commit and is closed by a
 ``smp_period`` at ``m = 100`` of its second group. The third period starts
 with that word, without a new commit, and completes.
+
+During the third period we stage format 0 with R = 2, ``kp = 3``, ``ki = 0``,
+a threshold of 12,000 and cell 77, with the ``CELL`` word last before the
+commit. Cell 77 has ``F(1) = 10`` where cell 450 has 9. The fourth period
+has seven groups of 112 sample times and a full final group, and two
+preambles (beam 3, candidate 20 and beam 0, candidate 33). With ``ki = 0``
+the first phase error saturates ``nu``, and both detections report 2,047 or
+-2,048. In group 5 the stream-0 word after the stream-7 word with ``m = 0``
+comes 6 cycles after it, so it is dropped and the end record carries the
+overrun flag. New loop shifts (``kp = 1``, ``ki = 10``) are committed during
+the period.
+
+The fifth period opens on the first stream-0 word after the fourth period's
+final sample, so during its final drain. Its group 0 is complete, and the
+next ``smp_period`` comes 54 cycles after the group's last word, in the cycle
+in which the tracker takes the drain request. The sixth period repeats this
+with the ``smp_period`` 20 cycles after the last word, while the drain
+request still waits for the lanes. Both periods end in closed records. The
+seventh period is left open when the case ends.
 
 ``python3 model/gen_cases.py --long OUTDIR`` writes a case of 128 repetitions
 in format 0, with the gap and one preamble on every beam (``kp = 3``,
@@ -226,7 +259,7 @@ the file assumes.
 Self-checks
 -----------
 
-``python3 model/test_model.py`` runs 19 checks and exits non-zero if any of
+``python3 model/test_model.py`` runs 20 checks and exits non-zero if any of
 them fails or crashes. They cover the twiddle and arctangent tables, the
 accuracy of ``angle`` (within 0.7 LSB from magnitudes of 2^14, 1.5 LSB from
 2^11) and the 28-bit width of its registers, the bounds of ``norm12``, the
@@ -235,13 +268,21 @@ band's 12 candidates on its 12 subcarriers in every group, the 1- and 6-tone
 steps), the drain order, the correlator against its scalar definition
 including saturation, full-scale coherent sums at R = 1 and R = 128, the
 detector's saturation, a clean preamble, the report queue, the configuration
-rules, and the reproduction of every committed case.
+rules, the overrun rule, and the reproduction of every committed case.
 
 The table check compares each twiddle with its conjugate, half-turn and
 quarter-turn partners. It is run once on a table with one corrupted value and
 must fail there, and ``python3 model/test_model.py --corrupt-table`` corrupts
-the model's own lane table, after which three checks fail and the exit status
-is 1.
+the model's own lane table, after which two checks fail (the tables and the
+reproduction of the cases) and the exit status is 1.
+
+The overrun check sends the stream-0 word with ``m = 1`` of a final group 1,
+47, 56 and 60 cycles after the previous word. The first two must be dropped,
+with the flag set and the accumulator equal to the correlation of the stream
+without that sample, and the last two served with the flag clear. At 48 and
+55 cycles the model must refuse the word. A dropped stream-7 word with
+``m = 319`` must still end the period, and a drop in a period closed early
+must reach its closed record.
 
 Studies
 -------

@@ -111,15 +111,18 @@ Runs
      - cycles
      - seconds
    * - ``workload``
-     - All eight streams, one word every 72 cycles, two repetitions, time and
-       frequency offsets, a detection on every beam, ``rpt_ready`` high.
+     - All eight streams, one word every 72 cycles, four repetitions, time
+       and frequency offsets, a detection on every beam, ``rpt_ready`` high.
        Prints the three figures and checks them.
-     - throughput and latency goals, design review cases 1, 2 and 11
-     - 1,556,214
-     - 2.8
+     - throughput and latency goals, repetition indices up to 3, design
+       review cases 1, 2 and 11
+     - 3,104,502
+     - 5.4
    * - ``format1``
-     - One period in format 1 (64-sample prefix).
-     - format 1 timing of the ingest
+     - One period in format 1 (64-sample prefix), two of its five preambles
+       at 100 and 150 us, so ``p`` is near +1,500 and (wrapped) -1,750.
+     - format 1 timing of the ingest, large ``p`` in the ambiguity
+       resolution
      - 744,390
      - 1.4
    * - ``nodetect``
@@ -139,13 +142,24 @@ Runs
      - 652,230
      - 1.3
    * - ``config``
-     - Three periods. A ``smp_period`` before any commit, groups ended early
+     - Seven periods. A ``smp_period`` before any commit, groups ended early
        by ``smp_group``, words staged and committed twice during a period, a
        reserved word, a period closed in its second group, and a period
-       started without a new commit.
-     - configuration rules and the early close, design review case 9
-     - 796,770
-     - 1.5
+       started without a new commit. Then a period with R = 2, a new cell
+       carried by the commit alone, ``ki = 0`` and one word dropped, a period
+       opened during its final drain with new loop shifts, and two closes
+       that meet a group-0 drain request.
+     - configuration rules, the early close, overrun flag, ``nu``
+       saturation, both entries of the ingest's request hold, design review
+       case 9
+     - 1,659,170
+     - 3.0
+   * - ``finalgroup``
+     - One period whose final group is ended by ``smp_group`` after 96
+       samples.
+     - the final group ended early by ``smp_group``
+     - 222,630
+     - 0.4
    * - ``backpressure``
      - ``rpt_ready`` low from reset until 2,000 cycles after the last word of
        two periods, then high. The list holds 16 detections and one merged end
@@ -168,10 +182,10 @@ Runs
      - 3,245,666
      - 6.0
 
-The seconds are wall time of the simulation alone (``make sim-bench``), 21 in
-all for the nine runs on a loaded machine. The sign-off bench check reports
-19 to 24 seconds of simulation. Building the bench with Verilator
-takes about 12 seconds more.
+The seconds are wall time of the simulation alone (``make sim-bench``), 26 in
+all for the ten runs on an idle machine. The sign-off bench check reports 23
+seconds of simulation, against its limit of 40. Building the bench with
+Verilator takes about 12 seconds more.
 
 Figures
 ~~~~~~~
@@ -296,22 +310,52 @@ Make targets
    * - ``sim-long``
      - writes the long case into ``build/long`` and runs the bench on it
 
+Fault found by the bench
+------------------------
+
+The ``finalgroup`` run failed on its first report when it was added:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 217581: report 0 is 0 0 0e 036 000 0000b92d, expected 0 0 0e 036 000 0000b84d
+
+The stream-0 word that carries the ``smp_group`` ending the final group has
+``s = 0`` and must not be integrated. ``npd_ingest`` did not start a group on
+that word, so it kept counting ``s`` and integrated the word as ``m = 96``
+before the group ended. The ingest now leaves the word that ends a group by
+its marker out of the integration, and the run passes.
+
+Mutants
+-------
+
+The sign-off draw of 50 mutants is caught 30 of 30 over all modules and 18 of
+20 in control logic. Two survive, and both look equivalent at the ports:
+
+* ``cfg_kp`` loaded in every tracker cycle (``npd_tracker``, ``take`` stuck
+  at 1). ``req_kp`` differs from the running drain's ``kp`` only when a new
+  period has opened during a final drain, and there ``kp`` only moves
+  ``phi'``, which the next period's group 0 never reads. The ``config`` case
+  has this situation with a change of ``kp``.
+* ``det_end_overrun`` loaded in every cycle except with ``end_due``. The
+  tracker holds ``cfg_overrun`` from the take to the end of the drain and
+  runs its clock throughout, so the value that the detector samples five
+  cycles after ``det_end`` is the same.
+
 What is not covered
 -------------------
 
-* The overrun flag is never compared. The model refuses a word that meets
-  busy lanes or a running drain, so no case has one. Overruns occur only in
-  the random traffic, whose reports are not scored.
+* Overruns are compared only where the model is certain, for a word 47
+  cycles or less after the previous integrated word. Drops at 48 to 55 cycles
+  and drops of words that meet a running drain occur only in the random
+  traffic, whose reports are not scored.
 * The interface does not say what happens when a group ends while the
   previous group still waits for its drain. The random traffic keeps group
   and period marks 1,200 cycles apart to stay out of this case.
-* No case has ``smp_period`` during the final drain of a period, or a commit
-  in the cycle before ``smp_period``.
-* The saturation of the end-record counts (255 detections, 15 periods) and of
-  the frequency ``nu`` (about 469 Hz) is not reached.
-* In CI no case has more than two repetitions, so repetition indices above 1
-  are only reached in the long run. The loop shifts ``kp`` and ``ki`` are the
-  same in every period of every case.
+* No case has a commit in the cycle before ``smp_period``.
+* The saturation of the end-record counts (255 detections, 15 periods) is not
+  reached.
+* In CI no case has more than four repetitions, so repetition indices above
+  3 are only reached in the long run.
 * ``scan_en`` and the scan chains are left to the scan shift simulation.
   ``test_mode`` is used only for the one direct reset.
 * The bench compares reports, not internal values. A fault that changes

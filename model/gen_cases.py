@@ -2,6 +2,7 @@ import argparse
 import math
 import os
 import sys
+from dataclasses import replace
 
 import numpy as np
 
@@ -35,7 +36,7 @@ def phases(rng):
 
 def workload():
     rng = np.random.default_rng(101)
-    config = model.Config(format=0, log2r=1, cell=77, kp=KP, ki=KI, threshold=20000)
+    config = model.Config(format=0, log2r=2, cell=77, kp=KP, ki=KI, threshold=20000)
     stimulus = Stimulus(seed=1, spacing=72, noise=NOISE)
     stimulus.idle(4)
     stimulus.configure(config)
@@ -58,7 +59,9 @@ def format1():
     stimulus.configure(config)
     ues = [Preamble(0, 11, 520, us(4.0), 15.0, 0.0, phases(rng)),
            Preamble(1, 24, 500, us(15.0), -22.0, 3.0, phases(rng)),
-           Preamble(3, 47, 560, us(8.0), 5.0, -2.0, phases(rng))]
+           Preamble(3, 47, 560, us(8.0), 5.0, -2.0, phases(rng)),
+           Preamble(2, 6, 520, us(150.0), 60.0, 0.0, phases(rng)),
+           Preamble(2, 30, 520, us(100.0), -60.0, 0.0, phases(rng))]
     stimulus.period(config, ues)
     stimulus.idle(4)
     return stimulus, ues
@@ -121,9 +124,51 @@ def config_case():
     # started without a new commit
     ues_third = [Preamble(1, 13, 1500, us(2.0), 5.0, 0.0, phases(rng)),
                  Preamble(3, 29, 1600, us(7.0), -8.0, 0.0, phases(rng))]
-    stimulus.period(second, ues_third, lengths=[128, 128, 128, 384])
+    starts = stimulus.period(second, ues_third, lengths=[128, 128, 128, 384])
+
+    # CELL staged last, so the commit alone carries it
+    fourth = model.Config(format=0, log2r=1, cell=77, kp=3, ki=0, threshold=12000)
+    stimulus.word(0, 0x10, at=starts[1] + 40)
+    stimulus.word(2, fourth.kp | fourth.ki << 8, at=starts[1] + 40)
+    stimulus.word(3, fourth.threshold, at=starts[1] + 40)
+    stimulus.word(1, fourth.cell, at=starts[1] + 40)
+    stimulus.commit(at=starts[1] + 40)
+
+    # ki = 0 saturates nu. The stream-0 word that follows the stream-7 word with m = 0 of
+    # group 5 comes 6 cycles after it and is dropped.
+    ues_fourth = [Preamble(3, 20, 2000, us(4.0), 30.0, 0.0, phases(rng)),
+                  Preamble(0, 33, 2000, us(6.0), -40.0, 0.0, phases(rng))]
+    starts = stimulus.period(fourth, ues_fourth, lengths=[112] * 7 + [336])
+    stimulus.hurry(starts[5] + fourth.cyclic_prefix + 1, 0, 5)
+    fifth = replace(fourth, kp=1, ki=10)
+    stimulus.word(2, fifth.kp | fifth.ki << 8, at=starts[2] + 40)
+    stimulus.commit(at=starts[2] + 40)
+
+    # opened during the final drain of the fourth period, then closed once in the cycle that
+    # takes the group-0 drain and once while that drain waits for the lanes
+    stimulus.period(fifth, stop=fifth.group_length)
+    stimulus.hurry(stimulus.length, 0, 53)
+    stimulus.period(fifth, stop=fifth.group_length)
+    stimulus.hurry(stimulus.length, 0, 19)
+    stimulus.period(fifth, stop=4)
     stimulus.idle(4)
-    return stimulus, ues_first + ues_third
+    return stimulus, ues_first + ues_third + ues_fourth
+
+
+def finalgroup():
+    rng = np.random.default_rng(110)
+    config = model.Config(format=0, log2r=0, cell=19, kp=KP, ki=KI, threshold=20000)
+    stimulus = Stimulus(seed=10, noise=NOISE)
+    stimulus.idle(4)
+    stimulus.configure(config)
+    ues = [Preamble(0, 14, 1500, us(3.0), 10.0, 0.0, phases(rng)),
+           Preamble(2, 41, 1500, us(5.0), -10.0, 0.0, phases(rng))]
+    stimulus.period(config, ues, lengths=[112] * 4)
+
+    # smp_group ends the final group after 96 samples
+    stimulus.mark(stimulus.length)
+    stimulus.idle(5)
+    return stimulus, ues
 
 
 def fullscale():
@@ -208,7 +253,7 @@ def check_ues_found(name, reports, ues, exact=True):
 
 def check(name, reports, ues, block):
     end_metrics = ends(reports)
-    if name in ('workload', 'format1', 'reset', 'fullscale', 'tones', 'long'):
+    if name in ('workload', 'format1', 'reset', 'fullscale', 'tones', 'finalgroup', 'long'):
         check_ues_found(name, reports, ues, exact=name != 'workload')
         expect(end_metrics == [0x10000 | len(detections(reports))], f"{name}: end record")
         if name == 'workload':
@@ -222,9 +267,14 @@ def check(name, reports, ues, block):
         dropped = (metric >> 8) & 255
         expect(20 <= dropped < 255, f"{name}: dropped count {dropped} out of the intended range")
     elif name == 'config':
-        expect(len(end_metrics) == 3, f"{name}: expected three end records")
-        expect(end_metrics[1] == 0x110000, f"{name}: second period not closed early")
-        expect(detections(reports) == {(0, 7), (2, 40), (1, 13), (3, 29)}, f"{name}: detections")
+        expect(len(end_metrics) == 6, f"{name}: expected six end records")
+        expect(end_metrics[1] == end_metrics[4] == end_metrics[5] == 0x110000,
+               f"{name}: periods 2, 5 and 6 not closed early")
+        expect(end_metrics[3] == 0x210000 | 2, f"{name}: fourth period without two detections and an overrun")
+        expect(detections(reports) == {(0, 7), (2, 40), (1, 13), (3, 29), (3, 20), (0, 33)},
+               f"{name}: detections")
+        fourth = reports[-5:-3]
+        expect(all(report.freq in (2047, -2048) for report in fourth), f"{name}: nu not saturated")
     if name == 'fullscale':
         largest = max(abs(part) for words in block.accumulators for word in words for part in word)
         expect(largest > 1 << 22, f"{name}: accumulators not near full scale ({largest})")
@@ -276,6 +326,7 @@ BUILDERS = {
     'nodetect': nodetect,
     'backpressure': backpressure,
     'config': config_case,
+    'finalgroup': finalgroup,
     'fullscale': fullscale,
     'tones': tones,
     'reset': reset,

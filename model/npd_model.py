@@ -13,6 +13,7 @@ CANDIDATES = 192
 
 QUEUE_ENTRIES = 16
 LANE_FLUSH = 60
+LANE_DROP_SPACING = 47
 LANE_MIN_SPACING = 56
 DRAIN_ISSUE = 4
 TRACKER_PIPELINE = 128
@@ -516,6 +517,7 @@ class Period:
         self.dt = 0
         self.words = [[] for _ in range(STREAMS)]
         self.last_word_cycle = None
+        self.overrun = 0
 
 
 class Block:
@@ -557,7 +559,8 @@ class Block:
         running = self.period
         if running is not None and running.index < running.groups:
             last = self.pushes[-1][0] if self.pushes else 0
-            self._push(max(self.cycle, self.busy_until, last) + 1, 'end', EndRecord(closed=1))
+            self._push(max(self.cycle, self.busy_until, last) + 1, 'end',
+                       EndRecord(closed=1, overrun=running.overrun))
         self.period = Period(self.committed, self.count)
 
     def _next_group(self):
@@ -579,10 +582,19 @@ class Block:
         m = period.sample - period.config.cyclic_prefix
         if not 0 <= m < SYMBOL_SAMPLES:
             return
+        spacing = None if self.last_integrated is None else self.cycle - self.last_integrated
+
+        # The lanes need 48 cycles a word and take the next one within 56, so only spacings
+        # of 48 to 55 depend on exact timing.
+        if spacing is not None and spacing <= LANE_DROP_SPACING:
+            period.overrun = 1
+            if stream == 7 and m == SYMBOL_SAMPLES - 1:
+                self._end_group()
+            return
         if self.cycle <= self.busy_until:
             raise ModelError(f"word at cycle {self.cycle} meets a running drain")
-        if self.last_integrated is not None and self.cycle - self.last_integrated < LANE_MIN_SPACING:
-            raise ModelError(f"word at cycle {self.cycle} meets busy lanes")
+        if spacing is not None and spacing < LANE_MIN_SPACING:
+            raise ModelError(f"word at cycle {self.cycle} meets busy lanes {spacing} cycles after the last one")
         self.last_integrated = self.cycle
         period.words[stream].append((m, i_value, q_value))
         period.last_word_cycle = self.cycle
@@ -614,7 +626,7 @@ class Block:
                                     candidate.freq, candidate.metric)
                     cycle = start + DRAIN_ISSUE * n + TRACKER_PIPELINE + DETECTOR_PIPELINE
                     self._push(cycle, 'det', report)
-            self._push(self.busy_until + DETECTOR_PIPELINE, 'end', EndRecord())
+            self._push(self.busy_until + DETECTOR_PIPELINE, 'end', EndRecord(overrun=period.overrun))
         period.index += 1
 
     def _push(self, cycle, kind, value):

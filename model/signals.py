@@ -42,6 +42,7 @@ class Stimulus:
         self.length = 0
         self.flags = {}
         self.inserts = {}
+        self.idles = {}
         self.segments = []
 
     # CONFIGURATION WORDS
@@ -62,6 +63,10 @@ class Stimulus:
 
     def idle(self, count):
         self.length += count
+
+    def hurry(self, at, stream, idle):
+        """Sends the sample word of one stream after idle cycles instead of the spacing."""
+        self.idles[(at, stream)] = idle
 
     def mark(self, at, group=1, period=0):
         old = self.flags.get(at, (0, 0))
@@ -144,9 +149,10 @@ class Stimulus:
                 break
             group, period = self.flags.get(at, (0, 0))
             row_i, row_q = re[at], im[at]
-            result.append((idle, 0, row_i[0], row_q[0], group, period))
-            for stream in range(1, model.STREAMS):
-                result.append((idle, stream, row_i[stream], row_q[stream], 0, 0))
+            for stream in range(model.STREAMS):
+                flags = (group, period) if stream == 0 else (0, 0)
+                result.append((self.idles.get((at, stream), idle), stream, row_i[stream], row_q[stream])
+                              + flags)
         if result:
             result[0] = (self.first_idle,) + result[0][1:]
         return result

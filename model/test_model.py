@@ -320,6 +320,56 @@ def configuration_rules():
     assert block.period.config == model.Config(format=1, log2r=3, cell=300, kp=2, ki=9, threshold=5)
 
 
+def overrun_run(config, place, idle, stop=None):
+    stimulus = signals.Stimulus(seed=17, noise=500.0)
+    stimulus.idle(2)
+    stimulus.configure(config)
+    starts = stimulus.period(config, stop=stop)
+    group, sample, stream = place
+    stimulus.hurry(starts[group] + config.cyclic_prefix + sample, stream, idle)
+    if stop is not None:
+        stimulus.mark(stimulus.length, group=1, period=1)
+    stimulus.idle(2)
+    words = stimulus.words()
+    reports, block = model.run_words(words)
+    return words, reports, block
+
+
+@check
+def overrun_rule():
+    config = model.Config(format=0, log2r=0, cell=3, kp=1, ki=10, threshold=0xFFFFFFFF)
+    served = model.EndRecord().report()
+    dropped = model.EndRecord(overrun=1).report()
+
+    # stream 0 of m = 1 in the final group, the previous integrated word idle + 1 cycles before
+    for idle, outcome in ((0, dropped), (46, dropped), (55, served), (59, served)):
+        words, reports, block = overrun_run(config, (3, 1, 0), idle)
+        assert reports == [outcome], (idle, reports)
+        opening = max(n for n, word in enumerate(words) if word[4])
+        stream0 = [word for word in words[opening:] if word[1] == 0]
+        window = stream0[config.cyclic_prefix:config.cyclic_prefix + model.SYMBOL_SAMPLES]
+        kept = [(m, word) for m, word in enumerate(window) if outcome == served or m != 1]
+        expected = model.correlate([(0, 0)] * 48, [m for m, _ in kept], [word[2] for _, word in kept],
+                                   [word[3] for _, word in kept])
+        assert block.accumulators[0] == expected, f"accumulator after a word {idle + 1} cycles apart"
+
+    for idle in (47, 54):
+        try:
+            overrun_run(config, (3, 1, 0), idle)
+        except model.ModelError:
+            pass
+        else:
+            raise AssertionError(f"a word {idle + 1} cycles after the last one was not refused")
+
+    # a dropped stream-7 word with m = 319 still ends the group
+    words, reports, block = overrun_run(config, (3, model.SYMBOL_SAMPLES - 1, 7), 10)
+    assert reports == [dropped], reports
+
+    # the flag reaches the record of a period closed early
+    words, reports, block = overrun_run(config, (0, 5, 4), 20, stop=200)
+    assert reports == [model.EndRecord(closed=1, overrun=1).report()], reports
+
+
 # COMMITTED CASES
 
 @check
@@ -331,7 +381,7 @@ def committed_cases():
             with open(os.path.join(directory, file_name)) as handle:
                 assert handle.readline().rstrip('\n') == gen_cases.HEADER, f"{name}/{file_name} header"
         words, end_idle = model.read_stimulus(os.path.join(directory, 'stimulus.txt'))
-        assert end_idle >= 2000 and len(words) <= 22000, name
+        assert end_idle >= 2000 and len(words) <= 44000, name
         expected = model.read_expected(os.path.join(directory, 'expected.txt'))
         reports, _ = model.run_words(words, gen_cases.ready_lows(name, words))
         assert reports == expected, f"case {name} does not reproduce"

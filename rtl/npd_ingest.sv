@@ -226,6 +226,8 @@ module npd_ingest (
     end else if (start_group) begin
       word_position  = group_prefix;
       word_in_window = 1'b0;
+    end else if (end_by_marker) begin
+      word_in_window = 1'b0;
     end else if (is_stream0) begin
       word_position  = next_position;
       word_in_window = next_in_window;

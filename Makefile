@@ -1,0 +1,181 @@
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+ROOT        := $(CURDIR)
+PYTHON      ?= python3
+THREADS     ?= 8
+DESIGN_JSON ?= design.json
+
+.PHONY: help
+help:
+	@echo "flow:    synth cell-report floorplan place place-repair slack"
+	@echo "checks:  flow-ci flow-ci-selftest check-floorplan check-floorplan-selftest early"
+
+
+# ==== PHYSICAL FLOW ==========================================================
+# ORFS runs in build/flow (FLOW_WORK). Each stage keeps its database there, and a target reruns
+# only the stages whose inputs changed. Another work folder is given with FLOW_WORK=... and
+# another source list with DESIGN_JSON=...
+
+FLOW_HOME   ?= /opt/orfs/flow
+FLOW_WORK   ?= build/flow
+FLOW_ABS     = $(abspath $(FLOW_WORK))
+FLOW_RESULTS = $(FLOW_ABS)/results/ihp-sg13g2/kranji_npd/base
+FLOW_REPORTS = $(FLOW_ABS)/reports/ihp-sg13g2/kranji_npd/base
+FLOW_LOGS    = $(FLOW_ABS)/logs/ihp-sg13g2/kranji_npd/base
+FLOW_PLAN    = $(FLOW_ABS)/plan
+
+RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+
+ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_ABS) \
+	KRANJI_ROOT=$(ROOT) \
+	KRANJI_RTL="$(abspath $(RTL_FILES))" \
+	KRANJI_PLAN_MK=$(FLOW_PLAN)/outline.mk \
+	KRANJI_PLAN_TCL=$(FLOW_PLAN)/plan.tcl \
+	NUM_CORES=$(THREADS)
+
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+FLOW_COMMON    = flow/config.mk
+FLOOR_HOOKS    = flow/floorplan.mk flow/kranji_npd.sdc flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
+                 flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
+PLACE_SETTINGS = flow/place.mk flow/supplies.tcl
+
+.PHONY: synth floorplan place place-repair cell-report slack
+
+# ---- synthesis --------------------------------------------------------------
+synth: $(FLOW_RESULTS)/1_synth.odb cell-report
+
+$(FLOW_RESULTS)/1_synth.odb: $(DESIGN_JSON) $(RTL_FILES) $(FLOW_COMMON) flow/synth.mk
+	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_JSON) is missing or lists no files"; exit 1; }
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+cell-report: $(FLOW_REPORTS)/cells_by_unit.txt
+	cat $<
+
+$(FLOW_REPORTS)/cells_by_unit.txt: $(FLOW_RESULTS)/1_synth.odb scripts/cell_report.py
+	$(PYTHON) scripts/cell_report.py $(FLOW_REPORTS)/synth_stat.txt > $@
+
+# ---- floorplan --------------------------------------------------------------
+# The core is sized from this synthesis; the plan sits beside the results.
+$(FLOW_PLAN)/outline.mk: $(FLOW_REPORTS)/cells_by_unit.txt flow/floorplan.py
+	mkdir -p $(FLOW_PLAN)
+	$(PYTHON) flow/floorplan.py --stat $(FLOW_REPORTS)/synth_stat.txt \
+		--lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef \
+		--mk $(FLOW_PLAN)/outline.mk --tcl $(FLOW_PLAN)/plan.tcl
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+# The SDC is copied in again, so a change of constraints reruns the floorplan and not synthesis.
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_PLAN)/outline.mk $(FLOOR_HOOKS)
+	cp flow/kranji_npd.sdc $(FLOW_RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+
+# ---- placement --------------------------------------------------------------
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SETTINGS)
+	$(ORFS) do-place
+
+# A trial timing repair on the placed database (ORFS's optional step), to tell logic depth from
+# buffering in the placed slack. The flow's own repair comes after the clock tree.
+place-repair: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-3_6_place_repair_timing
+
+# Placed slack at the slow corner, at the functional period and at the 144 MHz target, in the
+# functional mode and in the flow's own mode (test controls free). SLACK_ODB=3_6_place_repair_timing.odb
+# reports the trial repair instead.
+SLACK_RUNS = func_7.2338 func_6.944 flow_7.2338 flow_6.944
+SLACK_ODB ?= 3_place.odb
+
+slack:
+	for run in $(SLACK_RUNS); do \
+		SIGNOFF_MODE=$${run%_*} KRANJI_PERIOD_NS=$${run#*_} KRANJI_ODB=$(SLACK_ODB) $(ORFS) run \
+			RUN_SCRIPT=$(ROOT)/flow/report_slack.tcl RUN_LOG_NAME_STEM=slack_$${run}_$(basename $(SLACK_ODB)) > /dev/null; \
+		log=$(FLOW_LOGS)/slack_$${run}_$(basename $(SLACK_ODB)).log; \
+		$(PYTHON) flow/check_flow_log.py $$log > /dev/null || { echo "slack report $$run failed, see $$log"; exit 1; }; \
+		grep -E "^MODE|^worst slack|^tns" $$log | paste -sd ' '; \
+	done
+
+
+# ==== FLOW CHECKS ============================================================
+# The reports and checks judge the database that is there, and fail if it is missing; 'make place'
+# brings it up to date.
+
+.PHONY: flow-ci flow-ci-selftest check-floorplan check-floorplan-selftest early
+
+# Through global placement, then fail on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply.
+flow-ci: $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	for mode in flow func scan_shift; do \
+		SIGNOFF_MODE=$$mode $(ORFS) run KRANJI_ODB=3_3_place_gp.odb RUN_SCRIPT=$(ROOT)/flow/ci_checks.tcl \
+			RUN_LOG_NAME_STEM=ci_checks_$$mode > /dev/null; \
+	done
+	$(PYTHON) flow/check_flow_log.py $(addprefix $(FLOW_LOGS)/,2_1_floorplan.log 2_2_floorplan_macro.log \
+		2_4_floorplan_pdn.log 3_3_place_gp.log ci_checks_flow.log ci_checks_func.log ci_checks_scan_shift.log)
+
+# Each bad case in tests/cases/flow must make the flow-ci checks fail.
+flow-ci-selftest: $(FLOW_RESULTS)/2_floorplan.odb
+	test -f $(FLOW_RESULTS)/3_3_place_gp.odb || $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	KRANJI_ROOT=$(ROOT) bash tests/cases/flow/ci_selftest.sh $(FLOW_LOGS) $(ORFS)
+
+CHECK_ODB ?= 3_place.odb
+
+check-floorplan:
+	$(OPENROAD) -python scripts/check_floorplan.py --odb $(FLOW_RESULTS)/$(CHECK_ODB) --config flow/config.mk
+
+# Each fault planted in a copy of the placed database or of the settings must be caught.
+check-floorplan-selftest:
+	$(PYTHON) tests/cases/flow/floorplan_faults.py $(FLOW_RESULTS)/3_place.odb
+
+EARLY_ODB ?= 3_place.odb
+
+early:
+	signoff run signoff/kranji_npd.toml --early $(FLOW_WORK)/results/ihp-sg13g2/kranji_npd/base/$(EARLY_ODB) \
+		--out $(FLOW_WORK)/signoff_early
+
+
+# ==== MODEL AND BENCH ========================================================
+
+include tb/sim.mk
+
+.PHONY: model-check model-cases model-study tables-check
+
+model-check:
+	$(PYTHON) model/test_model.py
+
+# The committed cases must equal what the model writes.
+model-cases:
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code --stat tests/cases
+
+model-study:
+	$(PYTHON) model/study.py all
+
+# The generated tables must equal what their generators write.
+tables-check:
+	$(PYTHON) scripts/gen_lane_twiddle.py --check
+	$(PYTHON) scripts/gen_tracker_tables.py
+	git diff --exit-code --stat rtl/npd_cos_rom.sv
+
+
+# ==== CONTINUOUS INTEGRATION =================================================
+# The test command: the function checks of sign-off, then the flow through global placement with
+# its own checks and sign-off's early check on that database.
+
+.PHONY: ci ci-function ci-flow
+
+ci: ci-function ci-flow
+
+ci-function: model-check model-cases tables-check
+	signoff run signoff/kranji_npd.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+		--out build/signoff/ci_function
+
+ci-flow:
+	$(MAKE) flow-ci
+	$(MAKE) check-floorplan CHECK_ODB=3_3_place_gp.odb
+	$(MAKE) early EARLY_ODB=3_3_place_gp.odb

@@ -1,0 +1,209 @@
+Timing constraints
+==================
+
+The block has one clock, ``core_clk`` on port ``clk``, and two sign-off modes.
+All constraints live in ``flow/kranji_npd.sdc``, which reads the mode from
+``SIGNOFF_MODE`` (a Tcl or environment variable). The flow itself leaves the
+variable unset and runs in a third mode, ``flow``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - period
+     - ``scan_en``
+     - ``test_mode``
+     - used by
+   * - ``func``
+     - 7.2338 ns (138.24 MHz)
+     - 0
+     - 0
+     - sign-off, placed slack reports
+   * - ``scan_shift``
+     - 40 ns (25 MHz)
+     - 1
+     - 1
+     - sign-off
+   * - ``flow``
+     - 7.2338 ns
+     - free
+     - free
+     - synthesis to routing
+
+In ``flow`` mode both test controls are left free, so the shift paths are
+timed at the functional period and get hold repair along with everything
+else. Sign-off then holds them by case analysis in its own modes.
+
+The RTL is pipelined for 6.944 ns (144 MHz), which a later ECO is to reach.
+A report may pass ``KRANJI_PERIOD_NS`` to time a shorter period than the
+mode's. The SDC refuses a longer one, so a stray setting can only make timing
+harder.
+
+Clock
+-----
+
+We give the clock 0.2 ns of setup uncertainty and 0.05 ns of hold
+uncertainty, as the limits require. Before the tree is built the clock is
+ideal. After clock tree synthesis the SDC is sourced again with
+``::clock_tree_built`` set to 1 (``flow/cts.tcl``). It then propagates the
+clock and the port budgets are re-anchored on the built tree (see below).
+Timing repair runs only after that, which is why the flow sets
+``SKIP_CTS_REPAIR_TIMING = 1``.
+
+On-chip variation is covered by derates of 0.95 (early) and 1.05 (late) on
+cell and net delays. Both SRAM macros have slow and fast views, so no
+instance needs the 10% derate for typical-only views. On a full-cycle path
+the late derate costs about 0.35 ns, which is most of the difference between
+the two periods.
+
+``set_max_fanout 8`` repeats the kit's Liberty limit, so repair honours it on
+clock and data nets alike.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the registers.
+The SDC gets the clock words from ``at_mean_arrival core_clk`` (from
+``/opt/signoff/sdc.tcl``), which is ``-clock core_clk`` before the tree and adds
+a ``-reference_pin`` at the register nearest the mean once the tree exists.
+Drivers, loads and derates are set before it is called, because the mean
+depends on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - modes
+     - input delay (max / min)
+     - output delay (max / min)
+     - left inside at 7.2338 ns
+   * - ``smp_*``
+     - west
+     - all
+     - 3.1 / 0.0 ns
+     -
+     - 3.93 ns
+   * - ``rpt_ready``
+     - east
+     - all
+     - 3.5 / 0.0 ns
+     -
+     - 3.53 ns
+   * - ``rpt_*`` outputs
+     - east
+     - all
+     -
+     - 3.5 / 0.0 ns
+     - 3.53 ns
+   * - ``scan_in*``, ``scan_en``, ``test_mode``
+     - south
+     - ``scan_shift``
+     - 10 / 0.0 ns
+     -
+     - 29.8 ns
+   * - ``scan_out*``
+     - south
+     - ``scan_shift``
+     -
+     - 10 / 0.0 ns
+     - 29.8 ns
+   * - tester ports
+     - south
+     - ``func``, ``flow``
+     - 0.25 x period / 0.0
+     - 0.25 x period / 0.0
+     - 5.23 ns
+   * - ``rst_n``
+     - south
+     - all
+     - 0.0 ns, bounded as below
+     -
+     -
+
+The time left inside is the period less the budget and the setup
+uncertainty. It must hold the port buffer, the wire to the first or from the
+last register, and the register's own setup or clock-to-output time. At
+6.944 ns each figure is 0.29 ns smaller. The east outputs therefore have to
+come straight from registers placed near the east edge.
+
+The limits give the functional ports budgets only in ``func`` and the tester
+ports only in ``scan_shift``. The same ports are still timed in the other
+mode, so ``signoff/kranji_npd.toml`` adds the missing budgets: the functional
+ones again in shift, and for the tester ports in ``func`` the quarter of the
+period that 10 of 40 ns gives in shift.
+
+Inputs are driven by ``sg13g2_buf_2`` and ``clk`` by ``sg13g2_buf_8``. Every
+output carries 20 fF. The port lists are written out by interface, because
+``get_ports *`` would also catch the supply ports.
+
+Reset
+-----
+
+``rst_n`` is asynchronous at the port. ``u_reset_sync`` samples it in three
+flops without reset, so both edges reach the logic on a clock edge: the east
+registers after the second stage and all others after the third (see the
+Kranji-NPD interface, section Reset). There is no port budget for it. We give
+it a zero input delay so that its paths start on the clock, and bound them
+with ``set_max_delay -ignore_clock_latency`` of one period. Its hold check is
+cut by ``set_false_path -hold``, because the synchronizer accepts any arrival.
+In ``scan_shift`` the test-mode bypass carries ``rst_n`` to every reset pin,
+and the same bound then covers that tree (40 ns).
+
+These are the only exceptions. There is no false or multicycle path inside
+the clock.
+
+SRAM clock advance
+------------------
+
+The kit SRAMs have long clock-to-output and long input hold at the slow
+corner. The figures below are the Liberty values at the sharpest slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 256x48 slow
+     - 256x32 slow
+     - 256x48 fast
+   * - ``A_CLK`` to ``A_DOUT``
+     - 5.26 ns
+     - 5.13 ns
+     - 1.92 ns
+   * - ``A_DIN`` hold
+     - 1.08 ns
+     - 0.91 ns
+     - 0.42 ns
+   * - ``A_ADDR`` hold
+     - 0.85 ns
+     - 0.85 ns
+     - 0.34 ns
+
+With the SRAM clocked together with its registers, the read path to the
+output register has 7.2338 - 0.2 - 1.05 x 5.26 - 0.15 (setup) = 1.36 ns for
+wire, and 1.07 ns at 6.944 ns. On the input side a request register launches
+with about 0.29 ns of clock-to-output (0.95 x 0.31 ns), so ``A_DIN`` is about
+0.8 ns short of its hold at the slow corner on each of the roughly 515 data
+and address pins.
+
+We therefore plan to clock every SRAM about 0.8 ns ahead of the mean register
+arrival at the slow corner. That removes the hold shortfall at the slow corner
+without delay cells, and adds the same 0.8 ns to the read path, which then has
+about 2.2 ns. The input side loses the 0.8 ns but has ample room, because
+``A_DIN`` and ``A_ADDR`` have negative setup and ``A_MEN`` and ``A_WEN`` need
+at most 0.46 ns. At the fast corner the advance shrinks with the buffer
+delays, and the remaining hold shortfall is left to hold repair at both
+corners. The tree builder ignores pin latencies, so the advance is made after
+clock tree synthesis: ``A_CLK`` is taken off the tree, the tree is built, and
+``A_CLK`` is hung on its wrapper's gated branch at a point 0.8 ns earlier.
+
+Placed slack
+------------
+
+At placement the clock is ideal, wires are estimated and no timing repair
+has run. We judge the placement in ``func`` mode at the slow corner, at both
+periods (``make slack``). The target is no negative setup slack at 6.944 ns on
+register-to-register paths, which leaves 0.29 ns at the functional period for
+skew and detailed routing. The ``flow`` mode is reported too. Its worst
+paths are the ``scan_en`` and reset fan-out trees, which ``repair_design``
+builds for fanout alone and which timing repair after the tree resizes.

@@ -1,0 +1,220 @@
+Floorplan
+=========
+
+The floorplan follows the data flow. Samples enter on the west edge and
+reports leave on the east edge. The six coherent banks lie in two rows along
+the north and south core edges, one row for each antenna, and the
+accumulator and state memories sit in a middle row between them. The logic
+fills the two bands between the rows, with the ingest and lanes in the west,
+the tracker in the middle and the detector and report queue in the east.
+
+``flow/floorplan.py`` computes the outline and the macro places from the
+synthesis report. It writes them, with the channel keep-outs and pin slots,
+to ``outline.mk`` (read by ORFS) and ``plan.tcl`` (read by the hooks in
+``flow/``) under ``build/flow/plan/``. The hooks find the macros by query
+(``<wrapper>/u_mem``). The outline is therefore derived again from every
+synthesis, and should be frozen in a committed file once the RTL settles.
+
+Core size
+---------
+
+The core is twice as wide as it is tall, and its area is the standard-cell
+area of the synthesis (without ABC's buffers, which the floorplan removes)
+plus the macro area, over 0.52:
+
+.. math::
+
+   W = 2H, \qquad W H = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.52}
+
+The macros take 616,288 um2: eight 256x48 SRAMs of 596.48 x 118.78 um and one
+256x32 of 416.64 x 118.78 um. The plan needs at least 2,028 um of width
+(three columns, the halo and 60 um for the south-east pins), so a smaller
+synthesis raises the core to that width. Width and height are rounded up to
+the site (0.48 um) and row (3.78 um) grid. The die adds 10.08 um on the west
+and east and 11.34 um on the south and north for pin access.
+
+Scan flops, tie cells and repair buffers come on top of the area that sized
+the core, so the placed utilization is several points above 52%.
+
+The first synthesis of the complete RTL had 936,163 um2 of cells without
+buffers, which gave a core of 2,443.68 x 1,224.72 um (51.9%). After scan
+replacement and placement the utilization was 59.2%. The core is wider than
+the first estimate of 2,160 x 1,080 um because the RTL came out at about twice
+the planned cell count, and the extra width lies east of the third column.
+
+Macros
+------
+
+The SRAM pins all lie on the macro's bottom edge in the kit's LEF (Metal2,
+``y`` from 0 to 0.26 um of 118.78 um). R0 therefore faces them south and MX
+faces them north, and every macro is placed with its pins toward the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - row
+     - x from the core's west edge
+     - orientation
+     - pins face
+   * - ``u_coh_ram0``, ``u_coh_ram1``, ``u_coh_ram2``
+     - north, flush with the core edge
+     - 0, 675.84, 1351.68 um
+     - R0
+     - south
+   * - ``u_coh_ram3``, ``u_coh_ram4``, ``u_coh_ram5``
+     - south, flush with the core edge
+     - 0, 675.84, 1351.68 um
+     - MX
+     - north
+   * - ``u_acc_ram0``
+     - middle, upper
+     - 200.16 um
+     - MX
+     - north
+   * - ``u_acc_ram1``
+     - middle, lower
+     - 200.16 um
+     - R0
+     - south
+   * - ``u_state_ram``
+     - middle
+     - 1299.84 um
+     - R0
+     - south
+
+The columns are multiples of 676 um rounded to the site grid (675.84 um),
+which leaves 79.36 um channels between the macros of a row. The two
+accumulator memories sit back to back, so each lane's accumulator faces its
+own band. The tracker reaches both rows of coherent banks equally, so
+``u_state_ram`` keeps the kit orientation R0 and faces south, toward the
+clock entry and the south channels. Its interface then shares the south band
+with the tracker's bank logic and that part of the clock tree. The middle row
+is centred vertically on the row grid.
+
+Every macro has a 20 um halo. The rows inside it are cut (``flow/tapcell.tcl``),
+so the halo is a hard keep-out for cells. The kit needs no well taps. Soft
+placement blockages cover each channel between macros of a row and reach
+20 um past the halo at the channel's mouth. They keep the global placer from
+packing the channels, while buffers can still be legalized there.
+
+Pins
+----
+
+Every signal pin gets a fixed slot (``flow/pins.tcl``), so the pin placer
+never moves it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - slot
+     - layer
+   * - ``smp_*`` (39)
+     - west
+     - middle third, evenly spaced
+     - Metal3
+   * - ``rpt_*`` (67)
+     - east
+     - middle third, evenly spaced
+     - Metal3
+   * - ``clk``
+     - south
+     - middle of the channel between ``u_coh_ram4`` and ``u_coh_ram5``
+     - Metal2
+   * - ``rst_n``
+     - south
+     - 20 um west of ``clk``
+     - Metal2
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+     - south
+     - channel between ``u_coh_ram3`` and ``u_coh_ram4``
+     - Metal2
+   * - ``scan_out[7:0]``
+     - south
+     - south-east corner, east of ``u_coh_ram5``
+     - Metal2
+
+The clock channel is the south channel nearest the die centre (about 230 um
+from it, against 440 um for the other).
+
+Power grid
+----------
+
+The grid (``flow/pdn.tcl``) has four parts:
+
+- Metal1 follow-pin rails, 0.44 um wide, on every row.
+- Metal5 horizontal straps, 2.0 um wide, VDD and VSS 37.8 um apart, each net
+  every 75.6 um. They lie midway between two rails, because a 2 um strap over
+  a rail blocks that rail's via stack to TopMetal1 and leaves it floating.
+- TopMetal1 vertical straps in VDD/VSS pairs, 3.2 um wide and 4 um apart, one
+  pair every 84.48 um (an eighth of the 675.84 um column pitch). The pairs are
+  placed so that one runs down the middle of every channel, because the
+  40 um of rows between two halos would otherwise get no strap. These straps
+  extend to the die edge and are the block's supply pins.
+- Over each SRAM, Metal5 straps 2.0 um wide every 20 um that cross its Metal4
+  supply pins and join the TopMetal1 pairs. ``VDD!`` covers the bottom third
+  of the macro (the periphery) and ``VDDARRAY!`` the rest, so the 20 um pitch
+  crosses both in either orientation. ``VDDARRAY!`` and ``VDD!`` are tied to
+  ``VDD``, ``VSS!`` to ``VSS``.
+
+Nothing is drawn on TopMetal2, which stays free for the chip. Signals are
+routed on Metal2 to Metal5.
+
+``flow/pdn_check.tcl`` stops the floorplan if a supply pin is on no net or
+either grid is not in one piece. Cells that later steps add (port buffers,
+repair buffers, ties) are joined by ``global_connect`` after each of those
+steps (``flow/supplies.tcl``).
+
+Routing
+-------
+
+The platform's tracks miss the cell pin grid. We redefine Metal1 to Metal5
+with 0.48 um in x and 0.42 um in y (``flow/tracks.tcl``). Global routing
+reserves 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5
+(``flow/fastroute.tcl``), because Metal2 carries the cell pin escapes and
+crowding it slows detailed routing.
+
+Clock plan
+----------
+
+``clk`` enters in the south channel between ``u_coh_ram4`` and
+``u_coh_ram5``. The trunk runs up that channel to the middle band, from where
+the tree spreads east and west. The kit's Liberty limits fanout to 8 on clock
+nets too, so leaf clusters hold at most 8 sinks (``CTS_CLUSTER_SIZE = 8``,
+60 um diameter), and root buffers are spaced 100 um apart
+(``CTS_BUF_DISTANCE``). Each SRAM wrapper has its own clock gate, whose
+branch carries the wrapper's registers and the macro.
+
+The SRAM clocks are to arrive about 0.8 ns ahead of the register mean at the
+slow corner (see Timing constraints, section SRAM clock advance). The tree
+builder would balance them with the registers, so ``A_CLK`` is taken off the
+tree for clock tree synthesis and connected back at an earlier point of its
+wrapper's branch afterwards. After the tree, ``flow/cts.tcl`` reads the SDC
+again, so that the port budgets count from the built tree, and then repairs
+timing.
+
+Scan
+----
+
+``scan_replace`` swaps every flop for its scan twin in the floorplan step,
+before the power grid, since it fails on a database that has one
+(``flow/scan.tcl``). Until the chains are stitched, each scan flop's ``SCE``
+is on ``scan_en`` and its ``SCD`` on its own ``D``, so no pin floats and no
+endpoint is left untimed. Stitching moves ``SCD`` onto the chain; it must not
+end a chain on the first stage of ``u_reset_sync``.
+
+Checks
+------
+
+``make check-floorplan`` holds the placed database and the flow settings to
+this plan with ``scripts/check_floorplan.py``: utilization, aspect, halos and
+keep-outs, channel blockages, pin edges and slots, macro rows, orientations
+and pin sides, scan flops, and routing layers. ``make check-floorplan-selftest``
+plants one fault at a time in a copy (a wrong routing layer, a moved pin, a
+mirrored macro, a plain flop, a cell in a keep-out) and requires each to be
+caught. ``make flow-ci`` runs the flow to global placement and fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro
+or an unconnected supply, in all three modes; ``make flow-ci-selftest`` shows
+each of these failing on a bad input from ``tests/cases/flow``.

@@ -1,0 +1,10 @@
+# PORT BUDGETS AFTER THE TREE
+# Port delays count from the mean register clock arrival, which exists only once the tree is built,
+# so the SDC is read again here and repair runs after it (SKIP_CTS_REPAIR_TIMING = 1).
+set ::clock_tree_built 1
+source $::env(KRANJI_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect

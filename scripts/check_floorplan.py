@@ -1,0 +1,295 @@
+"""Hold a placed kranji_npd database and the flow settings to the floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+UTILIZATION = 0.52
+# Scan twins and repair buffers come on top of the synthesized area that sized the core.
+UTILIZATION_BAND = (-0.04, 0.08)
+ASPECT = 2.0
+HALO_UM = 20.0
+TOP_SIGNAL_LAYER = "Metal5"
+FORBIDDEN_LAYER = "TopMetal2"
+
+# Row, orientation and the edge its pins face, for each SRAM wrapper.
+MACROS = {
+    "u_coh_ram0": ("north", "R0", "south"),
+    "u_coh_ram1": ("north", "R0", "south"),
+    "u_coh_ram2": ("north", "R0", "south"),
+    "u_coh_ram3": ("south", "MX", "north"),
+    "u_coh_ram4": ("south", "MX", "north"),
+    "u_coh_ram5": ("south", "MX", "north"),
+    "u_acc_ram0": ("middle", "MX", "north"),
+    "u_acc_ram1": ("middle", "R0", "south"),
+    "u_state_ram": ("middle", "R0", "south"),
+}
+
+NON_SCAN_FLOP = re.compile(r"^sg13g2_(dfrbp|dfrbpq)_\d+$")
+SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def box(shape):
+    return (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+
+def read_settings(config):
+    """export NAME = VALUE from the config and the stage files it includes."""
+    settings = {}
+    folder = Path(config).resolve().parent
+    pending = [Path(config)]
+    while pending:
+        path = pending.pop(0)
+        for line in path.read_text().splitlines():
+            found = re.match(r"^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if found:
+                settings[found.group(1)] = found.group(2)
+            included = re.match(r"^\s*-?include\s+\$\(KRANJI_FLOW\)/(\S+)\s*$", line)
+            if included:
+                pending.append(folder / included.group(1))
+    return settings
+
+
+def check_settings(settings, config):
+    expected = {"MAX_ROUTING_LAYER": TOP_SIGNAL_LAYER, "MIN_ROUTING_LAYER": "Metal2",
+                "MACRO_PLACE_HALO": f"{HALO_UM:g} {HALO_UM:g}", "GPL_TIMING_DRIVEN": "0"}
+    for name, value in expected.items():
+        if settings.get(name) != value:
+            fail(f"setting {name} is {settings.get(name)!r} in {config}, the target is {value!r}")
+    hook = settings.get("POST_FLOORPLAN_TCL", "").replace("$(KRANJI_FLOW)", str(Path(config).resolve().parent))
+    if not hook or not Path(hook).is_file() or "scan_replace" not in Path(hook).read_text():
+        fail(f"POST_FLOORPLAN_TCL ({hook or 'unset'}) does not run scan_replace")
+
+
+def check_outline(block, macros, um):
+    core = box(block.getCoreArea())
+    width, height = core[2] - core[0], core[3] - core[1]
+    if abs(width / height - ASPECT) > 0.01:
+        fail(f"core is {width / um:.1f} x {height / um:.1f} um, aspect {width / height:.3f}, target {ASPECT}")
+
+    cell_area = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.isFiller() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+            continue
+        cell_area += master.getWidth() * master.getHeight()
+    macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros.values())
+    utilization = (cell_area + macro_area) / (width * height)
+    low, high = UTILIZATION + UTILIZATION_BAND[0], UTILIZATION + UTILIZATION_BAND[1]
+    print(f"core {width / um:.2f} x {height / um:.2f} um, utilization {100 * utilization:.1f}% "
+          f"(cells {cell_area / um ** 2:.0f} um2, macros {macro_area / um ** 2:.0f} um2)")
+    if not low <= utilization <= high:
+        fail(f"utilization {100 * utilization:.1f}% is outside {100 * low:.0f}% to {100 * high:.0f}%")
+    return core
+
+
+def pin_side(inst):
+    """The edge of the placed macro that its signal pins lie on."""
+    bbox = box(inst.getBBox())
+    ys = []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        pin = iterm.getBBox()
+        ys.append((pin.yMin() + pin.yMax()) / 2)
+    if not ys:
+        return None
+    middle = (bbox[1] + bbox[3]) / 2
+    below = sum(1 for y in ys if y < middle)
+    return "south" if below > len(ys) / 2 else "north"
+
+
+def check_macros(block, macros, core, um):
+    rows = [box(row.getBBox()) for row in block.getRows()]
+    halo = round(HALO_UM * um)
+    cells = [(inst.getName(), box(inst.getBBox())) for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and inst.isPlaced()]
+    for wrapper, (row, orient, facing) in MACROS.items():
+        inst = macros.get(wrapper)
+        if inst is None:
+            fail(f"no macro {wrapper}/u_mem")
+            continue
+        bbox = box(inst.getBBox())
+        if inst.getOrient() != orient:
+            fail(f"{wrapper} is {inst.getOrient()}, planned {orient}")
+        side = pin_side(inst)
+        if side != facing:
+            fail(f"{wrapper} pins face {side}, the target is {facing}")
+        if row == "north" and bbox[3] != core[3]:
+            fail(f"{wrapper} is not flush with the north core edge")
+        if row == "south" and bbox[1] != core[1]:
+            fail(f"{wrapper} is not flush with the south core edge")
+        if not inst.isFixed():
+            fail(f"{wrapper} is not fixed")
+
+        found = inst.getHalo()
+        if found is None or min(box(found)) < halo:
+            fail(f"{wrapper} has no {HALO_UM:g} um halo")
+        keep_out = (bbox[0] - halo + 1, bbox[1] - halo + 1, bbox[2] + halo - 1, bbox[3] + halo - 1)
+        if any(overlaps(keep_out, row_box) for row_box in rows):
+            fail(f"rows reach into the keep-out of {wrapper}")
+        intruders = [name for name, cell in cells if overlaps(keep_out, cell)]
+        if intruders:
+            fail(f"{len(intruders)} cells inside the keep-out of {wrapper}, e.g. {intruders[0]}")
+
+    pair = [macros.get("u_acc_ram0"), macros.get("u_acc_ram1")]
+    if all(pair) and pair[0].getBBox().yMin() != pair[1].getBBox().yMax():
+        fail("u_acc_ram0 does not sit back to back on u_acc_ram1")
+    middle = (core[1] + core[3]) / 2
+    for wrapper in ("u_acc_ram0", "u_state_ram"):
+        inst = macros.get(wrapper)
+        if inst is None:
+            continue
+        bbox = box(inst.getBBox())
+        centre = bbox[1] if wrapper == "u_acc_ram0" else (bbox[1] + bbox[3]) / 2
+        if abs(centre - middle) > 4 * um:
+            fail(f"{wrapper} is not centred vertically ({(centre - middle) / um:+.1f} um)")
+
+
+def check_channels(block, macros):
+    soft = [box(blockage.getBBox()) for blockage in block.getBlockages() if blockage.isSoft()]
+    for left, right in (("u_coh_ram0", "u_coh_ram1"), ("u_coh_ram1", "u_coh_ram2"),
+                        ("u_coh_ram3", "u_coh_ram4"), ("u_coh_ram4", "u_coh_ram5")):
+        if left not in macros or right not in macros:
+            continue
+        a, b = box(macros[left].getBBox()), box(macros[right].getBBox())
+        channel = (a[2], a[1], b[0], a[3])
+        if not any(overlaps(channel, blockage) for blockage in soft):
+            fail(f"no soft blockage in the channel between {left} and {right}")
+
+
+def check_pins(block, macros, um):
+    die = box(block.getDieArea())
+    third = (die[3] - die[1]) / 3
+    south_slots = []
+    for left, right in (("u_coh_ram3", "u_coh_ram4"), ("u_coh_ram4", "u_coh_ram5")):
+        if left in macros and right in macros:
+            south_slots.append((macros[left].getBBox().xMax(), macros[right].getBBox().xMin()))
+    if "u_coh_ram5" in macros:
+        south_slots.append((macros["u_coh_ram5"].getBBox().xMax(), die[2]))
+    clock_slot = south_slots[1] if len(south_slots) > 1 else None
+
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            for pin in term.getBPins():
+                for shape in pin.getBoxes():
+                    if shape.getTechLayer().getName() == FORBIDDEN_LAYER:
+                        fail(f"supply pin {term.getName()} uses {FORBIDDEN_LAYER}")
+            continue
+        name = term.getName()
+        pins = term.getBPins()
+        if not pins:
+            fail(f"pin {name} is not placed")
+            continue
+        shape = pins[0].getBoxes()[0]
+        layer = shape.getTechLayer()
+        x, y = (shape.xMin() + shape.xMax()) / 2, (shape.yMin() + shape.yMax()) / 2
+        edge = ("west" if shape.xMin() == die[0] else "east" if shape.xMax() == die[2]
+                else "south" if shape.yMin() == die[1] else "north" if shape.yMax() == die[3] else "inside")
+        if layer.getRoutingLevel() > block.getTech().findLayer(TOP_SIGNAL_LAYER).getRoutingLevel():
+            fail(f"pin {name} is on {layer.getName()}, above {TOP_SIGNAL_LAYER}")
+
+        if name.startswith(("smp_", "rpt_")):
+            wanted = "west" if name.startswith("smp_") else "east"
+            if edge != wanted:
+                fail(f"pin {name} is on the {edge} edge, the target is {wanted}")
+            elif not die[1] + third <= y <= die[3] - third:
+                fail(f"pin {name} is outside the middle third of the {wanted} edge")
+        elif name == "clk" or name == "rst_n" or name == "test_mode" or name.startswith("scan_"):
+            if edge != "south":
+                fail(f"pin {name} is on the {edge} edge, the target is south")
+            elif name == "clk" and not (clock_slot and clock_slot[0] < x < clock_slot[1]):
+                fail("pin clk is not in the south channel between u_coh_ram4 and u_coh_ram5")
+            elif not any(low < x < high for low, high in south_slots):
+                fail(f"pin {name} is not in a south channel or the south-east corner")
+        else:
+            fail(f"pin {name} has no target edge")
+
+
+def check_scan(block):
+    plain = [inst.getName() for inst in block.getInsts() if NON_SCAN_FLOP.match(inst.getMaster().getName())]
+    scan = sum(1 for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName()))
+    print(f"scan flops {scan}, plain flops {len(plain)}")
+    if plain:
+        fail(f"{len(plain)} flops are not scan-capable, e.g. {plain[0]}")
+    if not scan:
+        fail("no scan flops: scan_replace has not run")
+
+
+def check_layers(block):
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if not shape.isVia() and shape.getTechLayer().getName() == FORBIDDEN_LAYER:
+                    fail(f"net {net.getName()} has a shape on {FORBIDDEN_LAYER}")
+                    return
+        wire = net.getWire()
+        if wire is not None and net.getSigType() not in ("POWER", "GROUND"):
+            decoder = odb.dbWireDecoder()
+            decoder.begin(wire)
+            while True:
+                kind = decoder.next()
+                if kind == odb.dbWireDecoder.END_DECODE:
+                    break
+                layer = decoder.getLayer()
+                if layer is not None and layer.getRoutingLevel() > 5:
+                    fail(f"signal net {net.getName()} is routed on {layer.getName()}")
+                    return
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--odb", required=True, help="placed database")
+    parser.add_argument("--config", default="flow/config.mk", help="flow settings")
+    args = parser.parse_args()
+
+    for path in (args.odb, args.config):
+        if not Path(path).is_file():
+            print(f"FAIL cannot read {path}")
+            return 1
+    check_settings(read_settings(args.config), args.config)
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    if db.getChip() is None:
+        print(f"FAIL {args.odb} holds no design")
+        return 1
+    block = db.getChip().getBlock()
+    um = db.getTech().getDbUnitsPerMicron()
+
+    macros = {}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            found = re.match(r"^(u_\w+)/u_mem$", inst.getName())
+            if not found or found.group(1) not in MACROS:
+                fail(f"macro {inst.getName()} is not in the floorplan targets")
+                continue
+            macros[found.group(1)] = inst
+
+    core = check_outline(block, macros, um)
+    check_macros(block, macros, core, um)
+    check_channels(block, macros)
+    check_pins(block, macros, um)
+    check_scan(block)
+    check_layers(block)
+
+    print(f"check_floorplan: {len(failures)} failures")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,66 @@
+include = "signoff/kranji_npd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/kranji_npd/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/kranji_npd/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/kranji_npd/base/6_final.gds"
+
+# MODES
+# One SDC for both; it takes the mode from SIGNOFF_MODE.
+[[mode]]
+name = "func"
+sdc = ["flow/kranji_npd.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["flow/kranji_npd.sdc"]
+
+# PORT BUDGETS IN THE OTHER MODE
+# The specification budgets the functional ports in func and the tester ports in scan_shift. The
+# same ports are timed in the other mode too, with the functional budgets in shift and a quarter
+# of the period (the shift ratio, 10 of 40 ns) for the tester ports in func.
+[[timing.port]]
+name = ["smp_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["rpt_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops at the floorplan and chained after placement; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+stages = 2
+modes = ["func"]
+reason = "rst_n is asynchronous at the port; u_reset_sync samples both edges, and its second stage feeds the east registers and the third stage"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["scan_shift"]
+reason = "test_mode bypasses u_reset_sync, so the tester's rst_n reaches the register resets directly and is held steady while it shifts"

@@ -165,7 +165,7 @@ tables-check:
 
 # ==== CONTINUOUS INTEGRATION =================================================
 # The test command: the function checks of sign-off, then the flow through global placement with
-# its own checks and sign-off's early check on that database.
+# its own checks, detailed placement, the floorplan check and sign-off's early check.
 
 .PHONY: ci ci-function ci-flow
 
@@ -175,7 +175,9 @@ ci-function: model-check model-cases tables-check
 	signoff run signoff/kranji_npd.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 		--out build/signoff/ci_function
 
+# The keep-outs hold only after legalization, so the floorplan check reads the detailed placement.
 ci-flow:
 	$(MAKE) flow-ci
-	$(MAKE) check-floorplan CHECK_ODB=3_3_place_gp.odb
-	$(MAKE) early EARLY_ODB=3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place
+	$(MAKE) check-floorplan
+	$(MAKE) early

@@ -210,6 +210,8 @@ Where requests meet
      - the old period completes normally (detections and end record); the new period starts with this word
    * - ``smp_group`` before the running group has ended
      - the group ends and is drained with the samples it holds
+   * - group starts less than 1,200 cycles apart
+     - outside the interface: the drains of such groups can queue behind each other, and a third request while two wait is lost (an assertion reports it in simulation)
    * - a word to be integrated while the lanes are busy or a drain runs
      - dropped; the period's end record shows an overrun
    * - detections with 15 queue entries in use

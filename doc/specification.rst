@@ -269,7 +269,7 @@ Angle
 * The result is ``wrap12((z + 8) >> 4)``.
 
 ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1`` are
-``round(atan(2^-i) 65536 / (2 pi))``. Inputs reach 26 bits, so 28-bit
+``round(atan(2^-i) 65536 / (2 pi))``. Inputs reach 27 bits, so 28-bit
 registers hold every step exactly.
 
 Detector
@@ -383,10 +383,13 @@ port:
      - write back a candidate issued earlier (same bank)
      - read another hop (``h = 3`` only)
 
-The third extra read of a repetition end takes slot 1 of frame ``n + 1``, in
-which the banks of candidate ``n`` are otherwise idle. Every candidate's
-results are written back a fixed number of frames after its issue, in the
-same bank and state slot. 192 candidates issue in 768 cycles, and the pipeline
+The extra reads of a repetition end fetch hop 0 in slot 1 and hop 1 in slot 3
+of frame ``n``, and hop 2 in slot 1 of frame ``n + 1``, in which the banks of
+candidate ``n`` are otherwise idle. In the final group the four sums of the
+candidate are read once more, in slots 0 to 3 of frame ``n + 11``, for the
+detector, so that they need not be carried through the pipeline. Every
+candidate's coherent sums are written back 6 frames after its issue and its
+state word 12 frames after, in slot 2. 192 candidates issue in 768 cycles, and the pipeline
 must not exceed 128 cycles, so a drain takes at most 896 cycles. The next
 group's cyclic prefix (at least 16 sample times, 9,216 cycles) leaves the
 accumulators untouched until the drain has read them.
@@ -395,7 +398,8 @@ Detector and reports
 ~~~~~~~~~~~~~~~~~~~~
 
 In the final group the detector takes one candidate every four cycles from
-the tracker and computes the eight squares with four squarers. Its pipeline is
+the tracker and computes the 16 squares of its eight sums with four squarers
+in four cycles. Its pipeline is
 at most 64 cycles. The report queue and east register add at most 8.
 
 Latency budget

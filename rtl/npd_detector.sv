@@ -40,23 +40,41 @@ module npd_detector (
     .gclk    (gclk)
   );
 
-  // The square is taken from the ones' complement m as m^2 + s (2m + 1), s being the sign,
-  // which keeps the negation out of the adder tree.
-  function automatic logic [30:0] square(input logic [15:0] value);
-    logic [14:0] folded;
-    logic [30:0] rows [16];
-    folded = value[14:0] ^ {15{value[15]}};
-    for (int i = 0; i < 15; i++) begin
-      rows[i] = {31{folded[i]}} & (31'({folded >> (i + 1), 2'b01}) << (2 * i));
-    end
-    rows[15] = {31{value[15]}} & 31'({folded, 1'b1});
-    return rows[0] + rows[1] + rows[2] + rows[3] + rows[4] + rows[5] + rows[6] + rows[7]
-         + rows[8] + rows[9] + rows[10] + rows[11] + rows[12] + rows[13] + rows[14] + rows[15];
-  endfunction
-
   function automatic logic [69:0] add_three(input logic [34:0] a, input logic [34:0] b,
                                             input logic [34:0] c);
     return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  // The square is taken from the ones' complement m as m^2 + s (2m + 1), s being the sign,
+  // which keeps the negation out of the adder tree. It is left as a carry-save pair, exact
+  // modulo 2^35 like the energy sum it joins.
+  function automatic logic [69:0] square(input logic [15:0] value);
+    logic [14:0] folded;
+    logic [34:0] rows [16];
+    logic [69:0] level;
+    int          count;
+    int          next;
+    folded = value[14:0] ^ {15{value[15]}};
+    for (int i = 0; i < 15; i++) begin
+      rows[i] = {35{folded[i]}} & (35'({folded >> (i + 1), 2'b01}) << (2 * i));
+    end
+    rows[15] = {35{value[15]}} & 35'({folded, 1'b1});
+    count = 16;
+    while (count > 2) begin
+      next = 0;
+      for (int r = 0; r + 2 < count; r += 3) begin
+        level        = add_three(rows[r], rows[r+1], rows[r+2]);
+        rows[next]   = level[69:35];
+        rows[next+1] = level[34:0];
+        next += 2;
+      end
+      for (int r = count - count % 3; r < count; r++) begin
+        rows[next] = rows[r];
+        next += 1;
+      end
+      count = next;
+    end
+    return {rows[0], rows[1]};
   endfunction
 
   // PHASE
@@ -76,14 +94,23 @@ module npd_detector (
   end
 
   // ENERGY
-  // The squares are summed in carry-save form, and the final add is split at bit 18.
+  // The squares are summed in carry-save form, and the final add is split at bit 18. The loop
+  // runs on its own copy of the sum, cleared as it is written for the next candidate, so the
+  // clear stays out of the adder tree.
   logic [63:0] hop_sums;
   logic [63:0] hop_sums_q;
-  logic [30:0] squares [4];
+  logic [69:0] squares [4];
   logic [34:0] energy_sum;
   logic [34:0] energy_carry;
+  logic [69:0] energy_next;
+  logic [34:0] loop_sum;
+  logic [34:0] loop_carry;
   logic [69:0] rows_first;
   logic [69:0] rows_second;
+  logic [69:0] rows_third;
+  logic [69:0] rows_fourth;
+  logic [69:0] rows_fifth;
+  logic [69:0] rows_sixth;
   logic [69:0] rows_next;
   logic [18:0] low_total;
   logic [16:0] energy_low;
@@ -99,10 +126,15 @@ module npd_detector (
     end
   end
 
-  assign rows_first  = add_three(stage[1] ? 35'd0 : energy_sum, stage[1] ? 35'd0 : energy_carry,
-                                 35'(squares[0]));
-  assign rows_second = add_three(35'(squares[1]), 35'(squares[2]), 35'(squares[3]));
-  assign rows_next   = add_three(rows_first[69:35], rows_first[34:0], rows_second[69:35]);
+  // ten rows to two
+  assign rows_first  = add_three(loop_sum, loop_carry, squares[0][69:35]);
+  assign rows_second = add_three(squares[0][34:0], squares[1][69:35], squares[1][34:0]);
+  assign rows_third  = add_three(squares[2][69:35], squares[2][34:0], squares[3][69:35]);
+  assign rows_fourth = add_three(rows_first[69:35], rows_first[34:0], rows_second[69:35]);
+  assign rows_fifth  = add_three(rows_second[34:0], rows_third[69:35], rows_third[34:0]);
+  assign rows_sixth  = add_three(rows_fourth[69:35], rows_fourth[34:0], rows_fifth[69:35]);
+  assign rows_next   = add_three(rows_sixth[69:35], rows_sixth[34:0], rows_fifth[34:0]);
+  assign energy_next = add_three(rows_next[69:35], rows_next[34:0], squares[3][34:0]);
   assign low_total   = {1'b0, energy_sum[17:0]} + {1'b0, energy_carry[17:0]};
   assign energy_high = energy_high_sum + energy_high_carry + 17'(energy_low[16]);
 
@@ -114,6 +146,8 @@ module npd_detector (
       end
       energy_sum        <= '0;
       energy_carry      <= '0;
+      loop_sum          <= '0;
+      loop_carry        <= '0;
       energy_low        <= '0;
       energy_high_sum   <= '0;
       energy_high_carry <= '0;
@@ -123,7 +157,8 @@ module npd_detector (
       for (int k = 0; k < 4; k++) begin
         squares[k] <= square(hop_sums_q[16*k +: 16]);
       end
-      {energy_sum, energy_carry} <= add_three(rows_next[69:35], rows_next[34:0], rows_second[34:0]);
+      {energy_sum, energy_carry} <= energy_next;
+      {loop_sum, loop_carry}     <= stage[0] ? 70'd0 : energy_next;
       energy_low        <= low_total[18:2];
       energy_high_sum   <= energy_sum[34:18];
       energy_high_carry <= energy_carry[34:18];

@@ -84,6 +84,7 @@ module npd_ingest (
   logic [3:0]  word_tag;
   logic        word_group;
   logic        word_period;
+  logic        word_start;   // stream 0 word with the period flag
   logic [15:0] word_i;
   logic [15:0] word_q;
 
@@ -93,11 +94,13 @@ module npd_ingest (
       word_tag    <= 4'd0;
       word_group  <= 1'b0;
       word_period <= 1'b0;
+      word_start  <= 1'b0;
     end else begin
       word_valid  <= smp_valid;
       word_tag    <= smp_tag;
       word_group  <= smp_group;
       word_period <= smp_period;
+      word_start  <= smp_valid && smp_tag == 4'd0 && smp_period;
     end
   end
 
@@ -196,7 +199,7 @@ module npd_ingest (
   logic              group_end;
 
   assign final_group   = group_index == last_index;
-  assign start_period  = is_stream0 && word_period && committed;
+  assign start_period  = word_start && committed;
   assign close_period  = start_period && running;
   assign group_marker  = is_stream0 && word_group && running && !start_period;
   assign end_by_marker = group_marker && group_open;

@@ -63,9 +63,8 @@ module npd_lane #(
   logic signed [21:0]  part_a_low;
   logic signed [21:0]  part_b_high;
   logic signed [21:0]  part_b_low;
-  logic signed [27:0]  product_a;
-  logic signed [27:0]  product_b;
-  logic signed [27:0]  product_sum;
+  logic [27:0]         flip;
+  logic [27:0]         product_sum;
   logic signed [15:0]  term;
   logic signed [24:0]  total_i;
   logic signed [24:0]  total_q;
@@ -143,19 +142,24 @@ module npd_lane #(
 
   // MULTIPLY
   // Each 12-bit twiddle is split into a signed upper and an unsigned lower half, one half-product each.
+  // The b half-products of an odd step are stored as ones' complements. The sum adds back 1
+  // for each and 63 for the low bits of the shifted upper half, with the rounding constant
+  // in the same row, so one carry-save sum ends in a single adder.
+  assign flip = {28{next_step[0]}};
+
   always_ff @(posedge gclk) begin
     part_a_high <= operand_a * signed'(cosine_q[11:6]);
     part_a_low  <= operand_a * signed'({1'b0, cosine_q[5:0]});
-    part_b_high <= operand_b * signed'(sine_q[11:6]);
-    part_b_low  <= operand_b * signed'({1'b0, sine_q[5:0]});
+    part_b_high <= 22'(operand_b * signed'(sine_q[11:6])) ^ flip[21:0];
+    part_b_low  <= 22'(operand_b * signed'({1'b0, sine_q[5:0]})) ^ flip[21:0];
   end
 
-  assign product_a   = (28'(part_a_high) <<< 6) + 28'(part_a_low);
-  assign product_b   = (28'(part_b_high) <<< 6) + 28'(part_b_low);
-  assign product_sum = step[0] ? product_a - product_b : product_a + product_b;
+  assign product_sum = (28'(part_a_high) << 6) + 28'(part_a_low)
+                     + (28'(part_b_high) << 6) + 28'(part_b_low)
+                     + {16'd0, 1'b1, 4'd0, step[0], 5'd0, step[0]};
 
   always_ff @(posedge gclk) begin
-    term <= 16'((product_sum + 28'sd2048) >>> 12);
+    term <= product_sum[27:12];
   end
 
   // ACCUMULATE

@@ -52,6 +52,12 @@ module npd_report (
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  count;
+  logic [4:0]  count_next;
+  logic [3:0]  write_next;
+  logic        room;                 // count < 15
+  logic        full;                 // count == 16
+  logic [15:0] write_hot;            // write_pointer, one-hot
+  logic [15:0] newest_hot;           // write_pointer - 1, one-hot
   logic [7:0]  queued;
   logic [7:0]  dropped;
 
@@ -86,24 +92,30 @@ module npd_report (
   logic        merge_record;
   logic        push;
   logic        write;
-  logic [3:0]  write_index;
+  logic [15:0] write_select;
   report_t     write_entry;
   logic        pop;
 
-  assign push_detection = rq_valid && count < 5'd15;
+  assign push_detection = rq_valid && room;
   assign drop_detection = rq_valid && !push_detection;
-  assign push_record    = rq_end && count != 5'd16;
-  assign merge_record   = rq_end && count == 5'd16;
+  assign push_record    = rq_end && !full;
+  assign merge_record   = rq_end && full;
   assign push           = push_detection || push_record;
   assign write          = push || merge_record;
-  assign write_index    = merge_record ? write_pointer - 4'd1 : write_pointer;
+  assign write_select   = ({16{push}} & write_hot) | ({16{merge_record}} & newest_hot);
   assign write_entry    = merge_record ? merged : rq_end ? record : detection;
   assign pop            = count != 5'd0 && (!rpt_valid || rpt_ready);
+  assign count_next     = count + 5'(push) - 5'(pop);
+  assign write_next     = write_pointer + 4'(push);
 
   always_ff @(posedge clk) begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (write_select[k]) begin
+        entries[k] <= write_entry;
+      end
+    end
     if (write) begin
-      entries[write_index] <= write_entry;
-      tail                 <= write_entry;
+      tail <= write_entry;
     end
   end
 
@@ -112,10 +124,18 @@ module npd_report (
       write_pointer <= 4'd0;
       read_pointer  <= 4'd0;
       count         <= 5'd0;
+      room          <= 1'b1;
+      full          <= 1'b0;
+      write_hot     <= 16'h0001;
+      newest_hot    <= 16'h8000;
     end else begin
-      write_pointer <= write_pointer + 4'(push);
+      write_pointer <= write_next;
       read_pointer  <= read_pointer + 4'(pop);
-      count         <= count + 5'(push) - 5'(pop);
+      count         <= count_next;
+      room          <= count_next < 5'd15;
+      full          <= count_next == 5'd16;
+      write_hot     <= 16'(1) << write_next;
+      newest_hot    <= 16'(1) << 4'(write_next - 4'd1);
     end
   end
 
@@ -134,9 +154,18 @@ module npd_report (
   end
 
   // EAST OUTPUT REGISTER
+  // Both outcomes of rpt_ready are formed from registers, and the late port only picks one.
   report_t head;
+  report_t shown;
+  report_t shown_ready;
+  report_t shown_waiting;
+  logic    nonempty;
 
-  assign head = entries[read_pointer];
+  assign head          = entries[read_pointer];
+  assign nonempty      = count != 5'd0;
+  assign shown         = {rpt_last, rpt_beam, rpt_tone, rpt_toa, rpt_freq, rpt_metric};
+  assign shown_ready   = nonempty ? head : shown;
+  assign shown_waiting = (nonempty && !rpt_valid) ? head : shown;
 
   always_ff @(posedge clk or negedge east_rst_n) begin
     if (!east_rst_n) begin
@@ -147,16 +176,12 @@ module npd_report (
       rpt_toa    <= 12'd0;
       rpt_freq   <= 12'd0;
       rpt_metric <= 32'd0;
-    end else if (pop) begin
-      rpt_valid  <= 1'b1;
-      rpt_last   <= head.last;
-      rpt_beam   <= head.beam;
-      rpt_tone   <= head.tone;
-      rpt_toa    <= head.toa;
-      rpt_freq   <= head.freq;
-      rpt_metric <= head.metric;
     end else if (rpt_ready) begin
-      rpt_valid <= 1'b0;
+      rpt_valid <= nonempty;
+      {rpt_last, rpt_beam, rpt_tone, rpt_toa, rpt_freq, rpt_metric} <= shown_ready;
+    end else begin
+      rpt_valid <= rpt_valid || nonempty;
+      {rpt_last, rpt_beam, rpt_tone, rpt_toa, rpt_freq, rpt_metric} <= shown_waiting;
     end
   end
 

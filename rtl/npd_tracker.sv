@@ -171,6 +171,7 @@ module npd_tracker (
   // CONTROL
   logic       busy;
   logic       take;
+  logic       idle;
   logic       finish;
   logic       det_on;
   logic       mem_on;
@@ -178,9 +179,12 @@ module npd_tracker (
   logic [3:0] clk_slot;
   logic [9:0] cycle;
   logic [1:0] slot;
+  logic [3:0] slot_hot;      // slot, decoded a cycle ahead
+  logic       error_negate;  // !slot[0], registered
   logic [7:0] frame;
 
   assign take      = req_valid && !busy;
+  assign idle      = !busy;
   assign req_ready = !busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -223,6 +227,8 @@ module npd_tracker (
   end
 
   // SEQUENCE
+  // The gate runs gclk in an idle cycle only for a waiting request, so the registers on gclk
+  // start a sequence on idle alone, which keeps req_valid out of their enables.
   logic        cfg_close;
   logic        cfg_final;
   logic [6:0]  cfg_rep;
@@ -238,6 +244,8 @@ module npd_tracker (
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       cycle         <= '0;
+      slot_hot      <= 4'b0001;
+      error_negate  <= 1'b1;
       cfg_close     <= 1'b0;
       cfg_final     <= 1'b0;
       cfg_rep       <= '0;
@@ -250,8 +258,10 @@ module npd_tracker (
       cfg_offset    <= '0;
       cfg_overrun   <= 1'b0;
       cfg_tone      <= '0;
-    end else if (take) begin
+    end else if (idle) begin
       cycle         <= '0;
+      slot_hot      <= 4'b0001;
+      error_negate  <= 1'b1;
       cfg_close     <= req_close;
       cfg_final     <= req_final && !req_close;
       cfg_rep       <= req_rep;
@@ -265,7 +275,9 @@ module npd_tracker (
       cfg_overrun   <= req_overrun;
       cfg_tone      <= req_tone_cycles;
     end else begin
-      cycle <= cycle + 10'd1;
+      cycle        <= cycle + 10'd1;
+      slot_hot     <= {slot_hot[2:0], slot_hot[3]};
+      error_negate <= slot[0];
     end
   end
 
@@ -320,7 +332,7 @@ module npd_tracker (
       coh_write_id   <= '0;
       reread_id      <= '0;
       state_write_id <= '0;
-    end else if (take) begin
+    end else if (idle) begin
       issue_id       <= '0;
       coh_write_id   <= '0;
       reread_id      <= '0;
@@ -799,24 +811,19 @@ module npd_tracker (
       z_stream           <= '0;
       z_bits             <= '0;
     end else begin
-      case (slot)
-        2'd0: begin
-          operand_c <= signed'(y0_t8[47:24]);
-          operand_s <= 25'(signed'(y0_t8[23:0]));
-        end
-        2'd1: begin
-          operand_c <= signed'(y0_t8[23:0]);
-          operand_s <= -25'(signed'(y0_t8[47:24]));
-        end
-        2'd2: begin
-          operand_c <= signed'(y1_t9[47:24]);
-          operand_s <= 25'(signed'(y1_t9[23:0]));
-        end
-        default: begin
-          operand_c <= signed'(y1_t9[23:0]);
-          operand_s <= -25'(signed'(y1_t9[47:24]));
-        end
-      endcase
+      if (slot_hot[0]) begin
+        operand_c <= signed'(y0_t8[47:24]);
+        operand_s <= 25'(signed'(y0_t8[23:0]));
+      end else if (slot_hot[1]) begin
+        operand_c <= signed'(y0_t8[23:0]);
+        operand_s <= -25'(signed'(y0_t8[47:24]));
+      end else if (slot_hot[2]) begin
+        operand_c <= signed'(y1_t9[47:24]);
+        operand_s <= 25'(signed'(y1_t9[23:0]));
+      end else begin
+        operand_c <= signed'(y1_t9[23:0]);
+        operand_s <= -25'(signed'(y1_t9[47:24]));
+      end
       cos_sum_q          <= cos_sum;
       cos_carry_q        <= cos_carry;
       sin_sum_q          <= sin_sum;
@@ -825,7 +832,7 @@ module npd_tracker (
       rotated_high_sum   <= rotated_rows[71:54];
       rotated_high_carry <= rotated_rows[35:18];
       z_stream           <= z_value;
-      z_bits             <= ((slot == 2'd0) ? 13'd0 : z_bits) | magnitude_top(z_stream);
+      z_bits             <= (slot_hot[0] ? 13'd0 : z_bits) | magnitude_top(z_stream);
     end
   end
 
@@ -885,12 +892,8 @@ module npd_tracker (
       sum_pick <= '0;
     end else begin
       z_scaled <= signed'(z_stream) >>> cfg_log2r;
-      case (slot)
-        2'd0:    sum_pick <= sums_t12[47:24];
-        2'd1:    sum_pick <= sums_t12[23:0];
-        2'd2:    sum_pick <= sums_t12[95:72];
-        default: sum_pick <= sums_t12[71:48];
-      endcase
+      sum_pick <= ({24{slot_hot[0]}} & sums_t12[47:24]) | ({24{slot_hot[1]}} & sums_t12[23:0])
+                | ({24{slot_hot[2]}} & sums_t12[95:72]) | ({24{slot_hot[3]}} & sums_t12[71:48]);
     end
   end
 
@@ -948,20 +951,10 @@ module npd_tracker (
   logic [95:0] hop2_t15;
   logic [95:0] hop2_t19;
 
-  always_comb begin
-    case (slot)
-      2'd0:    bits_source = sums_t4;
-      2'd1:    bits_source = hop1_t8;
-      2'd2:    bits_source = hop0_t6;
-      default: bits_source = hop2_t11;
-    endcase
-    case (slot)
-      2'd2:    sum_bits = magnitude_top(s0_re);
-      2'd3:    sum_bits = magnitude_top(s0_im);
-      2'd0:    sum_bits = magnitude_top(s1_re);
-      default: sum_bits = magnitude_top(s1_im);
-    endcase
-  end
+  assign bits_source = ({96{slot_hot[0]}} & sums_t4) | ({96{slot_hot[1]}} & hop1_t8)
+                     | ({96{slot_hot[2]}} & hop0_t6) | ({96{slot_hot[3]}} & hop2_t11);
+  assign sum_bits    = ({13{slot_hot[2]}} & magnitude_top(s0_re)) | ({13{slot_hot[3]}} & magnitude_top(s0_im))
+                     | ({13{slot_hot[0]}} & magnitude_top(s1_re)) | ({13{slot_hot[1]}} & magnitude_top(s1_im));
 
   assign bits_found = ored_magnitudes(bits_source);
 
@@ -1001,7 +994,7 @@ module npd_tracker (
     if (!rst_n) begin
       all_bits <= '0;
     end else begin
-      all_bits <= ((slot == 2'd2) ? hop_bits_t12 : all_bits) | sum_bits;
+      all_bits <= (slot_hot[2] ? hop_bits_t12 : all_bits) | sum_bits;
     end
   end
 
@@ -1043,19 +1036,15 @@ module npd_tracker (
       error_x <= '0;
       error_y <= '0;
     end else begin
-      case (slot)
-        2'd0: begin
-          error_x <= shift_pair({z1_re, z1_im, z0_re, z0_im}, norm_shift(z_bits));
-          error_y <= s_norm_t16[23:0];
-        end
-        2'd2: begin
-          error_x <= {error_x[47:24], error_x[47:24]};
-          error_y <= s_norm_t16[47:24];
-        end
-        default: begin
-          error_x <= {error_x[47:24], error_x[11:0], error_x[23:12]};
-        end
-      endcase
+      if (slot_hot[0]) begin
+        error_x <= shift_pair({z1_re, z1_im, z0_re, z0_im}, norm_shift(z_bits));
+        error_y <= s_norm_t16[23:0];
+      end else if (slot_hot[2]) begin
+        error_x <= {error_x[47:24], error_x[47:24]};
+        error_y <= s_norm_t16[47:24];
+      end else begin
+        error_x <= {error_x[47:24], error_x[11:0], error_x[23:12]};
+      end
     end
   end
 
@@ -1071,7 +1060,7 @@ module npd_tracker (
     .negate1 (1'b0),
     .a2      (signed'(error_x[11:0])),
     .b2      (signed'(error_y[11:0])),
-    .negate2 (!slot[0]),
+    .negate2 (error_negate),
     .sum     (error_sum),
     .carry   (error_carry)
   );
@@ -1084,12 +1073,18 @@ module npd_tracker (
       error_im  <= '0;
     end else begin
       error_dot <= {error_sum, error_carry};
-      case (slot)
-        2'd2:    error_re <= error_dot;
-        2'd0:    error_re <= compress_narrow(error_re, error_dot);
-        2'd3:    error_im <= error_dot;
-        default: error_im <= compress_narrow(error_im, error_dot);
-      endcase
+      if (slot_hot[2]) begin
+        error_re <= error_dot;
+      end
+      if (slot_hot[0]) begin
+        error_re <= compress_narrow(error_re, error_dot);
+      end
+      if (slot_hot[3]) begin
+        error_im <= error_dot;
+      end
+      if (slot_hot[1]) begin
+        error_im <= compress_narrow(error_im, error_dot);
+      end
     end
   end
 
@@ -1165,7 +1160,7 @@ module npd_tracker (
       rise_queue <= '0;
       wide_head  <= '0;
       wide_tail  <= '0;
-    end else if (slot == 2'd3) begin
+    end else if (slot_hot[3]) begin
       pair_queue[0] <= {hop_norm[1][23:0], hop_norm[0][23:0]};
       pair_queue[1] <= {hop_norm[1][47:24], hop_norm[0][47:24]};
       pair_queue[2] <= {hop_norm[3][23:0], hop_norm[2][23:0]};
@@ -1201,7 +1196,7 @@ module npd_tracker (
   logic [26:0] wide_carry;
   logic        wide_imag;
 
-  assign wide_imag = slot[1];
+  assign wide_imag = slot_hot[2] | slot_hot[3];
 
   npd_dot_cs #(
     .WA1 (12),
@@ -1275,8 +1270,8 @@ module npd_tracker (
       step_re_dot <= {step_re_sum, step_re_carry};
       step_im_dot <= {step_im_sum, step_im_carry};
       wide_dot    <= {wide_sum, wide_carry};
-      step_re     <= compress_narrow((slot == 2'd1) ? 54'd0 : step_re, step_re_dot);
-      step_im     <= compress_narrow((slot == 2'd1) ? 54'd0 : step_im, step_im_dot);
+      step_re     <= compress_narrow(slot_hot[1] ? 54'd0 : step_re, step_re_dot);
+      step_im     <= compress_narrow(slot_hot[1] ? 54'd0 : step_im, step_im_dot);
     end
   end
 
@@ -1323,11 +1318,9 @@ module npd_tracker (
       angle_x    <= '0;
       angle_y    <= '0;
     end else begin
-      case (slot)
-        2'd0:    angle_rows <= {wide_re_rows, wide_im_rows};
-        2'd1:    angle_rows <= {step_re, step_im};
-        default: angle_rows <= {error_re, error_im};
-      endcase
+      angle_rows <= ({108{slot_hot[0]}} & {wide_re_rows, wide_im_rows})
+                  | ({108{slot_hot[1]}} & {step_re, step_im})
+                  | ({108{slot_hot[2] | slot_hot[3]}} & {error_re, error_im});
       angle_x <= signed'(angle_rows[107:81] + angle_rows[80:54]);
       angle_y <= signed'(angle_rows[53:27] + angle_rows[26:0]);
     end
@@ -1591,7 +1584,7 @@ module npd_tracker (
       drain_counting <= 1'b0;
       drain_count    <= '0;
       drain_longest  <= '0;
-    end else if (take) begin
+    end else if (idle) begin
       drain_counting <= 1'b0;
       drain_count    <= '0;
     end else begin

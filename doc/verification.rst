@@ -328,18 +328,24 @@ its marker out of the integration, and the run passes.
 Mutants
 -------
 
-The sign-off draw of 50 mutants is caught 30 of 30 over all modules and 18 of
-20 in control logic. Two survive, and both look equivalent at the ports:
+The sign-off draw of 50 mutants on the RTL of commit 019da7c is caught 30 of
+30 over all modules and 19 of 20 in control logic. One survives, and it looks
+equivalent at the ports:
 
-* ``cfg_kp`` loaded in every tracker cycle (``npd_tracker``, ``take`` stuck
-  at 1). ``req_kp`` differs from the running drain's ``kp`` only when a new
-  period has opened during a final drain, and there ``kp`` only moves
-  ``phi'``, which the next period's group 0 never reads. The ``config`` case
-  has this situation with a change of ``kp``.
 * ``det_end_overrun`` loaded in every cycle except with ``end_due``. The
   tracker holds ``cfg_overrun`` from the take to the end of the drain and
   runs its clock throughout, so the value that the detector samples five
   cycles after ``det_end`` is the same.
+
+On the earlier draw a second survivor, ``cfg_kp`` loaded in every tracker
+cycle, looked equivalent for the same kind of reason: ``req_kp`` differs from
+the running drain's ``kp`` only when a new period has opened during a final
+drain, and there ``kp`` only moves ``phi'``, which the next period's group 0
+never reads.
+
+The runs take about 25 s on an idle machine. Under the load of the CI run,
+with the bench built beside the mutants, sign-off measured 45 s and noted that
+this is over the 40 s that it allows for speed.
 
 What is not covered
 -------------------

@@ -46,7 +46,18 @@ clock. Cells count the synthesized logic without ABC's buffers.
      - not routed
      - 60%
 
+   * - r03
+     - placement with ``repair_timing``
+     - 019da7c
+     - -1.051 (-1.341 at 6.944)
+     - -176 (-461 at 6.944)
+     - not judged
+     - not routed
+     - not routed
+     - 62,724 cells; core 2,452.32 x 1,228.50 um, 60%
+
 Records:
 
 * ``r01_first_synthesis.rst``: cell count by unit and the lane count.
 * ``r02_first_placement.rst``: the first placement on the designed floorplan.
+* ``r03_registered_selects.rst``: the RTL changes for the paths of r02.

@@ -189,7 +189,7 @@ the period.
 
 The fifth period opens on the first stream-0 word after the fourth period's
 final sample, so during its final drain. Its group 0 is complete, and the
-next ``smp_period`` comes 54 cycles after the group's last word, in the cycle
+next ``smp_period`` comes 56 cycles after the group's last word, in the cycle
 in which the tracker takes the drain request. The sixth period repeats this
 with the ``smp_period`` 20 cycles after the last word, while the drain
 request still waits for the lanes. Both periods end in closed records. The

@@ -147,7 +147,7 @@ def config_case():
     # opened during the final drain of the fourth period, then closed once in the cycle that
     # takes the group-0 drain and once while that drain waits for the lanes
     stimulus.period(fifth, stop=fifth.group_length)
-    stimulus.hurry(stimulus.length, 0, 53)
+    stimulus.hurry(stimulus.length, 0, 55)
     stimulus.period(fifth, stop=fifth.group_length)
     stimulus.hurry(stimulus.length, 0, 19)
     stimulus.period(fifth, stop=4)

@@ -85,22 +85,28 @@ module npd_ingest (
   logic        word_group;
   logic        word_period;
   logic        word_start;   // stream 0 word with the period flag
+  logic        word_stream0;
+  logic        word_stream7;
   logic [15:0] word_i;
   logic [15:0] word_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_valid  <= 1'b0;
-      word_tag    <= 4'd0;
-      word_group  <= 1'b0;
-      word_period <= 1'b0;
-      word_start  <= 1'b0;
+      word_valid   <= 1'b0;
+      word_tag     <= 4'd0;
+      word_group   <= 1'b0;
+      word_period  <= 1'b0;
+      word_start   <= 1'b0;
+      word_stream0 <= 1'b0;
+      word_stream7 <= 1'b0;
     end else begin
-      word_valid  <= smp_valid;
-      word_tag    <= smp_tag;
-      word_group  <= smp_group;
-      word_period <= smp_period;
-      word_start  <= smp_valid && smp_tag == 4'd0 && smp_period;
+      word_valid   <= smp_valid;
+      word_tag     <= smp_tag;
+      word_group   <= smp_group;
+      word_period  <= smp_period;
+      word_start   <= smp_valid && smp_tag == 4'd0 && smp_period;
+      word_stream0 <= smp_valid && smp_tag == 4'd0;
+      word_stream7 <= smp_valid && smp_tag == 4'd7;
     end
   end
 
@@ -117,8 +123,8 @@ module npd_ingest (
 
   assign is_config  = word_valid && word_tag[3];
   assign is_sample  = word_valid && !word_tag[3];
-  assign is_stream0 = is_sample && word_tag[2:0] == 3'd0;
-  assign is_stream7 = is_sample && word_tag[2:0] == 3'd7;
+  assign is_stream0 = word_stream0;
+  assign is_stream7 = word_stream7;
   assign payload    = {word_i, word_q};
 
   // CONFIGURATION
@@ -189,7 +195,8 @@ module npd_ingest (
   logic [31:0]       period_threshold;
   logic signed [9:0] position;        // m = s - cp of the current sample time
   logic              in_window;
-  logic              final_group;
+  logic              last_sample;     // position is 319
+  logic              final_group;     // group_index is last_index
   logic              start_period;
   logic              close_period;
   logic              group_marker;
@@ -198,13 +205,12 @@ module npd_ingest (
   logic              end_by_sample;
   logic              group_end;
 
-  assign final_group   = group_index == last_index;
   assign start_period  = word_start && committed;
   assign close_period  = start_period && running;
   assign group_marker  = is_stream0 && word_group && running && !start_period;
   assign end_by_marker = group_marker && group_open;
   assign start_group   = group_marker && !(group_open && final_group);
-  assign end_by_sample = is_stream7 && group_open && position == 10'sd319;
+  assign end_by_sample = is_stream7 && group_open && last_sample;
   assign group_end     = end_by_marker || end_by_sample;
 
   // SAMPLE INDEX
@@ -212,38 +218,48 @@ module npd_ingest (
   logic signed [9:0] group_prefix;
   logic signed [9:0] next_position;
   logic              next_in_window;
+  logic              next_last_sample;
   logic signed [9:0] word_position;
   logic              word_in_window;
+  logic              word_last_sample;
 
-  assign new_prefix     = pending_format ? -10'sd64 : -10'sd16;
-  assign group_prefix   = period_format ? -10'sd64 : -10'sd16;
-  assign next_position  = position == WINDOW_END ? position : position + 10'sd1;
-  assign next_in_window = position >= -10'sd1 && position <= 10'sd318;
+  assign new_prefix       = pending_format ? -10'sd64 : -10'sd16;
+  assign group_prefix     = period_format ? -10'sd64 : -10'sd16;
+  assign next_position    = position == WINDOW_END ? position : position + 10'sd1;
+  assign next_in_window   = position >= -10'sd1 && position <= 10'sd318;
+  assign next_last_sample = position == 10'sd318;
 
+  // last_sample is set from 318 before the increment, so the group end sees a flop and no 10-bit compare.
   always_comb begin
-    word_position  = position;
-    word_in_window = in_window;
+    word_position    = position;
+    word_in_window   = in_window;
+    word_last_sample = last_sample;
     if (start_period) begin
-      word_position  = new_prefix;
-      word_in_window = 1'b0;
+      word_position    = new_prefix;
+      word_in_window   = 1'b0;
+      word_last_sample = 1'b0;
     end else if (start_group) begin
-      word_position  = group_prefix;
-      word_in_window = 1'b0;
+      word_position    = group_prefix;
+      word_in_window   = 1'b0;
+      word_last_sample = 1'b0;
     end else if (end_by_marker) begin
       word_in_window = 1'b0;
     end else if (is_stream0) begin
-      word_position  = next_position;
-      word_in_window = next_in_window;
+      word_position    = next_position;
+      word_in_window   = next_in_window;
+      word_last_sample = next_last_sample;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      position  <= 10'sd0;
-      in_window <= 1'b0;
+      position    <= 10'sd0;
+      in_window   <= 1'b0;
+      last_sample <= 1'b0;
     end else if (is_stream0) begin
-      position  <= word_position;
-      in_window <= word_in_window;
+      position    <= word_position;
+      in_window   <= word_in_window;
+      last_sample <= word_last_sample;
     end
   end
 
@@ -275,12 +291,15 @@ module npd_ingest (
   end
 
   // PERIOD STATE
+  // final_group follows the next group_index, so no compare sits in front of the index register.
+  // It resets high because both indices reset to zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running          <= 1'b0;
       group_open       <= 1'b0;
       group_index      <= 9'd0;
       last_index       <= 9'd0;
+      final_group      <= 1'b1;
       period_format    <= 1'b0;
       period_log2r     <= 3'd0;
       period_kp        <= 4'd0;
@@ -291,6 +310,7 @@ module npd_ingest (
       group_open       <= 1'b1;
       group_index      <= 9'd0;
       last_index       <= 9'((4 << pending_log2r) - 1);
+      final_group      <= 1'b0;
       period_format    <= pending_format;
       period_log2r     <= pending_log2r;
       period_kp        <= pending_kp;
@@ -302,6 +322,7 @@ module npd_ingest (
         group_open <= 1'b0;
       end else begin
         group_index <= group_index + 9'd1;
+        final_group <= group_index + 9'd1 == last_index;
         group_open  <= end_by_marker;
       end
     end else if (start_group) begin

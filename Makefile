@@ -42,26 +42,48 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 FLOW_COMMON    = flow/config.mk
 FLOOR_HOOKS    = flow/floorplan.mk flow/kranji_npd.sdc flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
                  flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
-PLACE_SETTINGS = flow/place.mk flow/supplies.tcl
+PLACE_SETTINGS = flow/place.mk flow/supplies.tcl flow/scan_stitch.tcl
+CTS_SETTINGS   = flow/cts.mk flow/cts.tcl flow/sram_clock.tcl
+ROUTE_SETTINGS = flow/route.mk flow/fastroute.tcl
 
-.PHONY: synth floorplan place place-repair cell-report slack
+# STAGE INPUTS BY CONTENT
+# A new checkout gives every file a new date, so each stage depends on a stamp that holds a hash
+# of its inputs' content and is rewritten only when that hash changes.
+STAMPS = $(FLOW_ABS)/stamps
+
+STAMP_INPUTS_synth     = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_COMMON) flow/synth.mk
+STAMP_INPUTS_plan      = flow/floorplan.py scripts/cell_report.py
+STAMP_INPUTS_floorplan = $(FLOOR_HOOKS)
+STAMP_INPUTS_place     = $(PLACE_SETTINGS)
+STAMP_INPUTS_cts       = $(CTS_SETTINGS)
+STAMP_INPUTS_grt       = $(ROUTE_SETTINGS)
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sum=$$(cat $(STAMP_INPUTS_$*) | sha1sum | cut -d' ' -f1); \
+	test -f $@ && test "$$(cat $@)" = "$$sum" || echo $$sum > $@
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: synth floorplan place place-repair cell-report slack cts grt route finish
 
 # ---- synthesis --------------------------------------------------------------
 synth: $(FLOW_RESULTS)/1_synth.odb cell-report
 
-$(FLOW_RESULTS)/1_synth.odb: $(DESIGN_JSON) $(RTL_FILES) $(FLOW_COMMON) flow/synth.mk
+$(FLOW_RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_JSON) is missing or lists no files"; exit 1; }
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 cell-report: $(FLOW_REPORTS)/cells_by_unit.txt
 	cat $<
 
-$(FLOW_REPORTS)/cells_by_unit.txt: $(FLOW_RESULTS)/1_synth.odb scripts/cell_report.py
+$(FLOW_REPORTS)/cells_by_unit.txt: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/plan.sha
 	$(PYTHON) scripts/cell_report.py $(FLOW_REPORTS)/synth_stat.txt > $@
 
 # ---- floorplan --------------------------------------------------------------
 # The core is sized from this synthesis; the plan sits beside the results.
-$(FLOW_PLAN)/outline.mk: $(FLOW_REPORTS)/cells_by_unit.txt flow/floorplan.py
+$(FLOW_PLAN)/outline.mk: $(FLOW_REPORTS)/cells_by_unit.txt $(STAMPS)/plan.sha
 	mkdir -p $(FLOW_PLAN)
 	$(PYTHON) flow/floorplan.py --stat $(FLOW_REPORTS)/synth_stat.txt \
 		--lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef \
@@ -70,15 +92,39 @@ $(FLOW_PLAN)/outline.mk: $(FLOW_REPORTS)/cells_by_unit.txt flow/floorplan.py
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 # The SDC is copied in again, so a change of constraints reruns the floorplan and not synthesis.
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_PLAN)/outline.mk $(FLOOR_HOOKS)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_PLAN)/outline.mk $(STAMPS)/floorplan.sha
 	cp flow/kranji_npd.sdc $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) do-floorplan
 
 # ---- placement --------------------------------------------------------------
 place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SETTINGS)
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) do-place
+
+# ---- clock tree -------------------------------------------------------------
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+
+# ---- routing ----------------------------------------------------------------
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ---- finishing --------------------------------------------------------------
+finish: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # A trial timing repair on the placed database (ORFS's optional step), to tell logic depth from
 # buffering in the placed slack. The flow's own repair comes after the clock tree.
@@ -90,10 +136,11 @@ place-repair: $(FLOW_RESULTS)/3_place.odb
 # reports the trial repair instead.
 SLACK_RUNS = func_7.2338 func_6.944 flow_7.2338 flow_6.944
 SLACK_ODB ?= 3_place.odb
+SLACK_SPEF ?=
 
 slack:
 	for run in $(SLACK_RUNS); do \
-		SIGNOFF_MODE=$${run%_*} KRANJI_PERIOD_NS=$${run#*_} KRANJI_ODB=$(SLACK_ODB) $(ORFS) run \
+		SIGNOFF_MODE=$${run%_*} KRANJI_PERIOD_NS=$${run#*_} KRANJI_ODB=$(SLACK_ODB) KRANJI_SPEF=$(SLACK_SPEF) $(ORFS) run \
 			RUN_SCRIPT=$(ROOT)/flow/report_slack.tcl RUN_LOG_NAME_STEM=slack_$${run}_$(basename $(SLACK_ODB)) > /dev/null; \
 		log=$(FLOW_LOGS)/slack_$${run}_$(basename $(SLACK_ODB)).log; \
 		$(PYTHON) flow/check_flow_log.py $$log > /dev/null || { echo "slack report $$run failed, see $$log"; exit 1; }; \
@@ -139,9 +186,50 @@ early:
 		--out $(FLOW_WORK)/signoff_early
 
 
+# ==== SIGN-OFF ===============================================================
+# 'make signoff' builds the layout from this checkout up to GDS, then runs the sign-off command and
+# the project's own checks on the routed design. Every step runs even when an earlier one fails,
+# and the target fails if any did.
+
+SIGNOFF_OUT ?= build/signoff/kranji_npd
+FINAL_SPEF   = $(FLOW_RESULTS)/6_final.spef
+CLOCK_ODB   ?= 4_cts.odb
+CLOCK_SPEF  ?=
+
+.PHONY: signoff signoff-run clock-report
+
+signoff-run:
+	signoff run signoff/kranji_npd.toml -j $(THREADS) --out $(SIGNOFF_OUT)
+
+# Insertion delay, skew and the SRAM clock advance at both corners
+clock-report:
+	SIGNOFF_MODE=func KRANJI_ODB=$(CLOCK_ODB) KRANJI_SPEF=$(CLOCK_SPEF) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/clock_report.tcl \
+		RUN_LOG_NAME_STEM=clock_report_$(basename $(CLOCK_ODB)) > /dev/null
+	$(PYTHON) flow/check_flow_log.py $(FLOW_LOGS)/clock_report_$(basename $(CLOCK_ODB)).log > /dev/null
+	grep -q '^CLOCK-REPORT-DONE' $(FLOW_LOGS)/clock_report_$(basename $(CLOCK_ODB)).log
+	grep -E '^(CLOCK|SRAM|TREE) ' $(FLOW_LOGS)/clock_report_$(basename $(CLOCK_ODB)).log
+
+SIGNOFF_STEPS = signoff-run \
+	"scan-sim SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v" \
+	sim-xcheck \
+	"check-floorplan CHECK_ODB=6_final.odb" \
+	"clock-report CLOCK_ODB=6_final.odb CLOCK_SPEF=$(FINAL_SPEF)" \
+	"slack SLACK_ODB=6_final.odb SLACK_SPEF=$(FINAL_SPEF)"
+
+signoff: finish
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "==== $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+
 # ==== MODEL AND BENCH ========================================================
 
 include tb/sim.mk
+include tests/scan/scan.mk
 
 .PHONY: model-check model-cases model-study tables-check
 

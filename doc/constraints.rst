@@ -194,8 +194,13 @@ about 2.2 ns. The input side loses the 0.8 ns but has ample room, because
 at most 0.46 ns. At the fast corner the advance shrinks with the buffer
 delays, and the remaining hold shortfall is left to hold repair at both
 corners. The tree builder ignores pin latencies, so the advance is made after
-clock tree synthesis: ``A_CLK`` is taken off the tree, the tree is built, and
-``A_CLK`` is hung on its wrapper's gated branch at a point 0.8 ns earlier.
+clock tree synthesis (``flow/sram_clock.tcl``). Each wrapper's clock gate is
+moved up its branch of the tree to the net whose arrival brings ``A_CLK``
+nearest to 0.8 ns ahead of the register mean, and a chain of ``sg13g2_buf_4``
+between the gate and the wrapper's own registers gives their time back. The
+macro pin is then the only early sink. Note that the gate's own enable check
+loses the same time, which timing repair sees because the SDC is read again
+after the move.
 
 Placed slack
 ------------

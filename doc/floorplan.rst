@@ -189,11 +189,12 @@ branch carries the wrapper's registers and the macro.
 
 The SRAM clocks are to arrive about 0.8 ns ahead of the register mean at the
 slow corner (see Timing constraints, section SRAM clock advance). The tree
-builder would balance them with the registers, so ``A_CLK`` is taken off the
-tree for clock tree synthesis and connected back at an earlier point of its
-wrapper's branch afterwards. After the tree, ``flow/cts.tcl`` reads the SDC
+builder balances them with the registers, so after the tree each wrapper's
+clock gate is moved to an earlier point of the tree and its registers are
+delayed back by a buffer chain. After the tree, ``flow/cts.tcl`` reads the SDC
 again, so that the port budgets count from the built tree, and then repairs
-timing.
+timing. ``make clock-report`` gives the insertion delay, the spread of the
+register arrivals and each SRAM's advance at both corners.
 
 Scan
 ----
@@ -202,8 +203,19 @@ Scan
 before the power grid, since it fails on a database that has one
 (``flow/scan.tcl``). Until the chains are stitched, each scan flop's ``SCE``
 is on ``scan_en`` and its ``SCD`` on its own ``D``, so no pin floats and no
-endpoint is left untimed. Stitching moves ``SCD`` onto the chain; it must not
-end a chain on the first stage of ``u_reset_sync``.
+endpoint is left untimed.
+
+The chains are stitched after global placement (``flow/scan_stitch.tcl``).
+The flops are sorted by x into eight strips of equal count, so that the chains
+differ by at most one flop. Each chain starts at its ``scan_in`` pin, runs up
+the west half of its strip and down the east half in rows of 20 um, and ends
+at its ``scan_out`` pin near the south edge. A chain that would end on the
+first stage of ``u_reset_sync`` swaps its last two flops. There is one clock,
+so no chain changes clock and no lockup latch is needed. Hold on the shift
+paths between gated branches is repaired in the ``flow`` mode, where
+``scan_en`` is free. The order is written to ``scan_chains.txt`` beside the
+results, and ``make scan-sim`` shifts a pattern through every chain of the
+netlist.
 
 Checks
 ------
@@ -211,10 +223,12 @@ Checks
 ``make check-floorplan`` holds the placed database and the flow settings to
 this plan with ``scripts/check_floorplan.py``: utilization, aspect, halos and
 keep-outs, channel blockages, pin edges and slots, macro rows, orientations
-and pin sides, scan flops, and routing layers. ``make check-floorplan-selftest``
-plants one fault at a time in a copy (a wrong routing layer, a moved pin, a
-mirrored macro, a plain flop, a cell in a keep-out) and requires each to be
-caught. ``make flow-ci`` runs the flow to global placement and fails on an
+and pin sides, scan flops, the chains (each from its ``scan_in`` to its
+``scan_out``, every scan flop on one, balanced within one flop, none ending on
+the synchronizer's first stage), and routing layers.
+``make check-floorplan-selftest`` plants one fault at a time in a copy (a
+wrong routing layer, a moved pin, a mirrored macro, a plain flop, a broken
+chain, a cell in a keep-out) and requires each to be caught. ``make flow-ci`` runs the flow to global placement and fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply, in all three modes; ``make flow-ci-selftest`` shows
 each of these failing on a bad input from ``tests/cases/flow``.

@@ -35,6 +35,7 @@ include $(KRANJI_FLOW)/synth.mk
 include $(KRANJI_FLOW)/floorplan.mk
 include $(KRANJI_FLOW)/place.mk
 include $(KRANJI_FLOW)/cts.mk
+include $(KRANJI_FLOW)/route.mk
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -4,6 +4,14 @@
 set ::clock_tree_built 1
 source $::env(KRANJI_SDC)
 estimate_parasitics -placement
+
+source $::env(KRANJI_FLOW)/sram_clock.tcl
+
+# The advance moves the mean arrival a little, so the budgets are read once more.
+source $::env(KRANJI_SDC)
+estimate_parasitics -placement
+
+# REPAIR
 repair_timing_helper
 detailed_placement
 check_placement -verbose

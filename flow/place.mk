@@ -2,7 +2,8 @@ export PLACE_DENSITY     = 0.60
 # Scan on this platform has only been run with timing-driven placement off.
 export GPL_TIMING_DRIVEN = 0
 
-# Port and repair buffers are added in these steps.
-export POST_GLOBAL_PLACE_TCL = $(KRANJI_FLOW)/supplies.tcl
+# The chains are stitched once the flops have locations; port and repair buffers are added in
+# these steps too.
+export POST_GLOBAL_PLACE_TCL = $(KRANJI_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(KRANJI_FLOW)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(KRANJI_FLOW)/supplies.tcl

@@ -3,10 +3,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(KRANJI_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc $::env(KRANJI_SDC)
-estimate_parasitics -placement
+# From the clock tree on, clocks are propagated and the port budgets follow the tree.
+if {[regexp {^[456]_} $::env(KRANJI_ODB)]} { set ::clock_tree_built 1 }
+if {[info exists ::env(KRANJI_SPEF)] && $::env(KRANJI_SPEF) ne ""} {
+    read_sdc $::env(KRANJI_SDC)
+    foreach corner {slow fast} { read_spef -corner $corner $::env(KRANJI_SPEF) }
+    set parasitics "extracted"
+} else {
+    read_sdc $::env(KRANJI_SDC)
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
 
-puts "MODE [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}] PERIOD $::env(KRANJI_PERIOD_NS) ns ($::env(KRANJI_ODB), slow corner, ideal clock)"
+puts "MODE [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}] PERIOD $::env(KRANJI_PERIOD_NS) ns ($::env(KRANJI_ODB), slow corner, $parasitics)"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 3

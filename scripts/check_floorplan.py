@@ -30,6 +30,8 @@ MACROS = {
 
 NON_SCAN_FLOP = re.compile(r"^sg13g2_(dfrbp|dfrbpq)_\d+$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+SCAN_CHAINS = 8
+SYNC_FIRST_STAGE = re.compile(r"reset_sync.stage1")
 
 failures = []
 
@@ -230,6 +232,75 @@ def check_scan(block):
         fail("no scan flops: scan_replace has not run")
 
 
+BUFFER = re.compile(r"^sg13g2_(buf|dlygate|dlyhold)")
+
+
+def chain_next(net):
+    """Scan flops whose SCD the net reaches, directly or through buffers that repair added, and
+    the scan_out ports it reaches."""
+    flops, ports = [], []
+    pending, seen = [net], set()
+    while pending:
+        net = pending.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        ports += [bterm.getName() for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if not iterm.isInputSignal():
+                continue
+            if iterm.getMTerm().getName() == "SCD" and SCAN_FLOP.match(inst.getMaster().getName()):
+                flops.append(inst)
+            elif BUFFER.match(inst.getMaster().getName()):
+                pending += [out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet()]
+    return flops, ports
+
+
+def check_chains(block):
+    scan = {inst.getName() for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())}
+    reached = set()
+    lengths = []
+    for chain in range(SCAN_CHAINS):
+        port = block.findBTerm(f"scan_in[{chain}]")
+        if port is None or port.getNet() is None:
+            fail(f"scan_in[{chain}] is missing or unconnected")
+            continue
+        net = port.getNet()
+        length = 0
+        last = None
+        while True:
+            flops, ports = chain_next(net)
+            if ports:
+                if flops or ports != [f"scan_out[{chain}]"]:
+                    fail(f"chain {chain} ends on {ports} with {len(flops)} more flops on the same net")
+                break
+            if len(flops) != 1:
+                fail(f"chain {chain} breaks after {length} flops: net {net.getName()} feeds {len(flops)} SCD pins")
+                break
+            flop = flops[0]
+            if flop.getName() in reached:
+                fail(f"chain {chain} loops at {flop.getName()}")
+                break
+            reached.add(flop.getName())
+            length += 1
+            last = flop
+            q = flop.findITerm("Q")
+            if q is None or q.getNet() is None:
+                fail(f"chain {chain} breaks at {flop.getName()}: Q is unconnected")
+                break
+            net = q.getNet()
+        lengths.append(length)
+        if last is not None and SYNC_FIRST_STAGE.search(last.getName()):
+            fail(f"chain {chain} ends on the reset synchronizer's first stage {last.getName()}")
+    print(f"scan chains {lengths}")
+    if len(lengths) == SCAN_CHAINS and max(lengths) - min(lengths) > 1:
+        fail(f"scan chains are not balanced within one flop: {lengths}")
+    missing = scan - reached
+    if missing:
+        fail(f"{len(missing)} scan flops are on no chain, e.g. {sorted(missing)[0]}")
+
+
 def check_layers(block):
     for net in block.getNets():
         for swire in net.getSWires():
@@ -285,6 +356,7 @@ def main():
     check_channels(block, macros)
     check_pins(block, macros, um)
     check_scan(block)
+    check_chains(block)
     check_layers(block)
 
     print(f"check_floorplan: {len(failures)} failures")

@@ -32,6 +32,17 @@ FAULTS = {
         $inst setLocation [[$block getCoreArea] xMin] [[$block getCoreArea] yMin]
         $inst setPlacementStatus PLACED
         """, "flops are not scan-capable"),
+    "broken_chain": ("""
+        set block [ord::get_db_block]
+        foreach inst [$block getInsts] {
+            if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+            set data [$inst findITerm SCD]
+            set net [$data getNet]
+            $data disconnect
+            $data connect [[$inst findITerm D] getNet]
+            break
+        }
+        """, "breaks after"),
     "cell_in_keep_out": ("""
         set block [ord::get_db_block]
         set macro [[$block findInst u_acc_ram1/u_mem] getBBox]

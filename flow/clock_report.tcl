@@ -1,0 +1,57 @@
+# DESIGN
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(KRANJI_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(KRANJI_SDC)
+if {[info exists ::env(KRANJI_SPEF)] && $::env(KRANJI_SPEF) ne ""} {
+    foreach corner {slow fast} { read_spef -corner $corner $::env(KRANJI_SPEF) }
+} else {
+    estimate_parasitics -placement
+}
+
+# CLOCK ARRIVALS
+# Latency at each register's clock pin, midway between early and late, from the same measure that
+# the port budgets use. The SRAMs are reported apart, with their advance on the register mean.
+set latencies [::clock_arrival::latencies]
+if {![dict size $latencies]} { error "clock_report.tcl: no register clock pin has a propagated arrival" }
+
+dict for {clock pins} $latencies {
+    set by_corner {}
+    set sram_by_corner {}
+    dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        dict for {corner seconds} $corners {
+            if {[string match */u_mem/* $name]} {
+                dict lappend sram_by_corner $corner [list $name $seconds]
+            } else {
+                dict lappend by_corner $corner $seconds
+            }
+        }
+    }
+    dict for {corner values} $by_corner {
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts [format "CLOCK %s %s registers %d insertion_min_ns %.3f insertion_max_ns %.3f insertion_mean_ns %.3f skew_ns %.3f" \
+            $clock $corner [llength $values] [expr {$low * 1e9}] [expr {$high * 1e9}] [expr {$mean * 1e9}] [expr {($high - $low) * 1e9}]]
+        if {![dict exists $sram_by_corner $corner]} { error "clock_report.tcl: no SRAM clock pin at corner $corner" }
+        foreach item [lsort -index 0 [dict get $sram_by_corner $corner]] {
+            lassign $item name seconds
+            puts [format "SRAM %s %s %s latency_ns %.3f advance_ns %.3f" $clock $corner $name \
+                [expr {$seconds * 1e9}] [expr {($mean - $seconds) * 1e9}]]
+        }
+    }
+}
+
+# TREE
+set buffers 0
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} { incr buffers }
+    if {$master eq "sg13g2_slgcp_1"} { incr gates }
+}
+puts "TREE buffers $buffers clock_gates $gates"
+puts "CLOCK-REPORT-DONE"

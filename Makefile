@@ -9,8 +9,11 @@ DESIGN_JSON ?= design.json
 
 .PHONY: help
 help:
-	@echo "flow:    synth cell-report floorplan place place-repair slack"
-	@echo "checks:  flow-ci flow-ci-selftest check-floorplan check-floorplan-selftest early"
+	@echo "flow:     synth cell-report floorplan place place-repair cts grt route finish slack clock-report"
+	@echo "checks:   flow-ci flow-ci-selftest check-floorplan check-floorplan-selftest early"
+	@echo "scan:     scan-sim scan-sim-selftest scan-netlist"
+	@echo "signoff:  signoff signoff-run"
+	@echo "bench:    sim-bench sim-xcheck sim-long model-check model-cases model-study tables-check"
 
 
 # ==== PHYSICAL FLOW ==========================================================
@@ -170,10 +173,12 @@ flow-ci-selftest: $(FLOW_RESULTS)/2_floorplan.odb
 	test -f $(FLOW_RESULTS)/3_3_place_gp.odb || $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	KRANJI_ROOT=$(ROOT) bash tests/cases/flow/ci_selftest.sh $(FLOW_LOGS) $(ORFS)
 
-CHECK_ODB ?= 3_place.odb
+CHECK_ODB   ?= 3_place.odb
+CHECK_STAGE ?= placed
 
 check-floorplan:
-	$(OPENROAD) -python scripts/check_floorplan.py --odb $(FLOW_RESULTS)/$(CHECK_ODB) --config flow/config.mk
+	$(OPENROAD) -python scripts/check_floorplan.py --odb $(FLOW_RESULTS)/$(CHECK_ODB) --config flow/config.mk \
+		--stage $(CHECK_STAGE)
 
 # Each fault planted in a copy of the placed database or of the settings must be caught.
 check-floorplan-selftest:
@@ -206,13 +211,14 @@ clock-report:
 	SIGNOFF_MODE=func KRANJI_ODB=$(CLOCK_ODB) KRANJI_SPEF=$(CLOCK_SPEF) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/clock_report.tcl \
 		RUN_LOG_NAME_STEM=clock_report_$(basename $(CLOCK_ODB)) > /dev/null
 	$(PYTHON) flow/check_flow_log.py $(FLOW_LOGS)/clock_report_$(basename $(CLOCK_ODB)).log > /dev/null
-	grep -q '^CLOCK-REPORT-DONE' $(FLOW_LOGS)/clock_report_$(basename $(CLOCK_ODB)).log
+	grep -q '^CLOCKS-DONE' $(FLOW_LOGS)/clock_report_$(basename $(CLOCK_ODB)).log
 	grep -E '^(CLOCK|SRAM|TREE) ' $(FLOW_LOGS)/clock_report_$(basename $(CLOCK_ODB)).log
 
 SIGNOFF_STEPS = signoff-run \
 	"scan-sim SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v" \
 	sim-xcheck \
-	"check-floorplan CHECK_ODB=6_final.odb" \
+	check-floorplan \
+	"check-floorplan CHECK_ODB=6_final.odb CHECK_STAGE=routed" \
 	"clock-report CLOCK_ODB=6_final.odb CLOCK_SPEF=$(FINAL_SPEF)" \
 	"slack SLACK_ODB=6_final.odb SLACK_SPEF=$(FINAL_SPEF)"
 

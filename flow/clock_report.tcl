@@ -54,4 +54,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$master eq "sg13g2_slgcp_1"} { incr gates }
 }
 puts "TREE buffers $buffers clock_gates $gates"
-puts "CLOCK-REPORT-DONE"
+puts "CLOCKS-DONE"

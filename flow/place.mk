@@ -7,3 +7,8 @@ export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(KRANJI_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(KRANJI_FLOW)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(KRANJI_FLOW)/supplies.tcl
+
+# Slew and capacitance are repaired with 30% to spare, here and after global route, because
+# detailed routing lengthens wires and sign-off extracts the slow corner at maximum RC.
+export SLEW_MARGIN = 30
+export CAP_MARGIN  = 30

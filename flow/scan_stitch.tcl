@@ -66,6 +66,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # STITCH
+# Port buffering ran before the chains existed, so every scan port gets its own buffer here.
+proc ::scan_port_buffer {block name location} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    lassign $location x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc ::scan_pin_location {block port} {
+    set pin [lindex [$port getBPins] 0]
+    set box [$pin getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 5000)}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 5000)}]
+    return [list $x $y]
+}
+
 proc ::scan_output_net {block inst} {
     set q [$inst findITerm Q]
     set net [$q getNet]
@@ -81,11 +99,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     if {$in_port eq "NULL" || $out_port eq "NULL"} { error "scan_stitch.tcl: scan ports of chain $chain missing" }
 
-    set previous [$in_port getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in_$chain"]
-        $in_port connect $previous
+    set port_net [$in_port getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in_port_$chain"]
+        $in_port connect $port_net
     }
+    set buffer [::scan_port_buffer $block scan_in_buffer_$chain [::scan_pin_location $block $in_port]]
+    set previous [odb::dbNet_create $block "scan_in_$chain"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $previous
     foreach inst [lindex $orders $chain] {
         set data [$inst findITerm SCD]
         $data disconnect
@@ -96,7 +118,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     # The RTL ties scan_out low. Its tie cell is removed with the net it drove.
     set old [$out_port getNet]
     $out_port disconnect
-    $out_port connect $previous
+    set buffer [::scan_port_buffer $block scan_out_buffer_$chain [::scan_pin_location $block $out_port]]
+    set port_net [odb::dbNet_create $block "scan_out_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $port_net
+    $out_port connect $port_net
     if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
         foreach iterm [$old getITerms] {
             set driver [$iterm getInst]

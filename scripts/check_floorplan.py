@@ -77,7 +77,7 @@ def check_settings(settings, config):
         fail(f"POST_FLOORPLAN_TCL ({hook or 'unset'}) does not run scan_replace")
 
 
-def check_outline(block, macros, um):
+def check_outline(block, macros, um, stage):
     core = box(block.getCoreArea())
     width, height = core[2] - core[0], core[3] - core[1]
     if abs(width / height - ASPECT) > 0.01:
@@ -94,7 +94,11 @@ def check_outline(block, macros, um):
     low, high = UTILIZATION + UTILIZATION_BAND[0], UTILIZATION + UTILIZATION_BAND[1]
     print(f"core {width / um:.2f} x {height / um:.2f} um, utilization {100 * utilization:.1f}% "
           f"(cells {cell_area / um ** 2:.0f} um2, macros {macro_area / um ** 2:.0f} um2)")
-    if not low <= utilization <= high:
+    if stage == "routed":
+        # The tree, hold buffers and antenna diodes come after placement, so the band is judged
+        # on the placed database only.
+        print(f"NOTE utilization not judged on a routed database; the band applies to the placed one")
+    elif not low <= utilization <= high:
         fail(f"utilization {100 * utilization:.1f}% is outside {100 * low:.0f}% to {100 * high:.0f}%")
     return core
 
@@ -326,6 +330,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", required=True, help="placed database")
     parser.add_argument("--config", default="flow/config.mk", help="flow settings")
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed")
     args = parser.parse_args()
 
     for path in (args.odb, args.config):
@@ -351,7 +356,7 @@ def main():
                 continue
             macros[found.group(1)] = inst
 
-    core = check_outline(block, macros, um)
+    core = check_outline(block, macros, um, args.stage)
     check_macros(block, macros, core, um)
     check_channels(block, macros)
     check_pins(block, macros, um)

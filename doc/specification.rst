@@ -669,3 +669,31 @@ Reset and clock gate
 ``npd_reset_sync`` takes ``clk``, ``rst_n`` and ``test_mode`` and gives
 ``east_rst_n`` and ``core_rst_n``. ``npd_clock_gate`` takes ``clk``,
 ``enable`` and ``scan_en`` and gives ``gclk`` through ``sg13g2_slgcp_1``.
+
+Outline and RTL freeze
+----------------------
+
+The RTL is frozen at the tag ``rtl-freeze`` (commit 0636bc3). Its synthesis
+gives 62,935 logic cells and 955,869 um2 of cells without buffers, which with
+the nine SRAMs (616,288 um2) over 0.52 utilization and a 2:1 aspect fixes the
+outline below. The outline, the pins, the macro rows and the power grid are
+frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen value
+   * - die
+     - 2,479.20 x 1,254.96 um (3,111,297 um2)
+   * - core
+     - 2,459.04 x 1,232.28 um, from (10.08, 11.34) to (2,469.12, 1,243.62)
+   * - utilization at the floorplan
+     - 52% (cells and macros over the core)
+   * - macros
+     - three rows as in the floorplan notes, 20 um halos
+
+A later change of the RTL needs its own review against this specification
+and the design review table, must fit the frozen outline and pins, and takes
+the whole flow and sign-off again from synthesis. The 144 MHz revision changes
+no RTL: it is a timing ECO on the routed database of this freeze.

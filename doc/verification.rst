@@ -209,12 +209,12 @@ fails when one is above its goal or above the bound of the schedule.
    * - ``report_latency_cycles``
      - from the cycle in which the final word of the final group is presented
        to the cycle in which the period's end record transfers
-     - 887
+     - 889
      - 1,028
      - 1,800
    * - ``tone_update_cycles``
      - largest ``rpt_freq`` of the end records
-     - 54
+     - 56
      - 56
      - 72
 
@@ -290,8 +290,23 @@ The long case is one period of 128 repetitions in format 0, one word every 72
 cycles, with time and frequency offsets on all four beams, so the gap handling
 and the loop over many repetitions are checked against the model. It is
 104.6 million cycles and takes a little over three minutes, which keeps it
-outside CI. It passes with the same figures as the workload run (drain 790,
-tone update 54 and latency 887 cycles).
+outside CI. On the frozen RTL it passes with the same figures as the
+workload run (drain 790, tone update 56 and latency 889 cycles).
+
+Scan shift simulation
+---------------------
+
+``make scan-sim`` takes the routed netlist (``6_final.v``), traces each chain
+from its ``scan_in`` through buffers and delay cells to its ``scan_out``,
+builds the netlist in Verilator with cell models read from the kit's Liberty
+(and an own model of ``sg13g2_slgcp_1``, which that read leaves out), and
+shifts a fixed pseudo-random pattern through all eight chains with
+``scan_en``, ``test_mode`` and ``rst_n`` high. Every bit at ``scan_out`` must
+equal the bit shifted in one chain length earlier. It passes on the routed
+netlist of run r05 (chains of 1,211 and 1,210 flops, 54 s), and
+``make scan-sim-selftest`` shows it failing on a copy with one chain cut. The
+simulation has no delays, so shift timing is left to the ``scan_shift`` mode
+of sign-off.
 
 Make targets
 ------------
@@ -328,10 +343,17 @@ its marker out of the integration, and the run passes.
 Mutants
 -------
 
-The sign-off draw of 50 mutants on the RTL of commit 019da7c is caught 30 of
-30 over all modules and 19 of 20 in control logic. One survives, and it looks
+The sign-off draw of 50 mutants on the frozen RTL (commit 0636bc3) is caught
+29 of 30 over all modules and 19 of 20 in control logic. Three lost resets were
+set aside by the command's rule without proof (a change seen only at a RAM's
+idle pins, in unused reads, in the order of words or in scan mode), and one
+mutant was proved equivalent. Two survive, and both look
 equivalent at the ports:
 
+* ``u_ingest.head[7]`` stuck at 0 on its way to ``cfg_tone``. The field holds
+  the longest tone update of the period, which counts only while a lane is
+  busy. A lane is busy for 56 cycles and no sample starts it again before it
+  is idle, so bit 7 (128 cycles) can never be set, and no test can reach it.
 * ``det_end_overrun`` loaded in every cycle except with ``end_due``. The
   tracker holds ``cfg_overrun`` from the take to the end of the drain and
   runs its clock throughout, so the value that the detector samples five

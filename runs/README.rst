@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow that decided something. Slack is setup slack
 at the slow corner in the functional mode, with 5% derates and 0.2 ns of
 uncertainty, against 7.2338 ns unless stated. Placement runs use an ideal
-clock. Cells count the synthesized logic without ABC's buffers.
+clock. Routed runs give sign-off's own figures, with its extraction at each
+corner. Cells count the synthesized logic without ABC's buffers.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +57,39 @@ clock. Cells count the synthesized logic without ABC's buffers.
      - not routed
      - 62,724 cells; core 2,452.32 x 1,228.50 um, 60%
 
+   * - r04
+     - placement with ``repair_timing``; global route
+     - 0636bc3
+     - -0.199 (-0.488 at 6.944); global route -0.02
+     - -2.25 (-88.5 at 6.944)
+     - not judged
+     - 0
+     - not routed
+     - 62,935 cells; core 2,459.04 x 1,232.28 um, 59.4%
+   * - r05
+     - GDS and full sign-off
+     - 0636bc3
+     - -0.901; flow's view -0.382 (-0.672 at 6.944)
+     - -15.6
+     - -0.070, 24 endpoints
+     - 0
+     - 0 (router and kit deck)
+     - 64.5% routed
+   * - r06
+     - GDS, layout and timing sign-off
+     - 0636bc3
+     - -0.322
+     - -2.17
+     - -0.067, 20 endpoints
+     - 0
+     - 0 (router); deck not run
+     - 65.1% routed
+
 Records:
 
 * ``r01_first_synthesis.rst``: cell count by unit and the lane count.
 * ``r02_first_placement.rst``: the first placement on the designed floorplan.
 * ``r03_registered_selects.rst``: the RTL changes for the paths of r02.
+* ``r04_lane_split_and_chains.rst``: the lane and ingest changes, the scan chains and the SRAM clock advance, through global route.
+* ``r05_first_signoff.rst``: the first routed design and the full sign-off, failures by class.
+* ``r06_repair_margins.rst``: the rerun with repair margins.

@@ -1,10 +1,14 @@
 include = "signoff/kranji_npd.limits.toml"
 design = "design.json"
 
+# The flow's work folder; another build is judged with -D flow_work=...
+[vars]
+flow_work = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/kranji_npd/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/kranji_npd/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/kranji_npd/base/6_final.gds"
+synth = "$flow_work/results/ihp-sg13g2/kranji_npd/base/1_2_yosys.v"
+odb = "$flow_work/results/ihp-sg13g2/kranji_npd/base/6_final.odb"
+gds = "$flow_work/results/ihp-sg13g2/kranji_npd/base/6_final.gds"
 
 # MODES
 # One SDC for both; it takes the mode from SIGNOFF_MODE.
@@ -64,3 +68,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["scan_shift"]
 reason = "test_mode bypasses u_reset_sync, so the tester's rst_n reaches the register resets directly and is held steady while it shifts"
+
+# OUTLINE AT RTL FREEZE
+# Die 2,479.20 x 1,254.96 um, core 2,459.04 x 1,232.28 um, from the synthesis of the frozen RTL.
+[[goal]]
+figure = "die_area_um2"
+max = 3111297

@@ -95,8 +95,11 @@ run that covers it.
      - serious
      - The memory clocks are advanced by about 0.8 ns at the slow corner, and
        hold is repaired at both corners.
-     - placed and routed hold at both corners, with the memory clock arrivals
-       (clock tree stage, not yet run)
+     - routed hold at both corners with the memory clock arrivals
+       (``make clock-report``, runs r05 and r06): the SRAM inputs keep 0.18 ns of
+       hold at slow and 0.037 ns at fast in r06;
+       the advance is 0.49 to 0.83 ns at slow, short on the two accumulator
+       memories
    * - 11
      - 3,072 squares of 24-bit sums in 600 cycles needed six squarers of
        1,000 to 1,400 cells each.

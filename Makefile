@@ -12,7 +12,7 @@ help:
 	@echo "flow:     synth cell-report floorplan place place-repair cts grt route finish slack clock-report"
 	@echo "checks:   flow-ci flow-ci-selftest check-floorplan check-floorplan-selftest early"
 	@echo "scan:     scan-sim scan-sim-selftest scan-netlist"
-	@echo "signoff:  signoff signoff-run"
+	@echo "signoff:  signoff signoff-run eco-hold"
 	@echo "bench:    sim-bench sim-xcheck sim-long model-check model-cases model-study tables-check"
 
 
@@ -122,6 +122,29 @@ route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ---- hold ECO on the routed database --------------------------------------
+# Each hold endpoint that the sign-off run in ECO_SIGNOFF missed gets a delay cell, and only the
+# touched nets are routed again; 'make finish' then writes the GDS from the patched database.
+ECO_SIGNOFF ?= $(SIGNOFF_OUT)
+ECO_INPUT    = build/signoff/eco_input
+
+.PHONY: eco eco-hold
+
+eco-hold: $(FLOW_RESULTS)/5_route.odb
+	$(PYTHON) scripts/eco_endpoints.py $(ECO_SIGNOFF) > $(FLOW_RESULTS)/eco_hold_pins.txt
+	if [ ! -s $(FLOW_RESULTS)/eco_hold_pins.txt ]; then echo "eco-hold: no hold endpoint missed, nothing to patch"; exit 0; fi; \
+	KRANJI_ECO_PINS=$(FLOW_RESULTS)/eco_hold_pins.txt $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_hold.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_hold > /dev/null; \
+	$(PYTHON) flow/check_flow_log.py $(FLOW_LOGS)/5_4_eco_hold.log; \
+	grep -E '^eco_hold.tcl' $(FLOW_LOGS)/5_4_eco_hold.log
+
+# The routed design is timed by sign-off alone (its exit is 1 while slack misses), patched, and
+# finished again.
+eco: finish
+	signoff run signoff/kranji_npd.toml --only slack -j $(THREADS) --out $(ECO_INPUT) || true
+	$(MAKE) --no-print-directory eco-hold ECO_SIGNOFF=$(ECO_INPUT)
+	$(MAKE) --no-print-directory finish
+
 # ---- finishing --------------------------------------------------------------
 finish: $(FLOW_RESULTS)/6_final.gds
 
@@ -192,7 +215,7 @@ early:
 
 
 # ==== SIGN-OFF ===============================================================
-# 'make signoff' builds the layout from this checkout up to GDS, then runs the sign-off command and
+# 'make signoff' builds the layout from this checkout up to GDS with the hold ECO, then runs the sign-off command and
 # the project's own checks on the routed design. Every step runs even when an earlier one fails,
 # and the target fails if any did.
 
@@ -222,7 +245,7 @@ SIGNOFF_STEPS = signoff-run \
 	"clock-report CLOCK_ODB=6_final.odb CLOCK_SPEF=$(FINAL_SPEF)" \
 	"slack SLACK_ODB=6_final.odb SLACK_SPEF=$(FINAL_SPEF)"
 
-signoff: finish
+signoff: eco
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "==== $$step"; \

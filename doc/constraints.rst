@@ -212,3 +212,15 @@ register-to-register paths, which leaves 0.29 ns at the functional period for
 skew and detailed routing. The ``flow`` mode is reported too. Its worst
 paths are the ``scan_en`` and reset fan-out trees, which ``repair_design``
 builds for fanout alone and which timing repair after the tree resizes.
+
+Hold ECO
+--------
+
+The flow repairs hold with both corners in one session, and a few shift paths
+between gated branches then still miss at sign-off, which times one corner at
+a time (45 to 70 ps on 20 ``SCD`` pins in run r06). ``make eco`` times the
+routed design with sign-off, puts a delay cell in front of each missed
+endpoint, and routes only those nets again before the final sign-off. A shift
+hop has tens of nanoseconds of setup in ``scan_shift``, so the delay costs no
+setup there. In ``func`` these paths carry no data, since ``scan_en`` is held
+low.

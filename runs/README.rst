@@ -84,6 +84,15 @@ corner. Cells count the synthesized logic without ABC's buffers.
      - 0
      - 0 (router); deck not run
      - 65.1% routed
+   * - r07
+     - hold ECO on r06, layout and timing sign-off
+     - 0636bc3
+     - -0.321
+     - -2.18
+     - met
+     - 0
+     - 0 (router); deck not run
+     - 65.1% routed, 20 delay cells added
 
 Records:
 
@@ -93,3 +102,4 @@ Records:
 * ``r04_lane_split_and_chains.rst``: the lane and ingest changes, the scan chains and the SRAM clock advance, through global route.
 * ``r05_first_signoff.rst``: the first routed design and the full sign-off, failures by class.
 * ``r06_repair_margins.rst``: the rerun with repair margins.
+* ``r07_hold_eco.rst``: the hold ECO on the routed database.

@@ -1,0 +1,65 @@
+# HOLD ECO ON THE ROUTED DATABASE
+# The flow repairs hold with both corners loaded, and a few shift paths between gated branches
+# still miss at sign-off, which times one corner at a time. Each failing endpoint that sign-off
+# lists gets a delay cell in front of its pin, and only the touched nets are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set delay_cell sg13g2_dlygate4sd1_1
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster $delay_cell]
+
+set listing [open $::env(KRANJI_ECO_PINS)]
+set names [lsearch -all -inline -not [split [read $listing] "\n"] ""]
+close $listing
+if {![llength $names]} { error "eco_hold.tcl: no endpoint in $::env(KRANJI_ECO_PINS)" }
+
+remove_fillers
+global_route -start_incremental
+
+set index 0
+foreach name $names {
+    set inst_name [string map {[ \\[ ] \\]} [file dirname $name]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "eco_hold.tcl: no instance $inst_name" }
+    set load [$inst findITerm [file tail $name]]
+    set net [$load getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+
+    set delay [odb::dbInst_create $block $master eco_hold_delay_$index]
+    lassign [$inst getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block eco_hold_net_$index]
+    [$delay findITerm A] connect $net
+    $load disconnect
+    $load connect $delayed
+    [$delay findITerm X] connect $delayed
+    incr index
+}
+puts "eco_hold.tcl: $index delay cells"
+
+# Only the new cells may move, so no routed pin moves under its wire.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_delay_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_connect
+check_placement -verbose
+global_route -end_incremental
+
+# ROUTING
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_hold_drc.rpt -or_seed $::env(OR_SEED) \
+    -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "ECO-DONE"

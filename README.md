@@ -34,10 +34,10 @@ Figures are from the RTL of commit 0636bc3 unless stated. Run records are in
 | size | about 32,000 cells, ceiling 64,000 | 62,935 logic cells | run r04 |
 | outline | 2:1, 52% at sizing | 2,459.04 x 1,232.28 um core, 59.4% placed, 64.5% routed | runs r04, r05 |
 | placed setup at 7.2338 ns | within about 0.36 ns | -0.199 ns, TNS -2.25 ns (trial repair, ideal clock) | run r04 |
-| routed setup, slow corner, 7.2338 ns | slack 0 | -0.322 ns, 16 endpoints, TNS -2.17 ns (r06); -0.901 ns (r05) | `signoff run`, runs r06 and r05 |
+| routed setup, slow corner, 7.2338 ns | slack 0 | -0.321 ns, 16 endpoints, TNS -2.18 ns (r07); -0.901 ns (r05) | `signoff run`, runs r07 and r05 |
 | routed setup at 6.944 ns (ECO target) | slack 0 after the ECO | -0.672 ns, TNS -9.45 ns in the flow's view (r05) | `make slack SLACK_ODB=6_final.odb`, run r05 |
-| hold, both corners, both modes | slack 0 | -0.067 ns, 7 to 20 endpoints (r06) | `signoff run`, run r06 |
-| slew, capacitance, fanout | Liberty and SDC limits | 4 slew and 2 capacitance pins over, fanout met; clock slew 278 ps at 4 pins (limit 150) (r06) | `signoff run`, run r06 |
+| hold, both corners, both modes | slack 0 | met after the hold ECO (r07); -0.067 ns on 20 shift paths before it (r06) | `signoff run`, runs r07 and r06 |
+| slew, capacitance, fanout | Liberty and SDC limits | 4 slew and 2 capacitance pins over, fanout met; clock slew 278 ps at 4 pins (limit 150) (r07) | `signoff run`, run r07 |
 | scan | 8 chains within one flop, shift at 25 MHz | 1,211 to 1,210 flops, `make scan-sim` passes | run r05 |
 | SRAM clock advance, slow corner | about 0.8 ns | 0.49 to 0.83 ns; insertion 2.48 ns, register skew 0.59 ns | `make clock-report`, run r05 |
 | static IR drop | 3% per rail | 0.12% (1.5 mV) at 43.7 mW on the workload | `signoff run`, run r05 |
@@ -54,12 +54,13 @@ Closed:
 * Specification, interface description and design review table (`doc/`).
 * Bit-exact reference model with its studies and the generated bench cases (`model/`, `tests/cases/`).
 * RTL of every unit at full size (`rtl/`), frozen, with the self-checking testbench (`tb/`) passing all runs, the coverage and mutant bars, and the long 128-repetition run.
-* Constraints for both modes, the floorplan generator, power grid, scan stitching, clock tree with the SRAM clock advance, routing and GDS (`flow/`), with the CI checks on the placed design.
+* Constraints for both modes, the floorplan generator, power grid, scan stitching, clock tree with the SRAM clock advance, routing, GDS and the hold ECO on the routed database (`flow/`), with the CI checks on the placed design.
 * The first full sign-off in every mode at every level (run r05): 26 checks pass, slack, clocks and electrical fail, and every failure is listed by class in `runs/r05_first_signoff.rst`.
 
 Open:
 
-* Nothing is signed off. The open items stand in `signoff/pending` with their figures: setup -0.322 ns on 16 endpoints, hold -0.067 ns on up to 20 shift paths, 4 clock pins over the typical slew limit, 4 slew and 2 capacitance pins, and scan ports without a buffer (fixed in the script, not yet routed), all from run r06. The next step is a repair round on the routed database against sign-off's own parasitics, one corner at a time.
+* Nothing is signed off. The open items stand in `signoff/pending` with their figures: setup -0.321 ns on 16 endpoints in `u_tracker`, 4 clock pins over the typical slew limit, 4 slew and 2 capacitance pins, and scan ports without a buffer (fixed in the stitching script, not yet routed), from runs r06 and r07. Hold is met after the hold ECO (r07). The next step is a setup and electrical round on the routed database against sign-off's own parasitics.
+* The last complete sign-off with every group is run r05; runs r06 and r07 reran the layout and timing groups only (no DRC, LVS, power or IR drop on those layouts).
 * The SRAM clock advance reaches 0.49 ns on `acc_ram0` and `acc_ram1` against about 0.8 ns (`sram_clock_advance` in `signoff/pending`).
 * The 144 MHz revision has not been started: the routed slack at 6.944 ns (-0.672 ns in the flow's view) sizes that ECO.
 * The timing estimate does not converge at the lowest SNR (design review case 15), so deep-coverage preambles lose up to 12 dB of coherent gain. The fix needs a change of the memory plan, which the RTL freeze now excludes from this revision.
@@ -75,9 +76,10 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make ci` | the test command: model self-checks, case and table freshness, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on that database |
 | `make signoff` | builds everything from this checkout to GDS in `build/flow`, then runs `signoff run` in full, the scan shift simulation, the four-state reset check, the floorplan and chain check on the placed and routed databases, the clock report and the routed slack at both periods |
 | `make synth floorplan place cts grt route finish` | the flow stage by stage; a stage reruns when the content of its inputs changes |
+| `make eco-hold` | the hold ECO on the routed database: a delay cell before each hold endpoint that a sign-off run missed, with only those nets routed again |
 | `make slack`, `make clock-report` | slack at 7.2338 and 6.944 ns; insertion delay, skew and SRAM clock advance |
 | `make scan-sim`, `make scan-sim-selftest` | the shift through every chain of the netlist, and its failure on a broken chain |
 | `make sim-bench`, `make sim-xcheck`, `make sim-long` | the bench outside sign-off, the four-state reset check in Icarus, and the 128-repetition run |
 | `make model-study` | the model studies that the bench cannot reach |
 
-`build/` holds every result and is rebuilt from the committed files. `make ci` took CI_MINUTES minutes on a clean clone with eight threads.
+`build/` holds every result and is rebuilt from the committed files. `make ci` took 13.4 minutes on a clean clone of commit 58b701c with eight threads and an empty HOME.

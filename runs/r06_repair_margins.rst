@@ -67,3 +67,12 @@ sign-off's own parasitics, one corner at a time.
 After this run the stitching script buffers every scan port. That was checked
 through placement (``build/flow_scan``: chains intact, ``make check-floorplan``
 and ``make scan-sim`` pass), not through routing and sign-off.
+
+Routed layout and the routing congestion map of this run, from the flow's
+final report (reduced to 1,000 pixels). Congestion is highest around
+``acc_ram0`` and in the band between the macro rows, where the tracker sits;
+global route had no overflow.
+
+.. image:: routing_r06.png
+
+.. image:: congestion_r06.png

@@ -213,11 +213,12 @@ flow-ci-selftest: $(FLOW_RESULTS)/2_floorplan.odb
 	test -f $(FLOW_RESULTS)/3_3_place_gp.odb || $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	KRANJI_ROOT=$(ROOT) bash tests/cases/flow/ci_selftest.sh $(FLOW_LOGS) $(ORFS)
 
-CHECK_ODB   ?= 3_place.odb
-CHECK_STAGE ?= placed
+CHECK_RESULTS ?= $(FLOW_RESULTS)
+CHECK_ODB     ?= 3_place.odb
+CHECK_STAGE   ?= placed
 
 check-floorplan:
-	$(OPENROAD) -python scripts/check_floorplan.py --odb $(FLOW_RESULTS)/$(CHECK_ODB) --config flow/config.mk \
+	$(OPENROAD) -python scripts/check_floorplan.py --odb $(CHECK_RESULTS)/$(CHECK_ODB) --config flow/config.mk \
 		--stage $(CHECK_STAGE)
 
 # Each fault planted in a copy of the placed database or of the settings must be caught.
@@ -232,14 +233,17 @@ early:
 
 
 # ==== SIGN-OFF ===============================================================
-# 'make signoff' builds the layout from this checkout up to GDS with the hold ECO, then runs the sign-off command and
-# the project's own checks on the routed design. Every step runs even when an earlier one fails,
-# and the target fails if any did.
+# 'make signoff' builds the 138.24 MHz revision from this checkout up to GDS with the hold ECO,
+# then judges it while the 144 MHz revision is made from a copy of its routed database and judged
+# in turn. Each revision gets the sign-off command, the project's own checks and its views. Every
+# step runs even when an earlier one fails, and the target fails if any did. The two lines of
+# output are prefixed [138] and [144].
 
-SIGNOFF_OUT ?= build/signoff/kranji_npd
-FINAL_SPEF   = $(FLOW_RESULTS)/6_final.spef
-CLOCK_ODB   ?= 4_cts.odb
-CLOCK_SPEF  ?=
+SIGNOFF_OUT  ?= build/signoff/kranji_npd
+SIGNOFF_JOBS ?= 6
+FINAL_SPEF    = $(FLOW_RESULTS)/6_final.spef
+CLOCK_ODB    ?= 4_cts.odb
+CLOCK_SPEF   ?=
 
 .PHONY: signoff signoff-run clock-report
 
@@ -248,32 +252,64 @@ CLOCK_SPEF  ?=
 SIGNOFF_FLAGS ?=
 
 signoff-run:
-	signoff run signoff/kranji_npd.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run signoff/kranji_npd.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-# Insertion delay, skew and the SRAM clock advance at both corners
+# Insertion delay, skew and the SRAM clock advance at both corners.
+# $(1) is the ORFS command, $(2) its log folder, $(3) the database, $(4) its parasitics and $(5)
+# the functional period, empty for the SDC's own.
+define clock_report
+SIGNOFF_MODE=func KRANJI_ODB=$(3) KRANJI_SPEF=$(4) KRANJI_PERIOD_NS=$(5) $(1) run RUN_SCRIPT=$(ROOT)/flow/clock_report.tcl \
+	RUN_LOG_NAME_STEM=clock_report_$(basename $(3)) > /dev/null
+$(PYTHON) flow/check_flow_log.py $(2)/clock_report_$(basename $(3)).log > /dev/null
+grep -q '^CLOCKS-DONE' $(2)/clock_report_$(basename $(3)).log
+grep -E '^(CLOCK|BRANCH|SRAM|TREE|ADVANCE) ' $(2)/clock_report_$(basename $(3)).log
+endef
+
 clock-report:
-	SIGNOFF_MODE=func KRANJI_ODB=$(CLOCK_ODB) KRANJI_SPEF=$(CLOCK_SPEF) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/clock_report.tcl \
-		RUN_LOG_NAME_STEM=clock_report_$(basename $(CLOCK_ODB)) > /dev/null
-	$(PYTHON) flow/check_flow_log.py $(FLOW_LOGS)/clock_report_$(basename $(CLOCK_ODB)).log > /dev/null
-	grep -q '^CLOCKS-DONE' $(FLOW_LOGS)/clock_report_$(basename $(CLOCK_ODB)).log
-	grep -E '^(CLOCK|BRANCH|SRAM|TREE|ADVANCE) ' $(FLOW_LOGS)/clock_report_$(basename $(CLOCK_ODB)).log
+	$(call clock_report,$(ORFS),$(FLOW_LOGS),$(CLOCK_ODB),$(CLOCK_SPEF),)
 
-SIGNOFF_STEPS = signoff-run \
+# STEPS BY REVISION
+# The ECO adds no flop, so the chain listing of the frozen flow serves its netlist too.
+SIGNOFF_STEPS_138 = signoff-run \
 	"scan-sim SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v" \
 	sim-xcheck \
 	check-floorplan \
 	"check-floorplan CHECK_ODB=6_final.odb CHECK_STAGE=routed" \
 	"clock-report CLOCK_ODB=6_final.odb CLOCK_SPEF=$(FINAL_SPEF)" \
-	"slack SLACK_ODB=6_final.odb SLACK_SPEF=$(FINAL_SPEF)"
+	"slack SLACK_ODB=6_final.odb SLACK_SPEF=$(FINAL_SPEF)" \
+	views-138
 
-signoff: eco
+SIGNOFF_STEPS_144 = eco144 \
+	"eco144-signoff ECO_THREADS=$(SIGNOFF_JOBS)" \
+	"scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt SCAN_WORK=build/scan_sim_144" \
+	"check-floorplan CHECK_RESULTS=$(ECO_RESULTS) CHECK_ODB=6_final.odb CHECK_STAGE=routed" \
+	eco144-clock-report \
+	views-144
+
+# No .PHONY here, or make skips the pattern rule.
+signoff-steps-%:
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS_$*); do \
 		echo "==== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
 	done; \
+	if [ -n "$$failed" ]; then echo "revision $*: failed:$$failed"; exit 1; fi; \
+	echo "revision $*: every step passed"
+
+signoff: eco
+	@failed=""; \
+	for revision in 138 144; do \
+		( $(MAKE) --no-print-directory signoff-steps-$$revision 2>&1 | sed -u "s/^/[$$revision] /" ) & \
+		eval pid_$$revision=$$!; \
+	done; \
+	wait $$pid_138 || failed="$$failed 138"; \
+	wait $$pid_144 || failed="$$failed 144"; \
+	for config in $(SIGNOFF_OUT) $(ECO_SIGNOFF)/final; do \
+		$(PYTHON) -c 'import json,sys; r=json.load(open(sys.argv[1])); print(sys.argv[1], r.get("verdict"))' \
+			$$config/report.json || failed="$$failed $$config"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	echo "make signoff: every step of both revisions passed"
 
 
 # ==== MODEL AND BENCH ========================================================

@@ -157,8 +157,8 @@ Make targets
 ``eco/eco144.mk`` is included by the top ``Makefile``. ``ECO_FROZEN_WORK``
 names the flow folder of the frozen database (default ``build/flow``),
 ``ECO_WORK`` the ECO's folder (default ``build/eco144``), and ``ECO_ROUNDS``
-the round whose database goes to GDS (default 2, which the copy of r07
-needed).
+the round whose database goes to GDS (default 1, which met the period with
+margin on the final database of r09; the copy of r07 needed 2).
 
 .. list-table::
    :header-rows: 1
@@ -177,6 +177,8 @@ needed).
      - the last round as ``6_1_fill.odb`` of the variant ``eco144``, then ORFS's ``do-6_report`` and ``do-gds``
    * - ``eco144-signoff``
      - ``signoff run signoff/kranji_npd_eco144.toml`` on the final database and GDS
+   * - ``eco144-clock-report``
+     - the clock report of the frozen flow on the final database at 6.9444 ns
    * - ``eco144-selftest``
      - the good and bad inputs of ``tests/cases/eco`` for the budget, the slack table and the round check
 

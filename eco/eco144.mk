@@ -1,11 +1,12 @@
 # ==== 144 MHZ TIMING ECO =====================================================
 # Rounds of sizing and buffering on a copy of the routed 138.24 MHz database, each judged by
 # sign-off at 6.9444 ns. ECO_FROZEN_WORK is the flow folder that holds the frozen database,
-# ECO_WORK the ECO's own folder, and ECO_ROUNDS the round whose database goes to GDS.
+# ECO_WORK the ECO's own folder, and ECO_ROUNDS the round whose database goes to GDS. One round
+# has met the period with margin on the frozen database, so one is the default.
 
 ECO_FROZEN_WORK ?= $(FLOW_WORK)
 ECO_WORK        ?= build/eco144
-ECO_ROUNDS      ?= 2
+ECO_ROUNDS      ?= 1
 ECO_THREADS     ?= $(THREADS)
 ECO_PERIOD       = 6.9444
 
@@ -33,7 +34,7 @@ ECO_SIGNOFF_RUN = signoff run signoff/kranji_npd_eco144.toml -j $(ECO_THREADS) \
 # once, on the GDS, in eco144-signoff.
 ECO_ROUND_CHECKS = timing,equiv,structure,frozen,placement,routing,antenna,grid
 
-.PHONY: eco144 eco144-base eco144-round eco144-budget eco144-selftest eco144-gds eco144-signoff
+.PHONY: eco144 eco144-base eco144-round eco144-budget eco144-selftest eco144-gds eco144-signoff eco144-clock-report
 
 eco144: eco144-budget eco144-gds
 	$(PYTHON) eco/slack_table.py $(ECO_SIGNOFF)/round$(ECO_ROUNDS)
@@ -115,4 +116,8 @@ ECO_COMMA := ,
 
 eco144-signoff: $(ECO_RESULTS)/6_final.gds
 	$(ECO_SIGNOFF_RUN) $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY)) \
-		--out $(ECO_SIGNOFF)/$(if $(ECO_SIGNOFF_ONLY),$(subst $(ECO_COMMA),_,$(ECO_SIGNOFF_ONLY)),final)
+		--out $(ECO_SIGNOFF)/$(if $(ECO_SIGNOFF_ONLY),$(subst $(ECO_COMMA),_,$(ECO_SIGNOFF_ONLY)),final) $(SIGNOFF_FLAGS)
+
+# The clock report of the frozen flow, on the final database at 6.9444 ns
+eco144-clock-report: $(ECO_RESULTS)/6_final.gds
+	$(call clock_report,$(ECO_ORFS),$(ECO_LOGS),6_final.odb,$(ECO_RESULTS)/6_final.spef,$(ECO_PERIOD))

@@ -80,7 +80,7 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-checks, case and table freshness, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on that database |
-| `make signoff` | builds everything from this checkout to GDS in `build/flow`, with the routed ECO, then runs `signoff run` in full, the scan shift simulation, the four-state reset check, the floorplan and chain check on the placed and routed databases, the clock report and the routed slack at both periods; `SIGNOFF_FLAGS=--record` writes the record |
+| `make signoff` | builds both revisions from this checkout: the flow to GDS in `build/flow` with the routed ECO, then, side by side, the sign-off of that 138.24 MHz database and the 144 MHz ECO on a copy of it in `build/eco144` with its own sign-off; each revision also gets the scan shift simulation, the floorplan and chain check, the clock report and its views, and the 138.24 MHz one the four-state reset check and the routed slack; `SIGNOFF_FLAGS=--record` writes the record |
 | `make synth floorplan place cts grt route finish` | the flow stage by stage; a stage reruns when the content of its inputs changes |
 | `make eco` | the routed ECO: the flow's own timing of the routed database, one corner and mode per session, a delay cell before each hold pin within 20 ps and a buffer beside each driver over its electrical limits, then the GDS again |
 | `make eco144` | the 144 MHz ECO rounds on a copy of the routed 138.24 MHz database, with the budget count and the GDS (`eco144-base`, `eco144-round N=n`, `eco144-signoff`, `eco144-selftest`) |

@@ -302,9 +302,9 @@ Rounds
      - 0 violations
 
 Runs e1 and e2 are rounds on the copy of r07 (``ECO_WORK=build/eco144_dev/eco``,
-four threads). Cells touched count all rounds up to that one. The rounds on
-the final 138.24 MHz database have not been run yet and will be added here
-with their own run names.
+four threads). Cells touched count all rounds up to that one. The round on
+the final 138.24 MHz database is in the section Rounds on the release
+database below.
 
 Round 1 resized 37 cells and added 62 buffers (30 for setup, 30 hold buffers
 on shift hops and 2 behind the capacitance violators), and removed 3.
@@ -363,19 +363,65 @@ The first ``power`` run failed because the workload ran at 7.234 ns, which
 led to the ``[power]`` setting above. Power rests on the kit's typical SRAM
 Liberty and is an estimate.
 
+Rounds on the release database
+------------------------------
+
+The development runs above worked on the copy of r07. The 144 MHz revision
+itself starts from the routed database of the release run, which
+``make signoff`` builds from a clean checkout. Run r11 rebuilt exactly the
+database of run r09 (the same ``6_final.odb``, byte for byte, at eight
+threads), and ran the ECO on it in the same command. Sign-off read that
+database at +0.021 ns of setup and +0.005 ns of hold at 6.9444 ns before any
+edit, because the repair margin of the 138.24 MHz flow (Timing constraints,
+section Repair margins) had already closed most of the gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - run
+     - setup WNS / TNS, slow (ns)
+     - hold WNS, slow / fast (ns)
+     - cells touched, round / all (share)
+     - equivalence
+     - DRC, LVS
+   * - start
+     - r10, r11
+     - +0.021 / 0
+     - 0.175 / 0.005
+     - 0 / 0
+     - not applicable
+     - as the 138.24 MHz revision
+   * - 1
+     - r10, r11
+     - +0.131 / 0
+     - 0.175 / 0.026
+     - 7 / 7 of 80,022 (0.01%)
+     - pass
+     - DRC 0, LVS clean
+
+Round 1 added six buffers and resized one cell (the budget line below is from
+run r11). The round passed its own sign-off run, so no second round was
+started.
+
+.. code-block:: text
+
+   denominator: 80022 standard cells in the frozen database
+   resized 1, added 6, removed 0, moved 0
+   touched 7 of 80022 (0.01%), budget 4.00% (3200 cells)
+   sign-off, check frozen: cells_added=6, cells_removed=0, cells_resized=1, cells_moved=1, nets_rerouted=128
+   BUDGET PASS
+
+Run r10 was the same round, started by hand on r09's database, and wrote the
+same database, byte for byte. The whole configuration ``kranji_npd_eco144`` was first run in
+one sign-off run on r10's final database, where every check passed except
+``record``, because ``runs/signoff.csv`` had no row for the configuration yet.
+Run r11 ran it with ``--record`` (see the run record of r11).
+
 What is open
 ------------
 
-* Seven scan ports meet logic without a buffer (``port_buffers``). The
-  stitching script of the 138.24 MHz flow now buffers them, so the final
-  frozen database should not have them. The ECO does not add port buffers.
-* Four clock pins in gated branches of ``u_tracker`` have 267 ps of slew at
-  the typical corner against 150 ps. The worst of them,
-  ``u_tracker/sums_new_t22[84]``, hangs directly on the level-5 tree net
-  ``clknet_5_0_0_u_tracker/clk_slot[1]``. The ECO does not touch the clock
-  tree, and its session loads only the slow and fast corners.
+* The register skew of 0.64 ns at the slow corner is the frozen tree's. The
+  ECO does not touch the clock tree.
 * Coverage, mutants and ``design`` judge the RTL, which the ECO does not
-  change, and were not rerun. ``record``, ``rebuilt``, ``levels`` and
-  ``faults`` were not run.
-* Every figure here comes from the copy of r07. The ECO has not been run on
-  the final 138.24 MHz database.
+  change. They are run again in every sign-off run of the configuration.

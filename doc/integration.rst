@@ -10,9 +10,9 @@ TopMetal1 belongs to the block, and TopMetal2 is left to the chip.
 The views of a revision are built from its routed database and GDS with
 ``make views-138`` (138.24 MHz) or ``make views-144`` (the 144 MHz ECO), and
 ``make views`` builds both. They land in ``build/views/<revision>/`` and are
-never committed. Unless another run is named, every figure below comes from
-the views of the development database, the hold-patched layout of run r07,
-and must be read again from the final database.
+never committed. ``make signoff`` builds them for both revisions. Unless
+another run is named, every figure below comes from the views of the release
+run r11, and where the two revisions differ both figures are given.
 
 Views
 -----
@@ -72,9 +72,9 @@ misses at the chip.
 
 The platform's extraction rules are nominal. We scale coupling and ground
 capacitance by the corner's factor and keep resistance nominal, as sign-off
-does for its maximum and minimum RC corners. The three extractions of r07
-give 80,566 nets and 691.2, 617.2 and 543.1 pF in all, the same figures as
-sign-off's own extraction in its run on r07.
+does for its maximum and minimum RC corners. The three extractions give
+661.3, 590.4 and 519.6 pF in all, on 79,768 nets at 138.24 MHz and on 79,774
+nets at 144 MHz.
 
 The models are written without the SDC's driving cells. ``write_timing_model``
 would add the delay of the cell on ``clk`` to every arc, so each input is
@@ -177,9 +177,10 @@ Clock
 -----
 
 ``clk`` feeds a tree of 3,048 buffers and dummy loads and 17 clock gates
-inside the block.
-The table gives the clock arrival at the 9,682 registers, as the mean with
-the range in parentheses.
+inside the block. The ECO changed no clock net, so both revisions have the
+same tree. The table gives the clock arrival at the 9,682 registers, as the
+mean with the range in parentheses, and the tree paths that the models carry
+on ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -188,30 +189,25 @@ the range in parentheses.
      - slow
      - typ
      - fast
-   * - views of r07, ideal edge at ``clk``
-     - 2.40 ns (2.15 to 2.77)
-     - 1.55 ns (1.40 to 1.80)
-     - 1.09 ns (0.97 to 1.26)
-   * - sign-off run on r07, ``sg13g2_buf_8`` on ``clk``
-     - 2.51 ns
-     - 1.61 ns
-     - 1.12 ns
-   * - ``make clock-report`` on r07, nominal RC
-     - 2.47 ns (2.22 to 2.80)
+   * - ``make clock-report`` on the final databases, flow extraction
+     - 2.44 ns (2.13 to 2.78)
      -
-     - 1.14 ns (1.03 to 1.34)
+     - 1.14 ns (1.01 to 1.31)
+   * - models, ``min_clock_tree_path`` to ``max_clock_tree_path``
+     - 1.51 to 2.78 ns
+     - 0.99 to 1.79 ns
+     - 0.70 to 1.26 ns
 
 The port budgets hold only if the chip's registers at the west and east edges
 are clocked together with the block's register mean. The chip's tree must
 therefore reach ``clk`` earlier than those registers by the block's own
-insertion, 2.40 ns at the slow corner and 1.09 ns at the fast corner from an
-ideal edge. The delay of the chip's last buffer is its own. The models carry
-the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``
-(1.55 and 2.77 ns at the slow corner). The minimum is an SRAM clock pin,
-which is clocked ahead of the registers on purpose, by 0.46 to 0.83 ns at
-the slow corner in the clock report of r07 (see Timing constraints, section
-SRAM clock advance). The input capacitance of ``clk`` is
-0.145 pF at the slow corner, 0.135 pF at typical and 0.126 pF at the fast
+insertion, 2.44 ns at the slow corner and 1.14 ns at the fast corner from an
+ideal edge. The delay of the chip's last buffer is its own. The minimum tree
+path of the models is an SRAM clock pin, which is clocked ahead of the
+registers on purpose, by 0.38 to 0.85 ns at the slow corner (see Timing
+constraints, section SRAM clock advance). The register skew is 0.64 ns at the
+slow corner and 0.30 ns at the fast corner. The input capacitance of ``clk``
+is 0.155 pF at the slow corner, 0.144 pF at typical and 0.133 pF at the fast
 corner.
 
 Timing models
@@ -219,7 +215,8 @@ Timing models
 
 All arcs are on the rising edge of ``clk`` at the pin. Setup and hold are
 single values, and clock-to-output is a table over the output load, quoted
-here at 20 fF.
+here at 20 fF. The models of the two revisions differ by at most 2 ps on the
+arcs below, because the ECO touched no path to or from a port.
 
 .. list-table::
    :header-rows: 1
@@ -231,34 +228,34 @@ here at 20 fF.
      - fast
    * - ``smp_*``
      - setup / hold
-     - -1.87 to -0.18 / 0.35 to 1.98 ns
-     - -1.19 to -0.19 / 0.28 to 1.25 ns
-     - -0.85 to -0.21 / 0.25 to 0.88 ns
+     - -1.81 to -0.24 / 1.21 to 1.92 ns
+     - -1.16 to -0.26 / 0.83 to 1.22 ns
+     - -0.83 to -0.28 / 0.63 to 0.87 ns
    * - ``rpt_ready``
      - setup / hold
-     - 0.56 / 1.96 ns
-     - 0.20 / 1.27 ns
-     - 0.03 / 0.91 ns
+     - 0.07 / 1.51 ns
+     - -0.04 / 1.01 ns
+     - -0.14 / 0.75 ns
    * - ``scan_in*``
      - setup / hold
-     - -1.85 to -0.61 / 0.75 to 1.97 ns
-     - -1.18 to -0.46 / 0.54 to 1.25 ns
-     - -0.83 to -0.37 / 0.41 to 0.87 ns
+     - -1.52 to -0.78 / 0.94 to 1.66 ns
+     - -1.02 to -0.59 / 0.68 to 1.09 ns
+     - -0.72 to -0.48 / 0.54 to 0.77 ns
    * - ``rst_n``
      - setup
-     - -1.94 ns
-     - -1.26 ns
-     - -0.91 ns
+     - -1.83 ns
+     - -1.18 ns
+     - -0.85 ns
    * - ``rpt_*`` outputs
      - clock to output
-     - 3.08 to 3.77 ns
-     - 1.97 to 2.39 ns
-     - 1.37 to 1.65 ns
+     - 2.99 to 3.88 ns
+     - 1.90 to 2.45 ns
+     - 1.33 to 1.67 ns
    * - ``scan_out*``
      - clock to output
-     - 2.65 to 3.69 ns
-     - 1.73 to 2.38 ns
-     - 1.20 to 1.65 ns
+     - 3.19 to 3.71 ns
+     - 2.00 to 2.33 ns
+     - 1.35 to 1.59 ns
 
 The hold values near 2 ns at the slow corner are the block's insertion seen
 from the pin. They are met once the chip's tree leads the block as described
@@ -290,10 +287,11 @@ both low in functional use. There is one clock, so no chain needs a lockup
 latch. The SRAMs are disabled while ``scan_en`` is high, and their contents
 are not on any chain.
 
-A trace of the r07 views netlist (``tests/scan/scan_chain.py``) finds all
-9,682 scan flops on the chains, 1,211 on chains 0 and 1 and 1,210 on chains 2
-to 7, as the floorplan notes require (see Floorplan, section Scan). The shift
-through every chain was last simulated on run r05 (``make scan-sim``).
+A trace of each revision's final netlist (``tests/scan/scan_chain.py``)
+finds all 9,682 scan flops on the chains, 1,211 on chains 0 and 1 and 1,210
+on chains 2 to 7, as the floorplan notes require (see Floorplan, section
+Scan). ``make signoff`` simulated the shift through every chain of both
+netlists in run r11 (``make scan-sim``).
 
 Supplies
 --------
@@ -307,13 +305,12 @@ every 84.48 um, with the first ``VSS`` strap at x = 48.08 um and the last
 ``USE POWER`` and ``USE GROUND``. The chip connects them from its own
 TopMetal2 straps through TopVia2.
 
-The specification's limit is 3% static drop on each rail. Sign-off run r05
-measured 0.12% (1.5 mV) inside the block at 43.7 mW on the workload, with the
-grid fed at every TopMetal1 strap, which leaves 2.88% (about 34.5 mV at
-1.2 V) for the chip's grid and package up to the straps. Both figures rest on
-the kit's typical SRAM Liberty and are estimates. They were measured on the
-layout of r05, and the later layouts of r06 and r07 were not analysed for IR
-drop.
+The specification's limit is 3% static drop on each rail. Sign-off measured
+0.11% (1.36 mV) inside the block at 138.24 MHz and 0.12% (1.42 mV) at
+144 MHz on the workload, at 43.3 and 45.1 mW (run r11), with the grid fed at
+every TopMetal1 strap. That leaves 2.88% of the supply (about 34.5 mV at
+1.2 V) for the chip's grid and package up to the straps.
+These figures rest on the kit's typical SRAM Liberty and are estimates.
 
 Keep-out
 --------
@@ -336,13 +333,11 @@ Known limits
   per antenna of -0.5 dB (format 0) and +0.5 dB (format 1), and within 1 dB
   from +4.5 dB and +4.0 dB (see Kranji-NPD specification, section Operating
   range at R = 128). Preambles below that range are detected with less gain.
-* The development database misses setup at the slow corner by 0.321 ns on 16
-  endpoints inside ``u_tracker`` (sign-off run on r07). These paths are
-  internal, so no arc of the models shows them.
-* Four clock pins exceed the 150 ps slew limit at the typical corner (278 ps),
-  and four slew and two capacitance pins exceed their limits (r07). Seven scan
-  ports have no port buffer (r06, unchanged in r07).
-* The 144 MHz revision has no database yet, so its views have not been built.
+* The register skew of 0.64 ns at the slow corner is inside the block and
+  costs no setup or hold at sign-off, but the chip sees it as the spread of
+  the clock-to-output and setup arcs in the models.
+* The 144 MHz revision is timed in sign-off with the same port budgets as the
+  138.24 MHz one. The chip must meet them at the shorter period.
 
 Checks
 ------
@@ -365,27 +360,38 @@ finds a fault in the views. The check covers:
 
 The views are then read back in OpenROAD. The netlist links on the kit's
 views and takes each corner's parasitics, with no driver left without them
-except the 741 outputs that drive nothing (737 clock-tree dummy loads and
-four delay buffers at the end of SRAM clock chains). The abstract and the
-three models load as a macro. Timed flat from the netlist, the parasitics
-and the constraints alone, the block reads as sign-off read it in its run on
-r07:
+except the 722 outputs that drive nothing (clock-tree dummy loads and delay
+buffers at the end of SRAM clock chains). The abstract and the three models
+load as a macro. Timed flat from the netlist, the parasitics and the
+constraints alone, each revision reads as sign-off read it in run r11:
 
 .. list-table::
    :header-rows: 1
 
-   * - mode and corner
+   * - revision, mode and corner
      - setup, views / sign-off
      - hold, views / sign-off
-   * - ``func``, slow
-     - -0.321 / -0.321 ns
-     - 0.082 / 0.082 ns
-   * - ``func``, fast
-     - 2.200 / 2.215 ns
-     - 0.001 / 0.001 ns
-   * - ``scan_shift``, fast
-     - 28.917 / 28.932 ns
-     - 0.001 / 0.001 ns
+   * - 138.24 MHz, ``func``, slow
+     - 0.311 / 0.311 ns
+     - 0.175 / 0.175 ns
+   * - 138.24 MHz, ``func``, fast
+     - 2.449 / 2.422 ns
+     - 0.005 / 0.005 ns
+   * - 138.24 MHz, ``scan_shift``, fast
+     - 29.062 / 29.035 ns
+     - 0.005 / 0.005 ns
+   * - 144 MHz, ``func``, slow
+     - 0.131 / 0.131 ns
+     - 0.175 / 0.175 ns
+   * - 144 MHz, ``func``, fast
+     - 2.121 / 2.133 ns
+     - 0.026 / 0.026 ns
+   * - 144 MHz, ``scan_shift``, fast
+     - 29.023 / 29.035 ns
+     - 0.026 / 0.026 ns
+
+Slack at the slow corner and all hold slacks agree to the picosecond. Setup
+at the fast corner differs by up to 27 ps, on paths far from any limit.
 
 The typical corner and the slow corner in ``scan_shift`` were not timed flat.
 
@@ -393,6 +399,5 @@ The typical corner and the slow corner in ``scan_shift`` were not timed flat.
 (``tests/cases/views``) and requires each to be caught, and stops a build at a
 file that is no database.
 
-Not checked: the GDS against the abstract (pin shapes, outline), DRC and LVS
-of the r07 layout (last run on r05), a route of the chip to the abstract's
-pins, and the chip's timing through the models.
+Not checked: the GDS against the abstract (pin shapes, outline), a route of
+the chip to the abstract's pins, and the chip's timing through the models.

@@ -119,8 +119,18 @@ corner. Cells count the synthesized logic without ABC's buffers.
      - 0.000
      - +0.026
      - 0
-     - 0 (router); deck not run
+     - 0 (router); kit deck 0 and LVS clean in a later full sign-off run
      - 7 cells touched (0.01%)
+   * - r11
+     - release: ``make signoff`` from a clean checkout of c78b8f2, both
+       revisions with full sign-off
+     - 0636bc3
+     - +0.311; +0.131 at 6.9444 (144 MHz revision)
+     - 0.000
+     - +0.005; +0.026
+     - 0
+     - 0 (kit deck), LVS clean, both revisions
+     - r09's and r10's databases rebuilt byte for byte; SIGNOFF PASS for both
 
 Records:
 
@@ -134,3 +144,4 @@ Records:
 * ``r08_timing_driven.rst``: timing-driven placement, the clock slew fix, the margin and clock-tree variants, and the routed ECO.
 * ``r09_clean_signoff.rst``: ``make signoff`` from a clean checkout, SIGNOFF PASS, and the floorplan check's stale target.
 * ``r10_eco144.rst``: the 144 MHz ECO on the release database.
+* ``r11_release.rst``: the release run, both revisions signed off in one ``make signoff``.

@@ -45,7 +45,19 @@ passed, with 45.1 mW on the workload at 6.9444 ns and 0.118% static IR drop
 (estimates, on the kit's typical SRAM Liberty). Its ``goals`` check could not
 judge the period, slack, area and ECO-share goals, because those figures come
 from checks that only the round's run had; it reported them as unmeasured,
-not as met. No single run has yet judged the whole configuration. DRC and LVS were not run on this database
-before the results were committed; on the r07 development copy, where two
-rounds touched 110 cells, both passed. The 144 MHz revision is therefore not
-signed off yet.
+not as met. At that point no single run had judged the whole
+configuration, and DRC and LVS had not been run on this database.
+
+Later, the whole configuration ran once on this database
+(``make eco144-signoff``, six cores, 97 minutes). Every check passed,
+DRC (75 minutes) and LVS included, and every goal was met. Only ``record``
+failed, because ``runs/signoff.csv`` had no row for ``kranji_npd_eco144``:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for kranji_npd_eco144: run once with --record, and commit it
+   SIGNOFF FAIL kranji_npd_eco144 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+The release run r11 rebuilt this database byte for byte and signed it off
+with ``--record``.

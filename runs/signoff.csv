@@ -16,3 +16,21 @@ kranji_npd,setup_slack_ns,0.310565
 kranji_npd,synth_cells,67001
 kranji_npd,timed_endpoints,53094
 kranji_npd,wire_length_um,3.76968e+06
+kranji_npd_eco144,bench_cycles,3.1045e+06
+kranji_npd_eco144,bench_drain_cycles,790
+kranji_npd_eco144,bench_report_latency_cycles,889
+kranji_npd_eco144,bench_tone_update_cycles,56
+kranji_npd_eco144,cell_area_um2,1.34744e+06
+kranji_npd_eco144,core_area_um2,3.03023e+06
+kranji_npd_eco144,die_area_um2,3.1113e+06
+kranji_npd_eco144,eco_touched_share,9.98415e-05
+kranji_npd_eco144,excepted_endpoints,13730
+kranji_npd_eco144,exceptions,6
+kranji_npd_eco144,hold_slack_ns,0.026434
+kranji_npd_eco144,max_delays_ns,46.9444
+kranji_npd_eco144,period_ns,6.9444
+kranji_npd_eco144,power_mw,45.0928
+kranji_npd_eco144,setup_slack_ns,0.131011
+kranji_npd_eco144,synth_cells,67001
+kranji_npd_eco144,timed_endpoints,53094
+kranji_npd_eco144,wire_length_um,3.76975e+06

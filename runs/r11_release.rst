@@ -29,6 +29,34 @@ was enough:
    touched 7 of 80022 (0.01%), budget 4.00% (3200 cells)
    BUDGET PASS
 
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - change
+     - setup WNS / TNS (``func``, slow)
+     - hold, slow / fast
+     - touched in round / in all
+     - share of the 4% budget
+     - equivalence
+     - DRC, LVS
+   * - 0 (frozen)
+     - none
+     - +0.021 / 0 ns
+     - +0.175 / +0.005 ns
+     - 0 / 0
+     - 0
+     - not applicable
+     - as the 138.24 MHz revision
+   * - 1
+     - 6 buffers added, 1 cell resized
+     - +0.131 / 0 ns
+     - +0.175 / +0.026 ns
+     - 7 / 7 of 80,022 (0.01%)
+     - 0.2%
+     - pass
+     - 0 DRC, LVS clean (final sign-off run)
+
 Verdicts:
 
 .. code-block:: text

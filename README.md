@@ -93,4 +93,4 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make sim-bench`, `make sim-xcheck`, `make sim-long` | the bench outside sign-off, the four-state reset check in Icarus, and the 128-repetition run |
 | `make model-study` | the model studies that the bench cannot reach |
 
-`build/` holds every result and is rebuilt from the committed files. `make ci` took 20 minutes on a clean clone of commit baca788 with eight threads and an empty HOME, while other runs shared the machine.
+`build/` holds every result and is rebuilt from the committed files. `make ci` took 18 minutes on a clean clone of commit 950d0c0 with eight threads and an empty HOME.

@@ -85,6 +85,12 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
     -max_buffer_percent $::env(ECO_BUFFER_PERCENT) -verbose
 
+# OWN EDITS
+# A revision may name a script of further edits in ECO_EDITS, which runs here after the repairs.
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+    source $::env(ECO_EDITS)
+}
+
 # ELECTRICAL
 # repair_design is not used, because OpenSTA counts the antenna diodes as fanout and it then
 # buffers nets that sign-off finds within the limit of 8. The driver of a net over the slew limit

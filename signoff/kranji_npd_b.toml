@@ -1,14 +1,17 @@
 include = "signoff/kranji_npd_b.limits.toml"
 design = "designs/kranji_npd_b.json"
 
-# The flow's work folder; another build is judged with -D flow_work=...
+# The flow's work folder and the judged stage, by default the GDS of the routed setup ECO. Another
+# build is judged with -D flow_work=..., the routed database before the ECO with
+# -D stage=base/6_final, and one ECO round with -D stage=eco/roundN.
 [vars]
 flow_work = "build/flow_b"
+stage = "eco/6_final"
 
 [files]
 synth = "$flow_work/results/ihp-sg13g2/kranji_npd_b/base/1_2_yosys.v"
-odb = "$flow_work/results/ihp-sg13g2/kranji_npd_b/base/6_final.odb"
-gds = "$flow_work/results/ihp-sg13g2/kranji_npd_b/base/6_final.gds"
+odb = "$flow_work/results/ihp-sg13g2/kranji_npd_b/$stage.odb"
+gds = "$flow_work/results/ihp-sg13g2/kranji_npd_b/$stage.gds"
 
 # MODES
 # The SDC of the released revision, which takes the 144 MHz period from KRANJI_PERIOD_NS in func.

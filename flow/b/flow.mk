@@ -17,6 +17,12 @@ B_REPORTS = $(B_ABS)/reports/ihp-sg13g2/kranji_npd_b/base
 B_LOGS    = $(B_ABS)/logs/ihp-sg13g2/kranji_npd_b/base
 B_PLAN    = $(B_ABS)/plan
 
+# The reports and checks below read the flow variant B_VARIANT: base for the stages of the flow,
+# eco for the routed setup ECO and its GDS.
+B_VARIANT  ?= base
+B_VRESULTS  = $(B_ABS)/results/ihp-sg13g2/kranji_npd_b/$(B_VARIANT)
+B_VLOGS     = $(B_ABS)/logs/ihp-sg13g2/kranji_npd_b/$(B_VARIANT)
+
 B_JSON = $(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); print($(1))' $(B_DESIGN_JSON)
 B_RTL  = $(if $(wildcard $(B_DESIGN_JSON)),$(shell $(call B_JSON," ".join(d["files"]))))
 B_TOP  = $(if $(wildcard $(B_DESIGN_JSON)),$(shell $(call B_JSON,d["top"])))
@@ -62,6 +68,7 @@ $(B_STAMPS)/%.sha: FORCE
 
 b-help:
 	@echo "flow:     b-synth b-cell-report b-floorplan b-place b-place-repair b-cts b-grt b-route b-finish b-eco"
+	@echo "ECO:      b-eco-setup b-eco-base b-eco-round N=... b-eco-gds"
 	@echo "reports:  b-slack b-sram-paths b-density b-clock-report"
 	@echo "checks:   b-flow-ci b-ci-flow b-check-floorplan b-check-floorplan-selftest b-early"
 	@echo "signoff:  b-signoff b-signoff-run b-scan-sim b-xcheck"
@@ -159,6 +166,7 @@ b-eco-hold: $(B_RESULTS)/5_route.odb
 b-eco: b-finish
 	$(MAKE) --no-print-directory b-eco-hold
 	$(MAKE) --no-print-directory b-finish
+	$(MAKE) --no-print-directory b-eco-setup
 
 # ---- reports ----------------------------------------------------------------
 # Slack at the slow corner and 6.9444 ns in the functional mode and in the flow's own mode (test
@@ -172,20 +180,20 @@ b-slack:
 	for mode in $(B_SLACK_RUNS); do \
 		stem=slack_$${mode}_$(basename $(B_SLACK_ODB)); \
 		SIGNOFF_MODE=$$mode KRANJI_ODB=$(B_SLACK_ODB) KRANJI_SPEF=$(B_SLACK_SPEF) $(ORFS_B) run \
-			RUN_SCRIPT=$(ROOT)/flow/report_slack.tcl RUN_LOG_NAME_STEM=$$stem > /dev/null; \
-		$(PYTHON) flow/check_flow_log.py $(B_LOGS)/$$stem.log > /dev/null || \
-			{ echo "b-slack: $$mode failed, see $(B_LOGS)/$$stem.log"; exit 1; }; \
-		grep -E "^MODE|^worst slack|^tns" $(B_LOGS)/$$stem.log | paste -sd ' '; \
+			FLOW_VARIANT=$(B_VARIANT) RUN_SCRIPT=$(ROOT)/flow/report_slack.tcl RUN_LOG_NAME_STEM=$$stem > /dev/null; \
+		$(PYTHON) flow/check_flow_log.py $(B_VLOGS)/$$stem.log > /dev/null || \
+			{ echo "b-slack: $$mode failed, see $(B_VLOGS)/$$stem.log"; exit 1; }; \
+		grep -E "^MODE|^worst slack|^tns" $(B_VLOGS)/$$stem.log | paste -sd ' '; \
 	done
 	$(MAKE) --no-print-directory b-sram-paths
 
 b-sram-paths:
 	stem=sram_paths_$(basename $(B_SLACK_ODB)); \
 	SIGNOFF_MODE=func KRANJI_ODB=$(B_SLACK_ODB) KRANJI_SPEF=$(B_SLACK_SPEF) $(ORFS_B) run \
-		RUN_SCRIPT=$(ROOT)/flow/b/sram_paths.tcl RUN_LOG_NAME_STEM=$$stem > /dev/null || true; \
-	$(PYTHON) flow/check_flow_log.py $(B_LOGS)/$$stem.log > /dev/null || \
-		{ grep -E '^SRAM-FAIL|Error' $(B_LOGS)/$$stem.log; echo "b-sram-paths: failed, see $(B_LOGS)/$$stem.log"; exit 1; }; \
-	grep -E '^(PERIOD|SRAM) ' $(B_LOGS)/$$stem.log
+		FLOW_VARIANT=$(B_VARIANT) RUN_SCRIPT=$(ROOT)/flow/b/sram_paths.tcl RUN_LOG_NAME_STEM=$$stem > /dev/null || true; \
+	$(PYTHON) flow/check_flow_log.py $(B_VLOGS)/$$stem.log > /dev/null || \
+		{ grep -E '^SRAM-FAIL|Error' $(B_VLOGS)/$$stem.log; echo "b-sram-paths: failed, see $(B_VLOGS)/$$stem.log"; exit 1; }; \
+	grep -E '^(PERIOD|SRAM) ' $(B_VLOGS)/$$stem.log
 
 # Density by 50 um bin and the placement coloured by unit, beside the reports
 B_DENSITY_ODB ?= 3_place.odb
@@ -221,7 +229,7 @@ B_CHECK_ODB   ?= 3_place.odb
 B_CHECK_STAGE ?= placed
 
 b-check-floorplan:
-	$(OPENROAD_B) -python scripts/check_floorplan.py --odb $(B_RESULTS)/$(B_CHECK_ODB) --config $(B_CONFIG) \
+	$(OPENROAD_B) -python scripts/check_floorplan.py --odb $(B_VRESULTS)/$(B_CHECK_ODB) --config $(B_CONFIG) \
 		--stage $(B_CHECK_STAGE) --design kranji_npd_b
 
 # Each fault planted in a copy of B's placed database or settings must be caught.
@@ -243,13 +251,13 @@ b-ci-flow:
 
 
 # ==== STEPPING B: SIGN-OFF ===================================================
-# 'make b-signoff' builds B from this checkout up to GDS with the hold ECO, then runs sign-off and
+# 'make b-signoff' builds B from this checkout up to GDS with the hold and setup ECOs, then runs sign-off and
 # the project's own checks on it. Every step runs even when an earlier one fails, and the target
 # fails if any did.
 
 B_SIGNOFF_OUT  ?= build/signoff/kranji_npd_b
 B_SIGNOFF_JOBS ?= $(B_THREADS)
-B_FINAL_SPEF    = $(B_RESULTS)/6_final.spef
+B_FINAL_SPEF    = $(B_ECO_RESULTS)/6_final.spef
 B_CLOCK_ODB    ?= 4_cts.odb
 B_CLOCK_SPEF   ?=
 B_SIGNOFF_FLAGS ?=
@@ -261,15 +269,15 @@ b-signoff-run:
 		--out $(B_SIGNOFF_OUT) $(B_SIGNOFF_FLAGS)
 
 b-clock-report:
-	$(call clock_report,$(ORFS_B),$(B_LOGS),$(B_CLOCK_ODB),$(B_CLOCK_SPEF),$(B_PERIOD))
+	$(call clock_report,$(ORFS_B) FLOW_VARIANT=$(B_VARIANT),$(B_VLOGS),$(B_CLOCK_ODB),$(B_CLOCK_SPEF),$(B_PERIOD))
 
-# The bench of tests/scan with B's top and memories. The ECO adds no flop, so the chain listing
-# of the flow serves the final netlist.
+# The bench of tests/scan with B's top and memories, on the final netlist. The ECOs add no flop,
+# so the chain listing of the flow serves it.
 B_SCAN_WORK ?= build/flow_b/scan_sim
 
 b-scan-sim:
 	mkdir -p $(B_SCAN_WORK)
-	$(PYTHON) -u flow/b/scan_sim.py --netlist $(B_RESULTS)/6_final.v --work $(B_SCAN_WORK)/shift \
+	$(PYTHON) -u flow/b/scan_sim.py --netlist $(B_ECO_RESULTS)/6_final.v --work $(B_SCAN_WORK)/shift \
 		--chains $(B_RESULTS)/scan_chains.txt | tee $(B_SCAN_WORK)/scan_sim.log
 
 # The four-state reset check of B's bench
@@ -281,12 +289,13 @@ b-xcheck:
 	$(MAKE) --no-print-directory -f $(B_SIM_MK) $(B_XCHECK)
 
 B_SIGNOFF_STEPS = b-signoff-run \
+	b-queue-proof \
 	b-scan-sim \
 	b-xcheck \
 	b-check-floorplan \
-	"b-check-floorplan B_CHECK_ODB=6_final.odb B_CHECK_STAGE=routed" \
-	"b-clock-report B_CLOCK_ODB=6_final.odb B_CLOCK_SPEF=$(B_FINAL_SPEF)" \
-	"b-slack B_SLACK_ODB=6_final.odb B_SLACK_SPEF=$(B_FINAL_SPEF)" \
+	"b-check-floorplan B_VARIANT=eco B_CHECK_ODB=6_final.odb B_CHECK_STAGE=routed" \
+	"b-clock-report B_VARIANT=eco B_CLOCK_ODB=6_final.odb B_CLOCK_SPEF=$(B_FINAL_SPEF)" \
+	"b-slack B_VARIANT=eco B_SLACK_ODB=6_final.odb B_SLACK_SPEF=$(B_FINAL_SPEF)" \
 	b-views
 
 b-signoff: b-eco
@@ -299,4 +308,6 @@ b-signoff: b-eco
 		$(B_SIGNOFF_OUT)/report.json || failed="$$failed [verdict]"; \
 	if [ -n "$$failed" ]; then echo "make b-signoff: failed:$$failed"; exit 1; fi; \
 	echo "make b-signoff: every step passed"
+include flow/b/eco.mk
+include flow/b/queue_proof.mk
 include flow/b/views.mk

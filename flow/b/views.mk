@@ -1,10 +1,10 @@
 # ==== STEPPING B: HAND-OFF VIEWS =============================================
-# 'make b-views' builds B's views from its routed database and GDS into B_VIEWS_WORK, with the
+# 'make b-views' builds B's views from its final database and GDS into B_VIEWS_WORK, with the
 # steps of flow/views.mk and B's top name (flow/b/views_run.tcl, flow/b/views_check.py).
 
 B_VIEWS_WORK ?= build/flow_b/views
-B_VIEWS_ODB  ?= $(B_RESULTS)/6_final.odb
-B_VIEWS_GDS  ?= $(B_RESULTS)/6_final.gds
+B_VIEWS_ODB  ?= $(B_ECO_RESULTS)/6_final.odb
+B_VIEWS_GDS  ?= $(B_ECO_RESULTS)/6_final.gds
 B_VIEWS_LOGS  = $(B_VIEWS_WORK)/logs
 
 B_VIEWS_MACROS = $(if $(wildcard $(B_DESIGN_JSON)),$(shell $(call B_JSON," ".join(d["macros"]))))

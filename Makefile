@@ -362,10 +362,12 @@ ci-flow:
 	$(MAKE) early
 
 # Stepping B: its function checks from its RTL freeze on, then its flow through global placement
-# with the same checks, detailed placement, the floorplan check and the early check.
+# with the same checks, detailed placement, the floorplan check and the early check, and the
+# report queue's proof with its self-test on the synthesized netlist.
 ci-function-b:
 	signoff run signoff/kranji_npd_b.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 		--out build/signoff/ci_function_b
 
 ci-flow-b:
 	$(MAKE) b-ci-flow B_THREADS=$(THREADS)
+	$(MAKE) b-queue-proof b-queue-proof-selftest

@@ -425,3 +425,67 @@ What is open
   ECO does not touch the clock tree.
 * Coverage, mutants and ``design`` judge the RTL, which the ECO does not
   change. They are run again in every sign-off run of the configuration.
+
+Stepping B: routed setup ECO
+----------------------------
+
+Stepping B is not an ECO revision, but its flow ends with rounds of the same
+kind on its own routed database. Sign-off reads the slow corner with the
+maximum RC of the kit's extraction rules, which are the nominal capacitance
+times 1.12, and the flow's own extraction reads nominal values. On most paths
+the 0.2 ns of setup margin of the flow covers the gap. On the tracker's
+CORDIC it does not, because a few of its stages drive nets of 140 to 180 fF
+with the smallest cells: the two halves of the rotator sit on either side of
+the middle macro row, so a stage output that crosses it runs several hundred
+microns. Run b02 ended at -0.564 ns on 14 such endpoints, where the flow's
+extraction read -0.171 ns.
+
+``flow/b/eco.mk`` runs ``eco/round.tcl`` in the flow variant ``eco`` of
+``build/flow_b``, from the routed database after the hold ECO
+(``base/6_final.odb``), with the parasitics that sign-off extracted from the
+round before. Round 0 is sign-off's ``--only slack`` of that database. The
+round recipe and its judging are those above, with two differences:
+
+* There is no budget and no ``frozen`` check, because B's own flow is still
+  open to any edit that keeps the function.
+* ``repair_timing`` judged a buffer after the slowest stage (a
+  ``sg13g2_xnor2_1`` into 148 fF, 1.85 ns of slew) as no gain, and stopped
+  at -0.25 ns. ``ECO_EDITS`` names ``flow/b/eco_drive.tcl``, which runs after
+  the repairs and puts a ``sg13g2_buf_4`` beside every driver on a path
+  within the setup margin whose output slew exceeds 0.6 ns, so that the
+  buffer carries the long net. A CORDIC stage whose loads stay near it has
+  under 0.3 ns of slew. Without ``ECO_EDITS``, ``eco/round.tcl`` runs as it
+  did for the 144 MHz revision.
+
+The two rounds of run b03, judged by sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup WNS, func, slow (ns)
+     - failing endpoints
+     - hold WNS (ns)
+     - edits
+   * - 0 (routed, b02)
+     - -0.564
+     - 14, and one hold
+     - -0.002 (slow)
+     - none
+   * - 1
+     - -0.065
+     - 1
+     - +0.024 (fast)
+     - 10 resized, 7 repair buffers, 4 hold buffers, 3 drive buffers; 53 nets routed again
+   * - 2
+     - +0.120
+     - 0
+     - +0.024 (fast)
+     - 5 resized, 1 drive buffer; 15 nets routed again
+
+Both rounds ended with no routing violation and no antenna violation after
+their own antenna repair, which also cleared the five nets that the hold ECO
+had routed again in b02. ``B_ECO_ROUNDS`` (default 2) names the round whose
+database becomes ``6_1_fill.odb`` of the variant, from which ORFS writes the
+final database, netlist, parasitics and GDS. ``signoff/kranji_npd_b.toml``
+judges that stage by default (``stage = "eco/6_final"``).

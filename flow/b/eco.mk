@@ -7,7 +7,9 @@
 # (flow/b/eco_drive.tcl) after its repairs. Its capacitance buffers keep that script's eco144_cap_
 # names.
 
-B_ECO_ROUNDS         ?= 1
+# Run b03 closed in two rounds: the second found one more slow stage once the first had cleared
+# the worse paths around it.
+B_ECO_ROUNDS         ?= 2
 B_ECO_SETUP_MARGIN   ?= 0.1
 B_ECO_HOLD_MARGIN    ?= 0.02
 B_ECO_BUFFER_PERCENT ?= 1

@@ -292,3 +292,38 @@ east edges and in the south channels, with ``scan_out`` east of
 accumulator pair and ``state_ram`` and the report queue south of the hop
 pair, each at about 56% local density against 47% on average, so neither was
 given a region by hand (design review, case 22).
+
+Clock tree of stepping B
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+B's first tree (run b02) spread the register arrivals by 0.89 ns at the slow
+corner after the tree step and 0.83 ns routed, against 0.64 ns for release
+1.0. The spread is set inside the branches, not between the trunk and the
+gates. The registers behind each of the tracker's five clock gates and the
+detector's gate lie over most of the core (up to 2,500 x 1,000 um), and the
+tree under one gate spread them by up to 0.72 ns. The ungated registers span
+the whole width of the middle band and spread by 0.50 ns. The branch means
+then differed by up to 0.47 ns, because the tree builder balances gated
+branches against each other only coarsely. Three settings changed nothing
+or little at the tree step: ``-balance_levels`` (0.89 ns, the same tree),
+``-sink_clustering_levels 2`` (0.83 ns) and a buffer distance of 200 um
+(0.82 ns, with 0.43 ns less insertion delay).
+
+B's tree step therefore has two hooks of its own around the tree builder:
+
+* ``flow/b/clock_gates.tcl`` (before the tree) copies each wide gate once for
+  every region of its registers, found by k-means on their places (three
+  regions for the tracker's gates, two for the detector's), and puts a
+  ``sg13g2_buf_16`` root in each of three regions of the ungated registers.
+  A copy shares the gate's enable, test enable and clock, so the function is
+  unchanged, and each copy or root gets a compact tree of its own.
+* ``flow/b/clock_balance.tcl`` (after the tree, ahead of 1.0's SRAM clock
+  advance in ``flow/cts.tcl``) adds ``sg13g2_buf_4`` stages ahead of each gate
+  or root whose registers arrive early on average, until every branch mean
+  lies within half a stage (about 0.05 ns) of the latest.
+
+Together they brought the spread at the tree builder's output from 0.83 to
+0.37 ns in a trial on b02's placement, with 11 gate copies, 3 roots and 112
+balance buffers. The SRAM clock advance that follows keeps each wrapper's
+registers at their own, earlier latency, which the read paths into the lanes
+and the tracker use.

@@ -55,7 +55,7 @@ B_STAMP_EXTRA_synth      = $(B_TOP) $(B_RTL)
 B_STAMP_INPUTS_plan      = flow/b/floorplan.py flow/floorplan.py scripts/cell_report.py flow/b/cell_report.py
 B_STAMP_INPUTS_floorplan = $(FLOOR_HOOKS) flow/b/pdn.tcl
 B_STAMP_INPUTS_place     = $(PLACE_SETTINGS)
-B_STAMP_INPUTS_cts       = $(CTS_SETTINGS)
+B_STAMP_INPUTS_cts       = $(CTS_SETTINGS) $(B_CTS_HOOKS)
 B_STAMP_INPUTS_grt       = $(ROUTE_SETTINGS) flow/b/grt.mk
 
 $(B_STAMPS)/%.sha: FORCE
@@ -115,8 +115,12 @@ b-place-repair: $(B_RESULTS)/3_place.odb
 # ---- clock tree and routing -------------------------------------------------
 b-cts: $(B_RESULTS)/4_cts.odb
 
+# Regional copies of the wide clock gates and regional roots for the ungated registers before the
+# tree, and the branches balanced after it (doc/floorplan.rst, clock tree of stepping B).
+B_CTS_HOOKS = flow/b/clock_gates.tcl flow/b/cts.tcl flow/b/clock_balance.tcl
+
 $(B_RESULTS)/4_cts.odb: $(B_RESULTS)/3_place.odb $(B_STAMPS)/cts.sha
-	$(ORFS_B) do-cts
+	$(ORFS_B) do-cts PRE_CTS_TCL=$(ROOT)/flow/b/clock_gates.tcl POST_CTS_TCL=$(ROOT)/flow/b/cts.tcl
 
 b-grt: $(B_RESULTS)/5_1_grt.odb
 

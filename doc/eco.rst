@@ -454,8 +454,11 @@ round recipe and its judging are those above, with two differences:
   the repairs and puts a ``sg13g2_buf_4`` beside every driver on a path
   within the setup margin whose output slew exceeds 0.6 ns, so that the
   buffer carries the long net. A CORDIC stage whose loads stay near it has
-  under 0.3 ns of slew. Without ``ECO_EDITS``, ``eco/round.tcl`` runs as it
-  did for the 144 MHz revision.
+  under 0.3 ns of slew. The same script buffers every driver whose slew
+  exceeds 2.0 ns anywhere, because the round's own slew fix only upsizes,
+  and some of these stages have no larger size (run b04 ended 3 ps over the
+  limit of 2.507 ns on a ``sg13g2_xor2_1``). Without ``ECO_EDITS``,
+  ``eco/round.tcl`` runs as it did for the 144 MHz revision.
 
 The two rounds of run b03, judged by sign-off:
 

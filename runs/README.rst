@@ -150,6 +150,15 @@ corner. Cells count the synthesized logic without ABC's buffers.
      - 0
      - 0 (router); kit deck not finished in this record; LVS clean
      - 62.2% routed, 80,671 instances; slack, antenna and rtl fail
+   * - b03
+     - stepping B: b02 with the routed setup ECO (two rounds), GDS, full sign-off
+     - 449ea7d
+     - +0.120 at 6.9444
+     - 0
+     - +0.024 (fast)
+     - 0
+     - 0 (kit deck), LVS clean
+     - 62.2% routed, 80,680 cells; SIGNOFF OPEN, rtl open as a fault of the check
 
 Records:
 
@@ -166,3 +175,4 @@ Records:
 * ``r11_release.rst``: the release run, both revisions signed off in one ``make signoff``.
 * ``b01_first_placement.rst``: stepping B's first synthesis and placement, the outline and the density map.
 * ``b02_routed.rst``: stepping B routed, the clock tree's skew by branch, the hold margin after global route, and the first full sign-off with its three failures.
+* ``b03_eco_signoff.rst``: stepping B's routed setup ECO with sign-off's parasitics, and its full sign-off (SIGNOFF OPEN, the RTL comparison of the report queue open as a fault of the check).

@@ -18,6 +18,9 @@ B_ECO_BUFFER_PERCENT ?= 1
 # stage that repair_timing leaves has a slew of 1.9 ns, and a CORDIC stage that stays inside its
 # own area has below 0.3 ns.
 B_ECO_DRIVE_SLEW_NS ?= 0.6
+# Anywhere, a driver slower than this gets one too. Run b04 ended 3 ps over the limit of 2.507 ns
+# on a sg13g2_xor2_1, which has no larger size.
+B_ECO_DRIVE_ANY_SLEW_NS ?= 2.0
 B_ECO_DRIVE_CELL    ?= sg13g2_buf_4
 
 B_ECO_RESULTS = $(B_ABS)/results/ihp-sg13g2/kranji_npd_b/eco
@@ -61,7 +64,8 @@ $(B_ECO_RESULTS)/round$(1).odb: $(B_ECO_SIGNOFF)/round$(2)/report.json $(B_STAMP
 	ECO_OUTPUT=$(B_ECO_RESULTS)/round$(1).odb ECO_SPEF_DIR=$(abspath $(B_ECO_SIGNOFF))/round$(2)/parasitics \
 	ECO_REPORTS=$(B_ECO_REPORTS) ECO_SETUP_MARGIN=$(B_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(B_ECO_HOLD_MARGIN) \
 	ECO_BUFFER_PERCENT=$(B_ECO_BUFFER_PERCENT) ECO_EDITS=$(ROOT)/flow/b/eco_drive.tcl \
-	ECO_DRIVE_SLEW_NS=$(B_ECO_DRIVE_SLEW_NS) ECO_DRIVE_CELL=$(B_ECO_DRIVE_CELL) \
+	ECO_DRIVE_SLEW_NS=$(B_ECO_DRIVE_SLEW_NS) ECO_DRIVE_ANY_SLEW_NS=$(B_ECO_DRIVE_ANY_SLEW_NS) \
+	ECO_DRIVE_CELL=$(B_ECO_DRIVE_CELL) \
 		$(ORFS_B_ECO) run RUN_SCRIPT=$(ROOT)/eco/round.tcl RUN_LOG_NAME_STEM=round$(1) > /dev/null
 	$(PYTHON) flow/check_flow_log.py $(B_ECO_LOGS)/round$(1).log
 	$(PYTHON) eco/check_round.py $(B_ECO_LOGS)/round$(1).log $(1) --congestion $(B_ECO_REPORTS)/round$(1)_congestion.rpt

@@ -2,8 +2,12 @@
 # repair_timing leaves a few failing paths whose worst stage is a small cell driving a long net
 # (a CORDIC stage whose two halves sit on either side of the middle macro row), and judges a buffer
 # there as no gain. Each driver on a failing path whose output slew exceeds ECO_DRIVE_SLEW_NS gets a
-# buffer beside it that takes its whole net. Passes repeat while new stages qualify.
+# buffer beside it that takes its whole net. So does every driver whose slew exceeds
+# ECO_DRIVE_ANY_SLEW_NS, below the Liberty limit of 2.507 ns, because some of these stages are
+# single-size cells (sg13g2_xor2_1) that the round's own slew fix cannot upsize. Passes repeat
+# while new stages qualify.
 set slew_limit $::env(ECO_DRIVE_SLEW_NS)
+set any_slew_limit $::env(ECO_DRIVE_ANY_SLEW_NS)
 set drive_cell $::env(ECO_DRIVE_CELL)
 set drive_index 0
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -18,6 +22,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
             if {[get_property [get_lib_cells -of_objects $inst] is_memory]} continue
             dict set drivers [get_full_name $pin] $pin
         }
+    }
+    foreach pin [get_pins -hierarchical -filter "direction == output"] {
+        if {[get_property $pin slew_max] <= $any_slew_limit} continue
+        if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} continue
+        dict set drivers [get_full_name $pin] $pin
     }
     if {![dict size $drivers]} break
     dict for {name pin} $drivers {

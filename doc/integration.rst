@@ -408,23 +408,26 @@ Stepping B
 ``kranji_npd_b`` has the ports, pin sides, supplies and layers of the
 released block, on a larger outline: a hard macro of 2,724.48 x 1,375.92 um
 (core 2,704.32 x 1,353.24 um). ``make b-views`` builds its views from B's
-routed database and GDS into ``build/flow_b/views/`` with the same steps and
-checks as the released revisions, with ``kranji_npd_b`` in every file name.
-Stepping B is not signed off (run b02): its setup at the slow corner misses
-by 0.564 ns inside the tracker, so its views are for floorplanning and trial
-integration only. The figures below come from the views of run b02.
+final database and GDS (after the routed setup ECO) into
+``build/flow_b/views/`` with the same steps and checks as the released
+revisions, with ``kranji_npd_b`` in every file name. Stepping B is not signed
+off: its sign-off of run b03 is SIGNOFF OPEN, with only the RTL comparison of
+the report queue open as a fault of the check, so its views are for
+floorplanning and trial integration until release 1.1. The figures below come
+from the views of run b03, whose clock tree is b02's. The present tree (run
+b04) has 3.01 ns of mean insertion at slow and 0.54 ns of register skew.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - ``kranji_npd_b`` (run b02)
+     - ``kranji_npd_b`` (run b03)
    * - pins by edge
      - west 39, east 67, south 20, on Metal2 and Metal3 as in the released block
    * - supplies
      - 32 VDD and 32 VSS straps on TopMetal1, 3.2 um wide
    * - clock insertion, slow corner
-     - 2.88 ns mean register arrival (2.45 to 3.28), model's clock tree 2.018 to 3.329 ns
+     - 2.88 ns mean register arrival (2.45 to 3.28), model's clock tree 2.018 to 3.328 ns
    * - clock insertion, fast corner
      - 1.36 ns mean register arrival (1.16 to 1.58)
    * - register skew
@@ -434,8 +437,8 @@ integration only. The figures below come from the views of run b02.
    * - setup of the inputs in the model
      - at most -0.681 ns (slow)
    * - flat timing of the views
-     - func slow: setup -0.564 ns, hold -0.002 ns; func fast: setup +2.150 ns,
-       hold +0.013 ns; scan_shift fast: hold +0.013 ns
+     - func slow: setup +0.120 ns, hold +0.028 ns; func fast: setup +2.126 ns,
+       hold +0.024 ns; scan_shift fast: hold +0.024 ns
    * - functional period
      - 6.9444 ns (144 MHz); the same netlist serves 138.24 MHz, since hold does
        not depend on the period

@@ -502,6 +502,22 @@ arrival of 10 to 22 us and offsets of 10 to 25 Hz with 5 Hz/s drift on all
 four beams, 104.6 million cycles. Its result is in the record of the run
 that made it (``runs/b02_routed.rst``).
 
+Sign-off's comparison of B's final netlist with the RTL fails on the report
+queue (run b03), because it leaves RTL registers that synthesis merged into
+an equal flop of another name free and starts from states that reset cannot
+reach. In its place for that unit, ``make b-queue-proof`` cuts ``u_report``
+out of B's synthesized netlist, builds a miter against
+``rtl/npd_report.sv`` with both resets asserted in the first cycle and every
+input free after it, and proves it with ABC's ``dprove`` (about 30 s). It
+prints one line, ``QUEUE-PROOF PASS`` or ``QUEUE-PROOF FAIL`` with the
+reason, and an undecided proof, a time-out, a missing file or a cut without
+``u_report`` cells fails. ``make b-queue-proof-selftest`` changes the NAND2
+ahead of one entry flop into a NOR2 and passes only if the proof then fails
+(it fails in frame 3). Both run in ``make ci``. The queue's flops without a
+reset (``entries``, ``tail``) start at zero on both sides, so the proof does
+not cover a queue read before its first write; with them free, ``dprove``
+and ``pdr`` were undecided after 60 and 360 s.
+
 What is not covered in stepping B, beyond the list above:
 
 * The hop-pair sums are compared only through ``rpt_toa``. A fault in a

@@ -159,6 +159,15 @@ corner. Cells count the synthesized logic without ABC's buffers.
      - 0
      - 0 (kit deck), LVS clean
      - 62.2% routed, 80,680 cells; SIGNOFF OPEN, rtl open as a fault of the check
+   * - b04
+     - stepping B: b02's placement with the regional clock tree, routed, both ECOs, GDS
+     - 449ea7d
+     - +0.148 at 6.9444
+     - 0
+     - +0.029 (fast)
+     - 0
+     - 0 (router)
+     - 62% routed; register skew 0.54 ns slow, 0.29 ns fast
 
 Records:
 
@@ -176,3 +185,4 @@ Records:
 * ``b01_first_placement.rst``: stepping B's first synthesis and placement, the outline and the density map.
 * ``b02_routed.rst``: stepping B routed, the clock tree's skew by branch, the hold margin after global route, and the first full sign-off with its three failures.
 * ``b03_eco_signoff.rst``: stepping B's routed setup ECO with sign-off's parasitics, and its full sign-off (SIGNOFF OPEN, the RTL comparison of the report queue open as a fault of the check).
+* ``b04_clock_tree.rst``: the cause of B's register skew, the trials at the tree step, and B's present clock tree routed through both ECOs.

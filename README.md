@@ -22,7 +22,7 @@ The routed 138.24 MHz layout of the release run (r11): SRAM rows at the north
 and south edges and in the middle, samples in on the west edge, reports out
 on the east edge, clock, reset and scan on the south edge. Stepping B adds a
 fourth column at the east end of the north and south rows and a back-to-back
-pair in the middle row (`runs/routing_b02.png`).
+pair in the middle row (`runs/routing_b03.png`).
 
 Release 1.0 is commit 60d588a (its tag is not in the repository). The RTL of
 release 1.0 is frozen at commit 0636bc3 with a die of 2,479.20 x 1,254.96 um.
@@ -38,18 +38,20 @@ The figures of `kranji_npd` and `kranji_npd_eco144` come from run r11, one
 with `build/` empty (2 h 56 min on 8 threads). It rebuilt the 138.24 MHz
 database of run r09 and the 144 MHz database of run r10 byte for byte.
 `runs/signoff.csv` holds sign-off's figures of r11 for both configurations.
-The figures of `kranji_npd_b` name their run and commit in the table; its
-routed run b02 is recorded in `runs/b02_routed.rst`.
+The figures of `kranji_npd_b` name their run and commit in the table. Run b03
+(`runs/b03_eco_signoff.rst`) is b02's routed database with the routed setup
+ECO, and its full sign-off; run b04 (`runs/b04_clock_tree.rst`) is the same
+placement with B's present clock tree, routed and through the same ECO.
 
 | target | limit | `kranji_npd`, 138.24 MHz (r11, c78b8f2) | `kranji_npd_eco144`, 144 MHz (r11, c78b8f2) | `kranji_npd_b`, 144 MHz |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, both modes, three corners | SIGNOFF PASS, 30 checks, every goal | not signed off, run b02: slack, antenna and rtl fail (`signoff/pending`); every other check that finished passes; DRC had not finished when this landed |
-| setup, `func`, slow, max RC | slack 0 | +0.311 ns at 7.2338 ns | +0.131 ns at 6.9444 ns | -0.564 ns on 14 endpoints (b02); open |
-| hold, all modes and corners | slack 0 | +0.005 ns (fast) | +0.026 ns (fast) | -0.0015 ns on one scan input at slow (b02); open |
-| clock slew at typical | 150 ps | 75 ps | 75 ps | passes (electrical, b02) |
-| slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over (b02) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, both modes, three corners | SIGNOFF PASS, 30 checks, every goal | SIGNOFF OPEN (b03, 7352fb5): 28 checks pass, DRC and LVS included; `rtl` is open as a fault of the check (`signoff/pending`), with `make b-queue-proof` standing in; not signed off |
+| setup, `func`, slow, max RC | slack 0 | +0.311 ns at 7.2338 ns | +0.131 ns at 6.9444 ns | +0.120 ns (b03); +0.148 ns (b04) |
+| hold, all modes and corners | slack 0 | +0.005 ns (fast) | +0.026 ns (fast) | +0.024 ns (b03), +0.029 ns (b04), both at fast |
+| clock slew at typical | 150 ps | 75 ps | 75 ps | 83 ps (b03) |
+| slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over (b03, b04) |
 | ECO budget | 4% of the cells, no flop | | 7 of 80,022 cells touched (0.01%), no flop | not an ECO revision |
-| equivalence, frozen logic, pins, outline | | equivalence passes | equivalence and `frozen` pass | equivalence passes; the comparison with the RTL fails on 910 queue registers (b02); open |
+| equivalence, frozen logic, pins, outline | | equivalence passes | equivalence and `frozen` pass | equivalence passes (b03, b04); the comparison with the RTL reports 910 queue registers from unreachable states (tool fault, b03), and the queue's own proof from reset passes |
 | drain of one group | at most 1,152 cycles | 790 | 790 | 782 (bench, 449ea7d) |
 | last report after the final sample | at most 1,800 cycles | 889 | 889 | 913 (bench, 449ea7d) |
 | tone updates of one sample | at most 72 cycles | 56 | 56 | 56 (bench, 449ea7d) |
@@ -57,15 +59,15 @@ routed run b02 is recorded in `runs/b02_routed.rst`.
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | passes | 29 of 30, 19 of 20 (sign-off, 449ea7d) |
 | size | planned about 63,000 (1.0) and 68,000 (B) logic cells; ceiling 64,000 and 136,000 | 62,898 logic cells | same netlist | 61,656 logic cells (run b01) |
 | outline | 2:1, 52% at sizing | core 2,459.04 x 1,232.28 um, 64.8% routed | unchanged | core 2,704.32 x 1,353.24 um, 51.3% at sizing (b01) |
-| scan | 8 chains within one flop, shift at 25 MHz | 1,211 to 1,210 flops, `make scan-sim` passes on the routed netlist | passes on the ECO netlist | 8 chains of 1,163 to 1,164 flops, shift passes on the routed netlist (b02) |
+| scan | 8 chains within one flop, shift at 25 MHz | 1,211 to 1,210 flops, `make scan-sim` passes on the routed netlist | passes on the ECO netlist | 8 chains of 1,163 to 1,164 flops, shift passes on the final netlist (b03) |
 | four-state reset check | no control output unknown after reset | passes (405 cycles) | same RTL | passes (405 cycles, 449ea7d) |
-| floorplan and chain check | settings and placement held to the floorplan targets | passes, placed and routed | passes, routed | passes, placed and routed (b02) |
-| clock tree, slow corner | | insertion 2.44 ns, register skew 0.64 ns (`make clock-report`) | unchanged | insertion 2.88 ns, register skew 0.83 ns routed, 0.89 ns at the tree (b02); open |
-| SRAM clock advance, slow corner | 0.30 to 1.00 ns | 0.38 to 0.85 ns | 0.38 to 0.85 ns | 0.47 to 0.84 ns (b02) |
-| static IR drop | 3% per rail | 0.11% (1.36 mV) | 0.12% (1.42 mV) | 0.13% (1.56 mV) on VDD, estimate (b02) |
-| power on the workload | | 43.3 mW | 45.1 mW | power check passes (b02); figure not recorded, because the run had not finished |
-| DRC, LVS | kit decks, no waiver | 0 DRC, LVS clean | 0 DRC, LVS clean | 0 in the router; the kit deck had not finished; LVS clean (b02) |
-| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode | built and checked | built and checked | 16 views built and checked, 0 findings (b02) |
+| floorplan and chain check | settings and placement held to the floorplan targets | passes, placed and routed | passes, routed | passes, placed and routed (b03) |
+| clock tree, slow corner | | insertion 2.44 ns, register skew 0.64 ns (`make clock-report`) | unchanged | insertion 3.01 ns, register skew 0.54 ns slow and 0.29 ns fast, routed (b04); b02's tree 0.83 and 0.42 ns (b03) |
+| SRAM clock advance, slow corner | 0.30 to 1.00 ns | 0.38 to 0.85 ns | 0.38 to 0.85 ns | 0.47 to 0.84 ns (b03), 0.50 to 0.84 ns (b04) |
+| static IR drop | 3% per rail | 0.11% (1.36 mV) | 0.12% (1.42 mV) | 0.13% (1.56 mV) on VDD, estimate (b03) |
+| power on the workload | | 43.3 mW | 45.1 mW | 46.0 mW, estimate (b03) |
+| DRC, LVS | kit decks, no waiver | 0 DRC, LVS clean | 0 DRC, LVS clean | 0 DRC (kit deck), LVS clean (b03) |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode | built and checked | built and checked | 16 views built and checked, 0 findings (b03) |
 | coherent gain at R = 128, -5 dB | within 3 dB of true timing | 9.2 dB short (format 0) | same RTL | 1.5 dB short (format 0), 1.4 dB (format 1), model of 449ea7d |
 | coherent gain at R = 128, -3 dB and up | within 1 dB of true timing | within 1 dB from +3 dB (format 0) and +4 dB (format 1) | same RTL | within 1 dB from -3 dB in both formats, model of 449ea7d |
 
@@ -84,17 +86,20 @@ Closed:
 * The hand-off views of both released revisions (`make views`), built and checked in run r11 and described in `doc/integration.rst`.
 * The flow (`flow/`): timing-driven placement with the chains stitched after it, the clock tree with the SRAM clock advance and the far-register buffers, and the routed ECO that the flow's own single-corner timing drives. The ECO scripts are in `eco/` (`doc/eco.rst`).
 * Stepping B's low-SNR timing estimate (design review, cases 15 and 17): the model of the frozen RTL is 1.5 dB (format 0) and 1.4 dB (format 1) short of true timing at -5 dB, within 1 dB from -3 dB, and at no point from -5 to +10 dB below release 1.0 (specification, Operating range of stepping B). The 128-repetition RTL run at -5 dB matches the model (`make sim-long-b`, record b02).
-* Stepping B's function checks (`signoff run signoff/kranji_npd_b.toml --only lock,design,bench,coverage,mutants`), its four-state reset check, its flow through global placement with the early check and the floorplan check, all in `make ci`.
+* Stepping B's function checks (`signoff run signoff/kranji_npd_b.toml --only lock,design,bench,coverage,mutants`), its four-state reset check, its flow through global placement with the early check and the floorplan check, and the report queue's proof with its self-test, all in `make ci`.
+* Stepping B's timing at 144 MHz: the routed setup ECO with sign-off's parasitics (`doc/eco.rst`) took run b03 from -0.564 ns on 14 CORDIC endpoints to +0.120 ns, with hold +0.024 ns, no antenna violation, 0 DRC and LVS clean (every sign-off check but `rtl` passes).
+* Stepping B's register skew: regional copies of the wide clock gates, regional roots for the ungated registers and balanced branches (`doc/floorplan.rst`, Clock tree of stepping B) brought it from 0.83 to 0.54 ns at slow and from 0.42 to 0.29 ns at fast, routed (run b04), below release 1.0's 0.64 ns.
 
 Open:
 
-* Stepping B is not signed off. Its first full sign-off (run b02) fails setup by 0.564 ns on 14 endpoints of the tracker's CORDIC and hold by 1.5 ps on one scan input at the slow corner, antenna rules on 5 nets, and the comparison of the netlist with the RTL on 910 registers of the report queue; each is listed in `signoff/pending` with its cause as far as it is known (`runs/b02_routed.rst`). The routed setup ECO with sign-off's parasitics is the next step.
-* Stepping B's register skew is 0.83 ns at the slow corner (0.64 ns in release 1.0), set inside the tracker's gated trees, which span the tracker's whole area; one attempt (`-balance_levels`) changed nothing.
-* Release 1.1 (`make signoff` and B's build from one clean checkout) has not been run.
+* Stepping B is not signed off. Its full sign-off of run b03 gives SIGNOFF OPEN: every check passes but `rtl`, which compares registers by name, leaves the RTL's `newest_hot[k]` of the report queue free where synthesis merged it into the equal flop `write_hot[k+1]`, and so reports 910 entry registers from states that reset cannot reach (`runs/b03_eco_signoff.rst`). The row in `signoff/pending` starts with `tool:`; `make b-queue-proof` proves the queue of the synthesized netlist equal to its RTL from reset, and `equiv` covers the final netlist.
+* Run b04, the present clock tree of B, has passed the ECO rounds' sign-off checks (timing, equivalence, structure, placement, routing, antenna, grid); its full sign-off had not finished when this was written.
+* Release 1.1 (`make signoff` and B's build from one clean checkout) has not been run, so the figures of B come from b03 and b04, which reuse b02's synthesis and placement, and not from one build of this checkout.
 * The low-SNR estimate of release 1.0 itself (design review case 15) stays as released; stepping B is its fix.
 * Two mutants survive in both designs (29 of 30 and 19 of 20 are caught); both are explained in `doc/verification.rst`.
 * B's bench takes about 73 s for its twelve runs on a loaded machine, over the 40 s that sign-off asks for speed (sign-off passes it with a note).
 * Power and IR drop rest on the kit's typical SRAM Liberty and are estimates.
+* The hold repair after B's new clock tree inserted 1,764 buffers against 525 with b02's tree (run b04); the cause was not traced, although the final design area is smaller.
 * The flow scripts of stepping B run the view steps and the scan bench of the released design with the top's name replaced in their text (`flow/b/views_run.tcl`, `flow/b/views_check.py`, `flow/b/scan_sim.py`), which keeps the released files unchanged but ties B to their wording.
 
 ## Use
@@ -103,7 +108,7 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, case and table freshness, `signoff run --only lock,design,bench,coverage,mutants` for `kranji_npd` and `kranji_npd_b`, and for each the flow through global placement with its checks, detailed placement, the floorplan check and `signoff run --early` on that database |
+| `make ci` | the test command: model self-checks, case and table freshness, `signoff run --only lock,design,bench,coverage,mutants` for `kranji_npd` and `kranji_npd_b`, and for each the flow through global placement with its checks, detailed placement, the floorplan check and `signoff run --early` on that database, and for B the report queue's proof |
 | `make signoff` | builds both revisions from this checkout: the flow to GDS in `build/flow` with the routed ECO, then, side by side, the sign-off of that 138.24 MHz database and the 144 MHz ECO on a copy of it in `build/eco144` with its own sign-off; each revision also gets the scan shift simulation, the floorplan and chain check, the clock report and its views, and the 138.24 MHz one the four-state reset check and the routed slack; `SIGNOFF_FLAGS=--record` writes the record |
 | `make synth floorplan place cts grt route finish` | the flow stage by stage; a stage reruns when the content of its inputs changes |
 | `make eco` | the routed ECO: the flow's own timing of the routed database, one corner and mode per session, a delay cell before each hold pin within 20 ps and a buffer beside each driver over its electrical limits, then the GDS again |
@@ -114,7 +119,9 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make sim-bench`, `make sim-xcheck`, `make sim-long` | the bench outside sign-off, the four-state reset check in Icarus, and the 128-repetition run |
 | `make model-study` | the model studies that the bench cannot reach; `python3 model/study.py stepping-b` the operating range of stepping B |
 | `make b-synth b-floorplan b-place b-cts b-grt b-route b-finish b-eco` | stepping B's flow in `build/flow_b` (`make b-help` lists the reports and checks) |
-| `make b-signoff` | stepping B from this checkout to GDS with the routed hold ECO, then its sign-off, scan shift, four-state reset check, floorplan and chain check, clock report, routed slack and views |
+| `make b-eco-setup` | stepping B's routed setup ECO: rounds with sign-off's parasitics in the flow variant `eco`, then its GDS (`b-eco-base`, `b-eco-round N=n`, `b-eco-gds`) |
+| `make b-queue-proof` | the report queue of B's synthesized netlist proved equal to its RTL from reset (`b-queue-proof-selftest` shows it failing on a changed gate) |
+| `make b-signoff` | stepping B from this checkout to GDS with the routed hold and setup ECOs, then its sign-off, the queue proof, scan shift, four-state reset check, floorplan and chain check, clock report, routed slack and views |
 | `make sim-bench-b`, `make sim-xcheck-b`, `make sim-long-b` | B's bench outside sign-off, its four-state reset check, and its 128-repetition run at -5 dB |
 
 `build/` holds every result and is rebuilt from the committed files. `make ci` (`.ci/run`) took 44 minutes on a clean clone of commit c978367 with eight threads and an empty HOME, beside other runs on the machine.

@@ -117,6 +117,18 @@ slew fix could not mend it (``ROUND 2 LIMIT slew ... has no larger size``).
 the rounds ran again: 13 and 1 drive buffers, 28 and 1 cells touched, no
 routing or antenna violation.
 
+The project's own checks on b04's final database, netlist and views:
+
+.. code-block:: text
+
+   QUEUE-PROOF PASS u_report of 1_2_yosys.v equals npd_report.sv from reset
+   SCAN SHIFT PASS
+   check_floorplan: 0 failures                     (placed and routed)
+   CLOCK core_clk slow registers 9310 insertion_min_ns 2.739 insertion_max_ns 3.279 insertion_mean_ns 3.016 skew_ns 0.540
+   CLOCK core_clk fast registers 9310 insertion_min_ns 1.235 insertion_max_ns 1.521 insertion_mean_ns 1.383 skew_ns 0.286
+   MODE func PERIOD 6.9444 ns (6_final.odb, slow corner, extracted) worst slack max 0.337 tns max 0.000
+   16 views, 0 findings
+
 Sign-off
 --------
 

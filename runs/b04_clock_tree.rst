@@ -134,5 +134,11 @@ Sign-off
 
 Each ECO round's sign-off (``--only timing,equiv,structure,placement,
 routing,antenna,grid``) passed on round 2. The full sign-off of b04's GDS
-(``build/signoff/kranji_npd_b_b04``) had not finished when this record was
-written.
+(``signoff run signoff/kranji_npd_b.toml -j 5 -D flow_work=build/flow_b_tree``)
+passed lock, design, size, structure, crossings, equiv, antenna, placement,
+bench, coverage, mutants, gatesim (24 runs), parasitics, electrical, slack,
+corners, grid, power, exceptions, constrained, clocks, sdc, LVS, routing, IR
+drop and macros, and ``rtl`` was open on the same 910 queue registers as in
+b03 (the ``tool:`` row). The kit's DRC deck was still running when this
+record was written, 73 minutes into the run, so b04 has no DRC figure and
+no verdict.

@@ -93,7 +93,7 @@ Closed:
 Open:
 
 * Stepping B is not signed off. Its full sign-off of run b03 gives SIGNOFF OPEN: every check passes but `rtl`, which compares registers by name, leaves the RTL's `newest_hot[k]` of the report queue free where synthesis merged it into the equal flop `write_hot[k+1]`, and so reports 910 entry registers from states that reset cannot reach (`runs/b03_eco_signoff.rst`). The row in `signoff/pending` starts with `tool:`; `make b-queue-proof` proves the queue of the synthesized netlist equal to its RTL from reset, and `equiv` covers the final netlist.
-* Run b04, the present clock tree of B, has passed the ECO rounds' sign-off checks (timing, equivalence, structure, placement, routing, antenna, grid); its full sign-off had not finished when this was written.
+* Run b04, the present clock tree of B, passed every check of its full sign-off that finished, with `rtl` open as in b03; the kit's DRC deck had not finished, so b04 has no verdict.
 * Release 1.1 (`make signoff` and B's build from one clean checkout) has not been run, so the figures of B come from b03 and b04, which reuse b02's synthesis and placement, and not from one build of this checkout.
 * The low-SNR estimate of release 1.0 itself (design review case 15) stays as released; stepping B is its fix.
 * Two mutants survive in both designs (29 of 30 and 19 of 20 are caught); both are explained in `doc/verification.rst`.

@@ -83,9 +83,9 @@ Result
    * - SRAM clock advance, slow (ns)
      - 0.47 to 0.84
      - 0.50 to 0.84
-   * - hold buffers after the tree / after global route / routed hold ECO
-     - 525 / 290 / 48
-     - 1,764 / 17 / 3
+   * - delay cells in the database after the tree / after global route / routed
+     - 3,067 / 3,345 / 3,393
+     - 1,764 / 1,843 / 1,846
    * - sign-off setup before the setup ECO, slow (ns)
      - -0.564 on 14 endpoints
      - -0.233 on 1 endpoint
@@ -106,9 +106,13 @@ of those steps moved it. What is left routed is the spread
 inside the tracker's largest regional branches (up to 0.29 ns) and the
 wrapper registers of the SRAMs, which keep their earlier latency on purpose
 (Timing constraints, SRAM clock advance). The hold repair after the tree
-inserted 1,764 small buffers against 525; we did not trace why, but the
-design area came out 20,750 um2 smaller and the later repairs needed far
-fewer.
+reports 1,764 inserted buffers (``RSZ-0032``) against 525 for b02, but
+that message is not a count of what stays in the database. Counted in the
+databases themselves (``sg13g2_dlygate4sd3_1`` and ``sg13g2_dlygate4sd1_1``
+instances, read with OpenROAD's odb), b02 holds 3,067 delay cells after the
+tree and 3,393 routed, b04 1,764 and 1,846. The balanced tree therefore
+needs 46% fewer hold delay cells, and the design area came out 20,750 um2
+smaller.
 
 The setup ECO's first round ended 3 ps over the slew limit of 2.507 ns on a
 ``sg13g2_xor2_1`` of the CORDIC, which has no larger size, so the round's own

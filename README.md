@@ -99,7 +99,6 @@ Open:
 * Two mutants survive in both designs (29 of 30 and 19 of 20 are caught); both are explained in `doc/verification.rst`.
 * B's bench takes about 73 s for its twelve runs on a loaded machine, over the 40 s that sign-off asks for speed (sign-off passes it with a note).
 * Power and IR drop rest on the kit's typical SRAM Liberty and are estimates.
-* The hold repair after B's new clock tree inserted 1,764 buffers against 525 with b02's tree (run b04); the cause was not traced, although the final design area is smaller.
 * The flow scripts of stepping B run the view steps and the scan bench of the released design with the top's name replaced in their text (`flow/b/views_run.tcl`, `flow/b/views_check.py`, `flow/b/scan_sim.py`), which keeps the released files unchanged but ties B to their wording.
 
 ## Use

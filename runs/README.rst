@@ -168,6 +168,17 @@ corner. Cells count the synthesized logic without ABC's buffers.
      - 0
      - 0 (router)
      - 62% routed; register skew 0.54 ns slow, 0.29 ns fast
+   * - r12
+     - release 1.1: ``make signoff`` and ``make b-signoff`` side by side
+       from a clean checkout of 406e9fc, full sign-off of all three
+     - 0636bc3; B 449ea7d
+     - +0.311; +0.131 at 6.9444 (144 MHz); B +0.148 at 6.9444
+     - 0
+     - +0.005; +0.026; B +0.029 (fast)
+     - 0
+     - 0 (kit deck), LVS clean, all three
+     - databases of r11 and b04 rebuilt byte for byte; SIGNOFF PASS, PASS
+       (sign-off step run again after an out-of-memory kill), B OPEN (rtl)
 
 Records:
 
@@ -186,3 +197,4 @@ Records:
 * ``b02_routed.rst``: stepping B routed, the clock tree's skew by branch, the hold margin after global route, and the first full sign-off with its three failures.
 * ``b03_eco_signoff.rst``: stepping B's routed setup ECO with sign-off's parasitics, and its full sign-off (SIGNOFF OPEN, the RTL comparison of the report queue open as a fault of the check).
 * ``b04_clock_tree.rst``: the cause of B's register skew, the trials at the tree step, and B's present clock tree routed through both ECOs.
+* ``r12_release.rst``: release 1.1, all three revisions rebuilt and signed off from one checkout; B SIGNOFF OPEN with only ``rtl`` open.

@@ -22,9 +22,9 @@ The routed 138.24 MHz layout of the release run (r11): SRAM rows at the north
 and south edges and in the middle, samples in on the west edge, reports out
 on the east edge, clock, reset and scan on the south edge. Stepping B adds a
 fourth column at the east end of the north and south rows and a back-to-back
-pair in the middle row (`runs/routing_b03.png`).
+pair in the middle row (`runs/routing_b_r12.png`).
 
-Release 1.0 is commit 60d588a (its tag is not in the repository). The RTL of
+Release 1.0 is commit 60d588a and release 1.1 is commit 406e9fc (no tag of either is in the repository). The RTL of
 release 1.0 is frozen at commit 0636bc3 with a die of 2,479.20 x 1,254.96 um.
 The RTL of stepping B is frozen at commit 449ea7d with a die of
 2,724.48 x 1,375.92 um (core 2,704.32 x 1,353.24 um, 51.3% at the floorplan,
@@ -33,41 +33,43 @@ of the whole design.
 
 ## Targets
 
-The figures of `kranji_npd` and `kranji_npd_eco144` come from run r11, one
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit c78b8f2
-with `build/` empty (2 h 56 min on 8 threads). It rebuilt the 138.24 MHz
-database of run r09 and the 144 MHz database of run r10 byte for byte.
-`runs/signoff.csv` holds sign-off's figures of r11 for both configurations.
-The figures of `kranji_npd_b` name their run and commit in the table. Run b03
-(`runs/b03_eco_signoff.rst`) is b02's routed database with the routed setup
-ECO, and its full sign-off; run b04 (`runs/b04_clock_tree.rst`) is the same
-placement with B's present clock tree, routed and through the same ECO.
+Every figure comes from run r12, the release run of 1.1
+(`runs/r12_release.rst`): one clean checkout of commit 406e9fc with `build/`
+empty ran `make signoff SIGNOFF_FLAGS=--record` and
+`make b-signoff B_SIGNOFF_FLAGS=--record` side by side. It rebuilt the
+databases of release 1.0 (runs r09 to r11) and B's database of run b04 byte
+for byte, and `runs/signoff.csv` holds its sign-off figures for all three
+configurations. The sign-off step of the 144 MHz revision was stopped by the
+kernel's out-of-memory killer while three runs shared the machine, and was
+run again on the same build, alone, with the same command; `make signoff`
+itself therefore exited 1. Figures from the model and bench name their
+commit.
 
-| target | limit | `kranji_npd`, 138.24 MHz (r11, c78b8f2) | `kranji_npd_eco144`, 144 MHz (r11, c78b8f2) | `kranji_npd_b`, 144 MHz |
+| target | limit | `kranji_npd`, 138.24 MHz (r12, 406e9fc) | `kranji_npd_eco144`, 144 MHz (r12, 406e9fc) | `kranji_npd_b`, 144 MHz (r12, 406e9fc) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, both modes, three corners | SIGNOFF PASS, 30 checks, every goal | SIGNOFF OPEN (b03, 7352fb5): 28 checks pass, DRC and LVS included; `rtl` is open as a fault of the check (`signoff/pending`), with `make b-queue-proof` standing in; not signed off |
-| setup, `func`, slow, max RC | slack 0 | +0.311 ns at 7.2338 ns | +0.131 ns at 6.9444 ns | +0.120 ns (b03); +0.148 ns (b04) |
-| hold, all modes and corners | slack 0 | +0.005 ns (fast) | +0.026 ns (fast) | +0.024 ns (b03), +0.029 ns (b04), both at fast |
-| clock slew at typical | 150 ps | 75 ps | 75 ps | 83 ps (b03) |
-| slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over (b03, b04) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks, both modes, three corners (`lock` not applicable in the clone, which has no locked limits beside it) | SIGNOFF PASS, 29 checks, every goal | SIGNOFF OPEN: 27 checks pass, DRC and LVS included; `rtl` is open as a fault of the check (`signoff/pending`), with `make b-queue-proof` standing in; not signed off |
+| setup, `func`, slow, max RC | slack 0 | +0.311 ns at 7.2338 ns | +0.131 ns at 6.9444 ns | +0.148 ns |
+| hold, all modes and corners | slack 0 | +0.005 ns (fast) | +0.026 ns (fast) | +0.029 ns (fast) |
+| clock slew at typical | 150 ps | 75 ps | 75 ps | 80 ps |
+| slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over |
 | ECO budget | 4% of the cells, no flop | | 7 of 80,022 cells touched (0.01%), no flop | not an ECO revision |
-| equivalence, frozen logic, pins, outline | | equivalence passes | equivalence and `frozen` pass | equivalence passes (b03, b04); the comparison with the RTL reports 910 queue registers from unreachable states (tool fault, b03), and the queue's own proof from reset passes |
+| equivalence, frozen logic, pins, outline | | equivalence passes | equivalence and `frozen` pass | equivalence passes; the comparison with the RTL reports the queue registers from unreachable states (tool fault), and the queue's own proof from reset passes |
 | drain of one group | at most 1,152 cycles | 790 | 790 | 782 (bench, 449ea7d) |
 | last report after the final sample | at most 1,800 cycles | 889 | 889 | 913 (bench, 449ea7d) |
 | tone updates of one sample | at most 72 cycles | 56 | 56 | 56 (bench, 449ea7d) |
 | coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | same RTL, passes | 99.7% lines, 98.6% branches (sign-off, 449ea7d) |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | passes | 29 of 30, 19 of 20 (sign-off, 449ea7d) |
-| size | planned about 63,000 (1.0) and 68,000 (B) logic cells; ceiling 64,000 and 136,000 | 62,898 logic cells | same netlist | 61,656 logic cells (run b01) |
-| outline | 2:1, 52% at sizing | core 2,459.04 x 1,232.28 um, 64.8% routed | unchanged | core 2,704.32 x 1,353.24 um, 51.3% at sizing (b01) |
-| scan | 8 chains within one flop, shift at 25 MHz | 1,211 to 1,210 flops, `make scan-sim` passes on the routed netlist | passes on the ECO netlist | 8 chains of 1,163 to 1,164 flops, shift passes on the final netlist (b03) |
+| size | planned about 63,000 (1.0) and 68,000 (B) logic cells; ceiling 64,000 and 136,000 | 62,898 logic cells | same netlist | 61,718 logic cells by sign-off's count (61,656 in the project's count of run b01) |
+| outline | 2:1, 52% at sizing | core 2,459.04 x 1,232.28 um, 64.8% routed | unchanged | core 2,704.32 x 1,353.24 um, 51.3% at sizing (b01), 61.7% routed |
+| scan | 8 chains within one flop, shift at 25 MHz | 1,211 to 1,210 flops, `make scan-sim` passes on the routed netlist | passes on the ECO netlist | 8 chains of 1,163 to 1,164 flops, shift passes on the final netlist |
 | four-state reset check | no control output unknown after reset | passes (405 cycles) | same RTL | passes (405 cycles, 449ea7d) |
-| floorplan and chain check | settings and placement held to the floorplan targets | passes, placed and routed | passes, routed | passes, placed and routed (b03) |
-| clock tree, slow corner | | insertion 2.44 ns, register skew 0.64 ns (`make clock-report`) | unchanged | insertion 3.01 ns, register skew 0.54 ns slow and 0.29 ns fast, routed (b04); b02's tree 0.83 and 0.42 ns (b03) |
-| SRAM clock advance, slow corner | 0.30 to 1.00 ns | 0.38 to 0.85 ns | 0.38 to 0.85 ns | 0.47 to 0.84 ns (b03), 0.50 to 0.84 ns (b04) |
-| static IR drop | 3% per rail | 0.11% (1.36 mV) | 0.12% (1.42 mV) | 0.13% (1.56 mV) on VDD, estimate (b03) |
-| power on the workload | | 43.3 mW | 45.1 mW | 46.0 mW, estimate (b03) |
-| DRC, LVS | kit decks, no waiver | 0 DRC, LVS clean | 0 DRC, LVS clean | 0 DRC (kit deck), LVS clean (b03) |
-| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode | built and checked | built and checked | 16 views built and checked, 0 findings (b03) |
+| floorplan and chain check | settings and placement held to the floorplan targets | passes, placed and routed | passes, routed | passes, placed and routed |
+| clock tree, slow corner | | insertion 2.44 ns, register skew 0.64 ns (`make clock-report`) | unchanged | insertion 3.02 ns, register skew 0.54 ns slow and 0.29 ns fast, routed; b02's tree 0.83 and 0.42 ns (b03) |
+| SRAM clock advance, slow corner | 0.30 to 1.00 ns | 0.38 to 0.85 ns | 0.38 to 0.85 ns | 0.50 to 0.84 ns |
+| static IR drop | 3% per rail | 0.11% (1.36 mV) | 0.12% (1.42 mV) | 0.13% (1.59 mV), estimate |
+| power on the workload | | 43.3 mW | 45.1 mW | 45.6 mW, estimate |
+| DRC, LVS | kit decks, no waiver | 0 DRC, LVS clean | 0 DRC, LVS clean | 0 DRC (kit deck), LVS clean |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode | built and checked | built and checked | 16 views built and checked, 0 findings |
 | coherent gain at R = 128, -5 dB | within 3 dB of true timing | 9.2 dB short (format 0) | same RTL | 1.5 dB short (format 0), 1.4 dB (format 1), model of 449ea7d |
 | coherent gain at R = 128, -3 dB and up | within 1 dB of true timing | within 1 dB from +3 dB (format 0) and +4 dB (format 1) | same RTL | within 1 dB from -3 dB in both formats, model of 449ea7d |
 
@@ -81,23 +83,23 @@ Closed:
 * Specification, interface description and design review table (`doc/`), with the section on stepping B and review cases 17 to 22.
 * Bit-exact reference model with its studies and the generated bench cases (`model/`, `tests/cases/`, `tests/cases/b/`).
 * RTL of every unit at full size (`rtl/`), release 1.0 frozen at commit 0636bc3 and stepping B at commit 449ea7d, with the self-checking testbenches (`tb/`).
-* The 138.24 MHz revision: `make signoff` from a clean checkout gives SIGNOFF PASS for `kranji_npd` (run r11), and the project's own checks pass in the same run (scan shift through all eight chains, four-state reset check, floorplan and chain check on the placed and routed databases, clock report with the SRAM advance band, routed slack).
+* The 138.24 MHz revision: `make signoff` from a clean checkout gives SIGNOFF PASS for `kranji_npd` (runs r11 and r12), and the project's own checks pass in the same run (scan shift through all eight chains, four-state reset check, floorplan and chain check on the placed and routed databases, clock report with the SRAM advance band, routed slack).
 * The 144 MHz revision: one ECO round on a copy of that database touched 7 of 80,022 cells, and the same run gives SIGNOFF PASS for `kranji_npd_eco144` at 6.9444 ns, with the scan shift, the floorplan and chain check and the clock report passing on it.
-* The hand-off views of both released revisions (`make views`), built and checked in run r11 and described in `doc/integration.rst`.
+* The hand-off views of both released revisions (`make views`), built and checked in runs r11 and r12 and described in `doc/integration.rst`.
 * The flow (`flow/`): timing-driven placement with the chains stitched after it, the clock tree with the SRAM clock advance and the far-register buffers, and the routed ECO that the flow's own single-corner timing drives. The ECO scripts are in `eco/` (`doc/eco.rst`).
 * Stepping B's low-SNR timing estimate (design review, cases 15 and 17): the model of the frozen RTL is 1.5 dB (format 0) and 1.4 dB (format 1) short of true timing at -5 dB, within 1 dB from -3 dB, and at no point from -5 to +10 dB below release 1.0 (specification, Operating range of stepping B). The 128-repetition RTL run at -5 dB matches the model (`make sim-long-b`, record b02).
 * Stepping B's function checks (`signoff run signoff/kranji_npd_b.toml --only lock,design,bench,coverage,mutants`), its four-state reset check, its flow through global placement with the early check and the floorplan check, and the report queue's proof with its self-test, all in `make ci`.
 * Stepping B's timing at 144 MHz: the routed setup ECO with sign-off's parasitics (`doc/eco.rst`) took run b03 from -0.564 ns on 14 CORDIC endpoints to +0.120 ns, with hold +0.024 ns, no antenna violation, 0 DRC and LVS clean (every sign-off check but `rtl` passes).
+* Release 1.1 (run r12): one clean checkout of commit 406e9fc rebuilt all three revisions to GDS, gave SIGNOFF PASS for `kranji_npd` and `kranji_npd_eco144` and SIGNOFF OPEN for `kranji_npd_b` (only `rtl` open), and every own check of each passed.
 * Stepping B's register skew: regional copies of the wide clock gates, regional roots for the ungated registers and balanced branches (`doc/floorplan.rst`, Clock tree of stepping B) brought it from 0.83 to 0.54 ns at slow and from 0.42 to 0.29 ns at fast, routed (run b04), below release 1.0's 0.64 ns.
 
 Open:
 
-* Stepping B is not signed off. Its full sign-off of run b03 gives SIGNOFF OPEN: every check passes but `rtl`, which compares registers by name, leaves the RTL's `newest_hot[k]` of the report queue free where synthesis merged it into the equal flop `write_hot[k+1]`, and so reports 910 entry registers from states that reset cannot reach (`runs/b03_eco_signoff.rst`). The row in `signoff/pending` starts with `tool:`; `make b-queue-proof` proves the queue of the synthesized netlist equal to its RTL from reset, and `equiv` covers the final netlist.
-* Run b04, the present clock tree of B, passed every check of its full sign-off that finished, with `rtl` open as in b03; the kit's DRC deck had not finished, so b04 has no verdict.
-* Release 1.1 (`make signoff` and B's build from one clean checkout) has not been run, so the figures of B come from b03 and b04, which reuse b02's synthesis and placement, and not from one build of this checkout.
+* Stepping B is not signed off. Its full sign-off in run r12 (as in b03) gives SIGNOFF OPEN: every check passes but `rtl`, which compares registers by name, leaves the RTL's `newest_hot[k]` of the report queue free where synthesis merged it into the equal flop `write_hot[k+1]`, and so reports 910 entry registers from states that reset cannot reach (`runs/b03_eco_signoff.rst`, `runs/r12_release.rst`). The row in `signoff/pending` starts with `tool:`; `make b-queue-proof` proves the queue of the synthesized netlist equal to its RTL from reset, and `equiv` covers the final netlist.
+* In release 1.1 (run r12) the 144 MHz sign-off step was killed by the kernel for lack of memory and passed when run again alone on the same build, so `make signoff` did not exit 0 in that run; the step and the reason are in `runs/r12_release.rst`.
 * The low-SNR estimate of release 1.0 itself (design review case 15) stays as released; stepping B is its fix.
 * Two mutants survive in both designs (29 of 30 and 19 of 20 are caught); both are explained in `doc/verification.rst`.
-* B's bench takes about 73 s for its twelve runs on a loaded machine, over the 40 s that sign-off asks for speed (sign-off passes it with a note).
+* B's bench takes about 73 s for its twelve runs on a loaded machine (53 s in run r12), over the 40 s that sign-off asks for speed; release 1.0's took 44 s in the killed 144 MHz sign-off of r12. Sign-off passes both with a note.
 * Power and IR drop rest on the kit's typical SRAM Liberty and are estimates.
 * The flow scripts of stepping B run the view steps and the scan bench of the released design with the top's name replaced in their text (`flow/b/views_run.tcl`, `flow/b/views_check.py`, `flow/b/scan_sim.py`), which keeps the released files unchanged but ties B to their wording.
 

@@ -411,34 +411,32 @@ released block, on a larger outline: a hard macro of 2,724.48 x 1,375.92 um
 final database and GDS (after the routed setup ECO) into
 ``build/flow_b/views/`` with the same steps and checks as the released
 revisions, with ``kranji_npd_b`` in every file name. Stepping B is not signed
-off: its sign-off of run b03 is SIGNOFF OPEN, with only the RTL comparison of
-the report queue open as a fault of the check, so its views are for
-floorplanning and trial integration until release 1.1. The figures below come
-from the views of run b03, whose clock tree is b02's. The present tree (run
-b04) has 3.01 ns of mean insertion at slow and 0.54 ns of register skew.
+off: its sign-off in release 1.1 (run r12) is SIGNOFF OPEN, with only the RTL
+comparison of the report queue open as a fault of the check. The figures
+below come from the views of run r12, whose database is that of run b04.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - ``kranji_npd_b`` (run b03)
+     - ``kranji_npd_b`` (run r12)
    * - pins by edge
      - west 39, east 67, south 20, on Metal2 and Metal3 as in the released block
    * - supplies
      - 32 VDD and 32 VSS straps on TopMetal1, 3.2 um wide
    * - clock insertion, slow corner
-     - 2.88 ns mean register arrival (2.45 to 3.28), model's clock tree 2.018 to 3.328 ns
+     - 3.02 ns mean register arrival (2.74 to 3.28), model's clock tree 2.174 to 3.246 ns
    * - clock insertion, fast corner
-     - 1.36 ns mean register arrival (1.16 to 1.58)
+     - 1.38 ns mean register arrival (1.24 to 1.52)
    * - register skew
-     - 0.83 ns at slow, 0.42 ns at fast
+     - 0.54 ns at slow, 0.29 ns at fast
    * - clock to output at 20 fF
-     - 3.426 to 4.852 ns (slow), 1.520 to 2.053 ns (fast)
+     - 3.477 to 4.501 ns (slow), 1.527 to 1.885 ns (fast)
    * - setup of the inputs in the model
-     - at most -0.681 ns (slow)
+     - at most -0.496 ns (slow)
    * - flat timing of the views
-     - func slow: setup +0.120 ns, hold +0.028 ns; func fast: setup +2.126 ns,
-       hold +0.024 ns; scan_shift fast: hold +0.024 ns
+     - func slow: setup +0.148 ns, hold +0.143 ns; func fast: setup +2.073 ns,
+       hold +0.029 ns; scan_shift fast: hold +0.029 ns
    * - functional period
      - 6.9444 ns (144 MHz); the same netlist serves 138.24 MHz, since hold does
        not depend on the period

@@ -61,3 +61,10 @@ max = 1800
 [[goal]]
 figure = "bench_tone_update_cycles"
 max = 72
+
+# OUTLINE
+# Fixed at stepping B's RTL freeze: die 2,724.48 x 1,375.92 um (sized from B's synthesis at 52% and 2:1,
+# widened to the macro rows).
+[[goal]]
+figure = "die_area_um2"
+max = 3748667

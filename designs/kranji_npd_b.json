@@ -14,7 +14,7 @@
     "rtl/npd_ingest.sv",
     "rtl/npd_lane.sv",
     "rtl/npd_detector.sv",
-    "rtl/npd_report.sv",
+    "rtl/npd_report_b.sv",
     "rtl/npd_estimate_b.sv",
     "rtl/npd_tracker_b.sv",
     "rtl/kranji_npd_b.sv"

@@ -472,7 +472,7 @@ module kranji_npd_b #(
     .rq_end_tone_cycles   (rq_end_tone_cycles)
   );
 
-  npd_report u_report (
+  npd_report_b u_report (
     .clk                 (clk),
     .east_rst_n          (east_rst_n),
     .core_rst_n          (core_rst_n),

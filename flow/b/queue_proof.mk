@@ -1,8 +1,8 @@
 # ==== STEPPING B: REPORT QUEUE PROOF =========================================
-# Sign-off compares registers by name, and B's synthesis merges newest_hot[k] with write_hot[k+1]
-# in npd_report, so its RTL check of u_report reports entries that differ. Until it can judge this
-# unit, u_report is cut out of the synthesized netlist and proved equal to rtl/npd_report.sv from
-# reset with ABC. Sign-off's equivalence check covers the final netlist against this one.
+# u_report is cut out of the synthesized netlist and proved equal to rtl/npd_report_b.sv from reset
+# with ABC. Sign-off's RTL comparison starts from matched free states instead. It failed on B's
+# first queue, whose newest_hot[k] synthesis merged into the equal write_hot[k+1], and this proof
+# stood in for it until the queue decoded newest_hot from write_hot. It stays as a check from reset.
 
 B_QUEUE_WORK = $(B_ABS)/queue_proof
 

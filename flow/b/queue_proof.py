@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Proves that u_report in a synthesized kranji_npd_b netlist behaves as rtl/npd_report.sv from
+"""Proves that u_report in a synthesized kranji_npd_b netlist behaves as rtl/npd_report_b.sv from
 reset, and prints one line, QUEUE-PROOF PASS or QUEUE-PROOF FAIL."""
 
 import argparse
@@ -34,7 +34,7 @@ def run(command, log, timeout, env=None):
 
 def build_miter(args, work):
     env = dict(os.environ, QUEUE_NETLIST=str(args.netlist), QUEUE_LIBERTY=str(args.liberty),
-               QUEUE_RTL=str(args.rtl), QUEUE_WORK=str(work))
+               QUEUE_RTL=str(args.rtl), QUEUE_MODULE=args.rtl.stem, QUEUE_WORK=str(work))
     script = Path(__file__).with_suffix(".tcl")
     log = work / "yosys.log"
     code, seconds = run([args.yosys, "-q", "-l", str(log), "-c", str(script)], log, args.timeout, env)
@@ -100,7 +100,8 @@ def main():
     parser.add_argument("--work", type=Path, default=ROOT / "build/flow_b/queue_proof")
     parser.add_argument("--liberty", type=Path,
                         default=Path(os.environ.get("PDK_ROOT", "/missing/PDK_ROOT")) / LIBERTY)
-    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl/npd_report.sv")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl/npd_report_b.sv",
+                        help="the unit's source, whose module has the file's name")
     parser.add_argument("--timeout", type=int, default=300, help="per tool run, in seconds")
     parser.add_argument("--yosys", default="yosys")
     parser.add_argument("--abc", default="yosys-abc")

@@ -57,8 +57,8 @@ yosys read_verilog $work/cut.v
 yosys flatten -noscopeinfo gate
 yosys check -assert gate
 
-yosys read_slang --top npd_report --ignore-assertions $::env(QUEUE_RTL)
-yosys rename npd_report gold
+yosys read_slang --top $::env(QUEUE_MODULE) --ignore-assertions $::env(QUEUE_RTL)
+yosys rename $::env(QUEUE_MODULE) gold
 yosys proc gold
 yosys memory -nomap gold
 yosys memory_map gold

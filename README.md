@@ -95,7 +95,7 @@ Closed:
 
 Open:
 
-* Stepping B is not signed off. Its full sign-off in run r12 (as in b03) gives SIGNOFF OPEN: every check passes but `rtl`, which compares registers by name, leaves the RTL's `newest_hot[k]` of the report queue free where synthesis merged it into the equal flop `write_hot[k+1]`, and so reports 910 entry registers from states that reset cannot reach (`runs/b03_eco_signoff.rst`, `runs/r12_release.rst`). The row in `signoff/pending` starts with `tool:`; `make b-queue-proof` proves the queue of the synthesized netlist equal to its RTL from reset, and `equiv` covers the final netlist.
+* Stepping B is not signed off yet. In run r12 every sign-off check passed but `rtl`, which reported 910 entry registers of the report queue, whose `newest_hot[k]` synthesis had merged into the equal flop `write_hot[k+1]`. The same check passes release 1.0's identical queue, and neither the register setting that the check documents for moved registers nor a longer time limit changed the result (`runs/b05_rtl_check.rst`). B's queue now decodes `newest_hot` from `write_hot` in its own source (`rtl/npd_report_b.sv`), and the check passes on its synthesized netlist; B is rebuilt and closed again from that RTL in release run r13.
 * In release 1.1 (run r12) the 144 MHz sign-off step was killed by the kernel for lack of memory and passed when run again alone on the same build, so `make signoff` did not exit 0 in that run; the step and the reason are in `runs/r12_release.rst`.
 * The low-SNR estimate of release 1.0 itself (design review case 15) stays as released; stepping B is its fix.
 * Two mutants survive in both designs (29 of 30 and 19 of 20 are caught); both are explained in `doc/verification.rst`.
@@ -110,6 +110,7 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-checks, case and table freshness, `signoff run --only lock,design,bench,coverage,mutants` for `kranji_npd` and `kranji_npd_b`, and for each the flow through global placement with its checks, detailed placement, the floorplan check and `signoff run --early` on that database, and for B the report queue's proof |
+| `make release` | the release: both revisions of 1.0 and stepping B built from this checkout and signed off in two lanes side by side, with each step's time and peak memory in `build/release/steps.tsv`; passes only with SIGNOFF PASS for all three |
 | `make signoff` | builds both revisions from this checkout: the flow to GDS in `build/flow` with the routed ECO, then, side by side, the sign-off of that 138.24 MHz database and the 144 MHz ECO on a copy of it in `build/eco144` with its own sign-off; each revision also gets the scan shift simulation, the floorplan and chain check, the clock report and its views, and the 138.24 MHz one the four-state reset check and the routed slack; `SIGNOFF_FLAGS=--record` writes the record |
 | `make synth floorplan place cts grt route finish` | the flow stage by stage; a stage reruns when the content of its inputs changes |
 | `make eco` | the routed ECO: the flow's own timing of the routed database, one corner and mode per session, a delay cell before each hold pin within 20 ps and a buffer beside each driver over its electrical limits, then the GDS again |

@@ -59,14 +59,15 @@ and B's setup ECO shared the machine's 47 GB:
    make signoff: failed: 144 build/eco144/signoff/final
 
 Every check that it had finished had passed. Its two DRC processes kept
-running without a parent and were stopped by hand. The other steps of the
+running without a parent, with nothing left to read their results, and were
+stopped with SIGTERM. The other steps of the
 revision (scan shift, floorplan and chain check, clock report, views) ran and
 passed. Once the 138.24 MHz sign-off had ended, the same step ran again on the
 same build, alone beside B's sign-off, as
 ``make eco144-signoff ECO_THREADS=6 SIGNOFF_FLAGS=--record`` (78 minutes),
 and passed. ``make signoff`` itself therefore exited 1 after 3 h 12 min, and
-the 144 MHz verdict comes from that second run of its last step. We did not
-run ``make signoff`` a third time.
+the 144 MHz verdict comes from that second run of its last step.
+``make signoff`` was not run a third time.
 
 Verdicts
 --------

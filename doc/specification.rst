@@ -801,6 +801,15 @@ since hold does not depend on the period.
 Ports, configuration words, reports, ingest, lanes, loop, detector and report
 queue are those of the sections above. This section gives what differs.
 
+The RTL of stepping B was frozen with its outline at commit 449ea7d. One unit
+changed after that freeze, at commit cf03ac5: B's report queue
+(``npd_report_b``) decodes the one-hot position of its newest entry from the
+one-hot write pointer, where the released queue keeps it in 16 registers of
+its own that always hold the same state. Sign-off's comparison with the RTL
+could not match the flops that synthesis had merged. The queue's behaviour at
+its ports is unchanged, and the outline, pins and macro places are those of
+the freeze.
+
 Kept group values
 ~~~~~~~~~~~~~~~~~
 

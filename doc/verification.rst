@@ -495,6 +495,9 @@ and 98.6% of branches, 29 of 30 mutants and 19 of 20 in control logic. The
 two survivors are the two of the released design, in the same code
 (``u_ingest.head[7]`` on its way to ``cfg_tone``, and ``end_due`` before
 ``det_end_overrun``), for the reasons given under Mutants.
+On commit cf03ac5, with B's own report queue, the same command gave the
+same figures (99.7% and 98.6%, 29 of 30 and 19 of 20, the same two
+survivors), and the workload again printed 782, 913 and 56 cycles.
 
 The long run of stepping B (``make sim-long-b``) is one period of 128
 repetitions in format 0 at -5 dB group SNR per antenna, with times of
@@ -502,21 +505,28 @@ arrival of 10 to 22 us and offsets of 10 to 25 Hz with 5 Hz/s drift on all
 four beams, 104.6 million cycles. Its result is in the record of the run
 that made it (``runs/b02_routed.rst``).
 
-Sign-off's comparison of B's final netlist with the RTL fails on the report
-queue (run b03), because it leaves RTL registers that synthesis merged into
-an equal flop of another name free and starts from states that reset cannot
-reach. In its place for that unit, ``make b-queue-proof`` cuts ``u_report``
+Sign-off's comparison of B's final netlist with the RTL failed on the report
+queue of commit 449ea7d (runs b03 to r12), while it passes the same queue in
+release 1.0. That queue held the position before the write pointer in
+registers of its own, ``newest_hot[k]``, which always equal
+``write_hot[k+1]``, and synthesis kept one flop for each pair. B's queue from
+commit cf03ac5 (``rtl/npd_report_b.sv``) decodes ``newest_hot`` from
+``write_hot``, and the comparison passes on its synthesized netlist
+(``runs/b05_rtl_check.rst``).
+
+``make b-queue-proof`` also proves the queue from reset. It cuts ``u_report``
 out of B's synthesized netlist, builds a miter against
-``rtl/npd_report.sv`` with both resets asserted in the first cycle and every
-input free after it, and proves it with ABC's ``dprove`` (about 30 s). It
+``rtl/npd_report_b.sv`` with both resets asserted in the first cycle and every
+input free after it, and proves it with ABC's ``dprove`` (a few seconds). It
 prints one line, ``QUEUE-PROOF PASS`` or ``QUEUE-PROOF FAIL`` with the
 reason, and an undecided proof, a time-out, a missing file or a cut without
 ``u_report`` cells fails. ``make b-queue-proof-selftest`` changes the NAND2
 ahead of one entry flop into a NOR2 and passes only if the proof then fails
-(it fails in frame 3). Both run in ``make ci``. The queue's flops without a
-reset (``entries``, ``tail``) start at zero on both sides, so the proof does
-not cover a queue read before its first write; with them free, ``dprove``
-and ``pdr`` were undecided after 60 and 360 s.
+(it fails in frame 3). Both run in ``make ci`` and ``make b-signoff``. The
+queue's flops without a reset (``entries``, ``tail``) start at zero on both
+sides, so the proof does not cover a queue read before its first write; with
+them free, ``dprove`` and ``pdr`` were undecided after 60 and 360 s on the
+queue of 449ea7d.
 
 What is not covered in stepping B, beyond the list above:
 

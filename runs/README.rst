@@ -180,6 +180,18 @@ corner. Cells count the synthesized logic without ABC's buffers.
      - databases of r11 and b04 rebuilt byte for byte; SIGNOFF PASS, PASS
        (sign-off step run again after an out-of-memory kill), B OPEN (rtl)
 
+   * - b05
+     - stepping B: sign-off's ``rtl`` check alone, on r12's database with
+       five settings and on the synthesis of B's changed queue
+     - 449ea7d; cf03ac5
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - 910 registers differ under every setting; 0 with the changed queue
+       (62,049 cells, outline unchanged)
+
 Records:
 
 * ``r01_first_synthesis.rst``: cell count by unit and the lane count.
@@ -198,3 +210,4 @@ Records:
 * ``b03_eco_signoff.rst``: stepping B's routed setup ECO with sign-off's parasitics, and its full sign-off (SIGNOFF OPEN, the RTL comparison of the report queue open as a fault of the check).
 * ``b04_clock_tree.rst``: the cause of B's register skew, the trials at the tree step, and B's present clock tree routed through both ECOs.
 * ``r12_release.rst``: release 1.1, all three revisions rebuilt and signed off from one checkout; B SIGNOFF OPEN with only ``rtl`` open.
+* ``b05_rtl_check.rst``: why B's ``rtl`` check failed where 1.0's passes, the trials with the check's settings, and B's own report queue, which passes it.

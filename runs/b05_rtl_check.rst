@@ -100,8 +100,9 @@ the write pointer from it:
 
    assign newest_hot     = {write_hot[0], write_hot[15:1]};
 
-``newest_hot`` loses its reset value and its next-state line. Nothing else
-changes, and the released ``rtl/npd_report.sv`` stays byte for byte, so
+``newest_hot`` loses its reset value and its next-state line. The file is a
+copy of the released unit but for these lines and its first two, so a later
+fix to either queue must be made in both. Nothing else changes, and the released ``rtl/npd_report.sv`` stays byte for byte, so
 ``make signoff`` still rebuilds 1.0. The check's report on B's synthesis of
 the new RTL:
 

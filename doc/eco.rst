@@ -486,7 +486,11 @@ The two rounds of run b03, judged by sign-off:
      - +0.024 (fast)
      - 5 resized, 1 drive buffer; 15 nets routed again
 
-Both rounds ended with no routing violation and no antenna violation after
+On B's present RTL (commit cf03ac5, run r13) the routed database met setup
+before the rounds, at +0.073 ns in round 0. Round 1 edited 7 cells and ended
+at +0.137 ns with hold +0.022 ns at fast, and round 2 found nothing to edit.
+
+Both rounds of b03 ended with no routing violation and no antenna violation after
 their own antenna repair, which also cleared the five nets that the hold ECO
 had routed again in b02. ``B_ECO_ROUNDS`` (default 2) names the round whose
 database becomes ``6_1_fill.odb`` of the variant, from which ORFS writes the

@@ -327,3 +327,7 @@ Together they brought the spread at the tree builder's output from 0.83 to
 balance buffers. The SRAM clock advance that follows keeps each wrapper's
 registers at their own, earlier latency, which the read paths into the lanes
 and the tracker use.
+
+Routed, the tree gives a register skew of 0.59 ns at slow and 0.34 ns at fast
+on B's present database (run r13), against 0.83 and 0.42 ns with the first
+tree (run b03) and 0.64 ns at slow for release 1.0.

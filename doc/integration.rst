@@ -410,33 +410,32 @@ released block, on a larger outline: a hard macro of 2,724.48 x 1,375.92 um
 (core 2,704.32 x 1,353.24 um). ``make b-views`` builds its views from B's
 final database and GDS (after the routed setup ECO) into
 ``build/flow_b/views/`` with the same steps and checks as the released
-revisions, with ``kranji_npd_b`` in every file name. Stepping B is not signed
-off: its sign-off in release 1.1 (run r12) is SIGNOFF OPEN, with only the RTL
-comparison of the report queue open as a fault of the check. The figures
-below come from the views of run r12, whose database is that of run b04.
+revisions, with ``kranji_npd_b`` in every file name. Stepping B is signed
+off in release 1.2 (run r13), built from the RTL of commit cf03ac5, and the
+figures below come from the views of that run.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - ``kranji_npd_b`` (run r12)
+     - ``kranji_npd_b`` (run r13)
    * - pins by edge
      - west 39, east 67, south 20, on Metal2 and Metal3 as in the released block
    * - supplies
      - 32 VDD and 32 VSS straps on TopMetal1, 3.2 um wide
    * - clock insertion, slow corner
-     - 3.02 ns mean register arrival (2.74 to 3.28), model's clock tree 2.174 to 3.246 ns
+     - 2.86 ns mean register arrival (2.55 to 3.14), model's clock tree 2.014 to 3.121 ns
    * - clock insertion, fast corner
-     - 1.38 ns mean register arrival (1.24 to 1.52)
+     - 1.30 ns mean register arrival (1.14 to 1.47)
    * - register skew
-     - 0.54 ns at slow, 0.29 ns at fast
+     - 0.59 ns at slow, 0.34 ns at fast
    * - clock to output at 20 fF
-     - 3.477 to 4.501 ns (slow), 1.527 to 1.885 ns (fast)
+     - 3.263 to 4.111 ns (slow), 1.424 to 1.778 ns (fast)
    * - setup of the inputs in the model
-     - at most -0.496 ns (slow)
+     - at most -0.293 ns (slow)
    * - flat timing of the views
-     - func slow: setup +0.148 ns, hold +0.143 ns; func fast: setup +2.073 ns,
-       hold +0.029 ns; scan_shift fast: hold +0.029 ns
+     - func slow: setup +0.137 ns, hold +0.162 ns; func fast: setup +2.006 ns,
+       hold +0.022 ns; scan_shift fast: hold +0.022 ns
    * - functional period
      - 6.9444 ns (144 MHz); the same netlist serves 138.24 MHz, since hold does
        not depend on the period

@@ -192,6 +192,18 @@ corner. Cells count the synthesized logic without ABC's buffers.
      - 910 registers differ under every setting; 0 with the changed queue
        (62,049 cells, outline unchanged)
 
+   * - r13
+     - release 1.2: ``make release`` from a clean checkout of 005871d, all
+       three revisions with full sign-off
+     - 0636bc3; B cf03ac5
+     - +0.311; +0.131 at 6.9444 (144 MHz); B +0.137 at 6.9444
+     - 0
+     - +0.005; +0.026; B +0.022 (fast)
+     - 0
+     - 0 (kit deck), LVS clean, all three
+     - 1.0's databases of r12 byte for byte, B rebuilt (61.6% routed); SIGNOFF
+       PASS for all three, exit 0 in 4 h 51 min, machine peak 39.1 GB
+
 Records:
 
 * ``r01_first_synthesis.rst``: cell count by unit and the lane count.
@@ -211,3 +223,4 @@ Records:
 * ``b04_clock_tree.rst``: the cause of B's register skew, the trials at the tree step, and B's present clock tree routed through both ECOs.
 * ``r12_release.rst``: release 1.1, all three revisions rebuilt and signed off from one checkout; B SIGNOFF OPEN with only ``rtl`` open.
 * ``b05_rtl_check.rst``: why B's ``rtl`` check failed where 1.0's passes, the trials with the check's settings, and B's own report queue, which passes it.
+* ``r13_release.rst``: release 1.2 by ``make release``, all three revisions signed off, with the time and peak memory of every step.

@@ -20,19 +20,19 @@ kranji_npd_b,bench_cycles,3.1045e+06
 kranji_npd_b,bench_drain_cycles,782
 kranji_npd_b,bench_report_latency_cycles,913
 kranji_npd_b,bench_tone_update_cycles,56
-kranji_npd_b,cell_area_um2,1.31287e+06
+kranji_npd_b,cell_area_um2,1.30973e+06
 kranji_npd_b,core_area_um2,3.65959e+06
 kranji_npd_b,die_area_um2,3.74867e+06
-kranji_npd_b,excepted_endpoints,12112
+kranji_npd_b,excepted_endpoints,12110
 kranji_npd_b,exceptions,6
-kranji_npd_b,hold_slack_ns,0.029169
+kranji_npd_b,hold_slack_ns,0.021702
 kranji_npd_b,max_delays_ns,46.9444
 kranji_npd_b,period_ns,6.9444
-kranji_npd_b,power_mw,45.6177
-kranji_npd_b,setup_slack_ns,0.148209
-kranji_npd_b,synth_cells,65635
-kranji_npd_b,timed_endpoints,50207
-kranji_npd_b,wire_length_um,3.84322e+06
+kranji_npd_b,power_mw,45.1338
+kranji_npd_b,setup_slack_ns,0.13724
+kranji_npd_b,synth_cells,65947
+kranji_npd_b,timed_endpoints,50206
+kranji_npd_b,wire_length_um,3.82403e+06
 kranji_npd_eco144,bench_cycles,3.1045e+06
 kranji_npd_eco144,bench_drain_cycles,790
 kranji_npd_eco144,bench_report_latency_cycles,889

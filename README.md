@@ -22,55 +22,55 @@ The routed 138.24 MHz layout of the release run (r11): SRAM rows at the north
 and south edges and in the middle, samples in on the west edge, reports out
 on the east edge, clock, reset and scan on the south edge. Stepping B adds a
 fourth column at the east end of the north and south rows and a back-to-back
-pair in the middle row (`runs/routing_b_r12.png`).
+pair in the middle row (`runs/routing_b_r13.png`).
 
-Release 1.0 is commit 60d588a and release 1.1 is commit 406e9fc (no tag of either is in the repository). The RTL of
-release 1.0 is frozen at commit 0636bc3 with a die of 2,479.20 x 1,254.96 um.
-The RTL of stepping B is frozen at commit 449ea7d with a die of
+Release 1.0 is commit 60d588a, release 1.1 is commit 406e9fc and release 1.2
+is commit 005871d (no tag of any is in the repository). The RTL of release
+1.0 is frozen at commit 0636bc3 with a die of 2,479.20 x 1,254.96 um. The RTL
+of stepping B was frozen at commit 449ea7d with a die of
 2,724.48 x 1,375.92 um (core 2,704.32 x 1,353.24 um, 51.3% at the floorplan,
-2:1). Each block is one flat level, so its timing is already the flat timing
-of the whole design.
+2:1), and its report queue changed at commit cf03ac5, after that freeze, to
+pass sign-off's comparison with the RTL (`runs/b05_rtl_check.rst`); outline,
+pins and macro places stay. Each block is one flat level, so its timing is
+already the flat timing of the whole design.
 
 ## Targets
 
-Every figure comes from run r12, the release run of 1.1
-(`runs/r12_release.rst`): one clean checkout of commit 406e9fc with `build/`
-empty ran `make signoff SIGNOFF_FLAGS=--record` and
-`make b-signoff B_SIGNOFF_FLAGS=--record` side by side. It rebuilt the
-databases of release 1.0 (runs r09 to r11) and B's database of run b04 byte
-for byte, and `runs/signoff.csv` holds its sign-off figures for all three
-configurations. The sign-off step of the 144 MHz revision was stopped by the
-kernel's out-of-memory killer while three runs shared the machine, and was
-run again on the same build, alone, with the same command; `make signoff`
-itself therefore exited 1. Figures from the model and bench name their
-commit.
+Every figure comes from run r13, the release run of 1.2
+(`runs/r13_release.rst`): one clean checkout of commit 005871d with `build/`
+empty ran `make release`, which exited 0 after 4 h 51 min with SIGNOFF PASS
+for all three revisions. It rebuilt the databases of release 1.0 and its
+144 MHz revision byte for byte (runs r09 to r12), built stepping B from the
+RTL of commit cf03ac5, and wrote the sign-off figures of all three to
+`runs/signoff.csv`. Figures from the model and bench name their commit.
 
-| target | limit | `kranji_npd`, 138.24 MHz (r12, 406e9fc) | `kranji_npd_eco144`, 144 MHz (r12, 406e9fc) | `kranji_npd_b`, 144 MHz (r12, 406e9fc) |
+| target | limit | `kranji_npd`, 138.24 MHz (r13, 005871d) | `kranji_npd_eco144`, 144 MHz (r13, 005871d) | `kranji_npd_b`, 144 MHz (r13, 005871d) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks, both modes, three corners (`lock` not applicable in the clone, which has no locked limits beside it) | SIGNOFF PASS, 29 checks, every goal | SIGNOFF OPEN: 27 checks pass, DRC and LVS included; `rtl` is open as a fault of the check (`signoff/pending`), with `make b-queue-proof` standing in; not signed off |
-| setup, `func`, slow, max RC | slack 0 | +0.311 ns at 7.2338 ns | +0.131 ns at 6.9444 ns | +0.148 ns |
-| hold, all modes and corners | slack 0 | +0.005 ns (fast) | +0.026 ns (fast) | +0.029 ns (fast) |
-| clock slew at typical | 150 ps | 75 ps | 75 ps | 80 ps |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks, both modes, three corners (`lock` not applicable in the clone, which has no locked limits beside it) | SIGNOFF PASS, 29 checks, every goal | SIGNOFF PASS, 28 checks, the outline's goal included |
+| setup, `func`, slow, max RC | slack 0 | +0.311 ns at 7.2338 ns | +0.131 ns at 6.9444 ns | +0.137 ns |
+| hold, all modes and corners | slack 0 | +0.005 ns (fast) | +0.026 ns (fast) | +0.022 ns (fast) |
+| clock slew at typical | 150 ps | 75 ps | 75 ps | 67 ps |
 | slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over |
 | ECO budget | 4% of the cells, no flop | | 7 of 80,022 cells touched (0.01%), no flop | not an ECO revision |
-| equivalence, frozen logic, pins, outline | | equivalence passes | equivalence and `frozen` pass | equivalence passes; the comparison with the RTL reports the queue registers from unreachable states (tool fault), and the queue's own proof from reset passes |
-| drain of one group | at most 1,152 cycles | 790 | 790 | 782 (bench, 449ea7d) |
-| last report after the final sample | at most 1,800 cycles | 889 | 889 | 913 (bench, 449ea7d) |
-| tone updates of one sample | at most 72 cycles | 56 | 56 | 56 (bench, 449ea7d) |
-| coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | same RTL, passes | 99.7% lines, 98.6% branches (sign-off, 449ea7d) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | passes | 29 of 30, 19 of 20 (sign-off, 449ea7d) |
-| size | planned about 63,000 (1.0) and 68,000 (B) logic cells; ceiling 64,000 and 136,000 | 62,898 logic cells | same netlist | 61,718 logic cells by sign-off's count (61,656 in the project's count of run b01) |
-| outline | 2:1, 52% at sizing | core 2,459.04 x 1,232.28 um, 64.8% routed | unchanged | core 2,704.32 x 1,353.24 um, 51.3% at sizing (b01), 61.7% routed |
+| equivalence, comparison with the RTL, frozen logic, pins, outline | | both pass | both pass, and `frozen` | both pass; 44 of 31,369 compare points (memory write data) rest on the random runs |
+| drain of one group | at most 1,152 cycles | 790 | 790 | 782 |
+| last report after the final sample | at most 1,800 cycles | 889 | 889 | 913 |
+| tone updates of one sample | at most 72 cycles | 56 | 56 | 56 |
+| coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | same RTL, passes | 99.7% lines, 98.6% branches |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | passes | 29 of 30, 19 of 20 |
+| size | planned about 63,000 (1.0) and 68,000 (B) logic cells; ceiling 64,000 and 136,000 | 62,898 logic cells | same netlist | 62,002 logic cells by sign-off's count (62,049 in the project's count) |
+| outline | 2:1, 52% at sizing | core 2,459.04 x 1,232.28 um, 64.8% routed | unchanged | core 2,704.32 x 1,353.24 um, 51.3% at sizing (b01), 61.6% routed |
 | scan | 8 chains within one flop, shift at 25 MHz | 1,211 to 1,210 flops, `make scan-sim` passes on the routed netlist | passes on the ECO netlist | 8 chains of 1,163 to 1,164 flops, shift passes on the final netlist |
-| four-state reset check | no control output unknown after reset | passes (405 cycles) | same RTL | passes (405 cycles, 449ea7d) |
+| four-state reset check | no control output unknown after reset | passes (405 cycles) | same RTL | passes (405 cycles) |
 | floorplan and chain check | settings and placement held to the floorplan targets | passes, placed and routed | passes, routed | passes, placed and routed |
-| clock tree, slow corner | | insertion 2.44 ns, register skew 0.64 ns (`make clock-report`) | unchanged | insertion 3.02 ns, register skew 0.54 ns slow and 0.29 ns fast, routed; b02's tree 0.83 and 0.42 ns (b03) |
-| SRAM clock advance, slow corner | 0.30 to 1.00 ns | 0.38 to 0.85 ns | 0.38 to 0.85 ns | 0.50 to 0.84 ns |
-| static IR drop | 3% per rail | 0.11% (1.36 mV) | 0.12% (1.42 mV) | 0.13% (1.59 mV), estimate |
-| power on the workload | | 43.3 mW | 45.1 mW | 45.6 mW, estimate |
-| DRC, LVS | kit decks, no waiver | 0 DRC, LVS clean | 0 DRC, LVS clean | 0 DRC (kit deck), LVS clean |
-| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode | built and checked | built and checked | 16 views built and checked, 0 findings |
-| coherent gain at R = 128, -5 dB | within 3 dB of true timing | 9.2 dB short (format 0) | same RTL | 1.5 dB short (format 0), 1.4 dB (format 1), model of 449ea7d |
+| clock tree, slow corner | | insertion 2.44 ns, register skew 0.64 ns (`make clock-report`) | unchanged | insertion 2.86 ns, register skew 0.59 ns slow and 0.34 ns fast, routed |
+| SRAM clock advance, slow corner | 0.30 to 1.00 ns | 0.38 to 0.85 ns | 0.38 to 0.85 ns | 0.56 to 0.83 ns |
+| static IR drop | 3% per rail | 0.11% (1.36 mV) | 0.12% (1.42 mV) | 0.13% (1.55 mV), estimate |
+| power on the workload | | 43.3 mW | 45.1 mW | 45.1 mW, estimate |
+| DRC, LVS | kit decks, no waiver | 0 DRC, LVS clean | 0 DRC, LVS clean | 0 DRC, LVS clean |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode | 16 views built and checked, 0 findings | 16 views, 0 findings | 16 views, 0 findings |
+| release run | one command, exit 0, within the machine's 47 GB | `make release` exited 0 in 4 h 51 min; peak 39.1 GB on the whole machine, 24.3 GB for one sign-off run | | |
+| coherent gain at R = 128, -5 dB | within 3 dB of true timing | 9.2 dB short (format 0) | same RTL | 1.5 dB short (format 0), 1.4 dB (format 1), model of 449ea7d, whose function cf03ac5 keeps |
 | coherent gain at R = 128, -3 dB and up | within 1 dB of true timing | within 1 dB from +3 dB (format 0) and +4 dB (format 1) | same RTL | within 1 dB from -3 dB in both formats, model of 449ea7d |
 
 Figures from the model or the bench rest on the kit's behavioural SRAM model.
@@ -82,24 +82,24 @@ Closed:
 
 * Specification, interface description and design review table (`doc/`), with the section on stepping B and review cases 17 to 22.
 * Bit-exact reference model with its studies and the generated bench cases (`model/`, `tests/cases/`, `tests/cases/b/`).
-* RTL of every unit at full size (`rtl/`), release 1.0 frozen at commit 0636bc3 and stepping B at commit 449ea7d, with the self-checking testbenches (`tb/`).
-* The 138.24 MHz revision: `make signoff` from a clean checkout gives SIGNOFF PASS for `kranji_npd` (runs r11 and r12), and the project's own checks pass in the same run (scan shift through all eight chains, four-state reset check, floorplan and chain check on the placed and routed databases, clock report with the SRAM advance band, routed slack).
-* The 144 MHz revision: one ECO round on a copy of that database touched 7 of 80,022 cells, and the same run gives SIGNOFF PASS for `kranji_npd_eco144` at 6.9444 ns, with the scan shift, the floorplan and chain check and the clock report passing on it.
-* The hand-off views of both released revisions (`make views`), built and checked in runs r11 and r12 and described in `doc/integration.rst`.
-* The flow (`flow/`): timing-driven placement with the chains stitched after it, the clock tree with the SRAM clock advance and the far-register buffers, and the routed ECO that the flow's own single-corner timing drives. The ECO scripts are in `eco/` (`doc/eco.rst`).
-* Stepping B's low-SNR timing estimate (design review, cases 15 and 17): the model of the frozen RTL is 1.5 dB (format 0) and 1.4 dB (format 1) short of true timing at -5 dB, within 1 dB from -3 dB, and at no point from -5 to +10 dB below release 1.0 (specification, Operating range of stepping B). The 128-repetition RTL run at -5 dB matches the model (`make sim-long-b`, record b02).
-* Stepping B's function checks (`signoff run signoff/kranji_npd_b.toml --only lock,design,bench,coverage,mutants`), its four-state reset check, its flow through global placement with the early check and the floorplan check, and the report queue's proof with its self-test, all in `make ci`.
-* Stepping B's timing at 144 MHz: the routed setup ECO with sign-off's parasitics (`doc/eco.rst`) took run b03 from -0.564 ns on 14 CORDIC endpoints to +0.120 ns, with hold +0.024 ns, no antenna violation, 0 DRC and LVS clean (every sign-off check but `rtl` passes).
-* Release 1.1 (run r12): one clean checkout of commit 406e9fc rebuilt all three revisions to GDS, gave SIGNOFF PASS for `kranji_npd` and `kranji_npd_eco144` and SIGNOFF OPEN for `kranji_npd_b` (only `rtl` open), and every own check of each passed.
-* Stepping B's register skew: regional copies of the wide clock gates, regional roots for the ungated registers and balanced branches (`doc/floorplan.rst`, Clock tree of stepping B) brought it from 0.83 to 0.54 ns at slow and from 0.42 to 0.29 ns at fast, routed (run b04), below release 1.0's 0.64 ns.
+* RTL of every unit at full size (`rtl/`), release 1.0 frozen at commit 0636bc3 and stepping B at commit 449ea7d with its report queue changed at commit cf03ac5, with the self-checking testbenches (`tb/`).
+* Release 1.2 (run r13): `make release` from a clean checkout of commit 005871d exited 0 in 4 h 51 min with SIGNOFF PASS for `kranji_npd`, `kranji_npd_eco144` and `kranji_npd_b`, and every own check of each passed (scan shift through all eight chains, four-state reset check, floorplan and chain check on the placed and routed databases, clock report with the SRAM advance band, routed slack, the ECO budget, the report queue's proof and the hand-off views). Release 1.0's databases came out byte for byte as in r12.
+* The release fits the machine: the time and peak memory of every step are in `runs/r13_release.rst`, the schedule keeps at most two sign-off runs at once, and the whole machine peaked at 39.1 GB of 47 GB.
+* The 144 MHz revision: one ECO round on a copy of the 138.24 MHz database touched 7 of 80,022 cells and passes sign-off at 6.9444 ns with the same limits.
+* Stepping B at 144 MHz: built from commit cf03ac5 with the routed hold and setup ECOs, setup +0.137 ns and hold +0.022 ns, 0 DRC and LVS clean, and sign-off's comparison with the RTL passing. Its report queue decodes the entry before the write pointer from the pointer, after the same check had failed on the duplicated state of the frozen queue under every setting tried (`runs/b05_rtl_check.rst`).
+* The hand-off views of all three revisions (`make views`, `make b-views`), built and checked in run r13 and described in `doc/integration.rst`.
+* The flow (`flow/`): timing-driven placement with the chains stitched after it, the clock tree with the SRAM clock advance and the far-register buffers, B's regional clock tree (`doc/floorplan.rst`, Clock tree of stepping B), and the routed ECOs. The ECO scripts are in `eco/` (`doc/eco.rst`).
+* Stepping B's low-SNR timing estimate (design review, cases 15 and 17): the model of B's RTL is 1.5 dB (format 0) and 1.4 dB (format 1) short of true timing at -5 dB, within 1 dB from -3 dB, and at no point from -5 to +10 dB below release 1.0 (specification, Operating range of stepping B). The 128-repetition RTL run at -5 dB matches the model (`make sim-long-b`, record b02, on the RTL of 449ea7d).
+* Continuous integration (`make ci`): the function checks of both designs, their flows through global placement with the early check and the floorplan check, and the report queue's proof with its self-test.
 
 Open:
 
-* Stepping B is not signed off yet. In run r12 every sign-off check passed but `rtl`, which reported 910 entry registers of the report queue, whose `newest_hot[k]` synthesis had merged into the equal flop `write_hot[k+1]`. The same check passes release 1.0's identical queue, and neither the register setting that the check documents for moved registers nor a longer time limit changed the result (`runs/b05_rtl_check.rst`). B's queue now decodes `newest_hot` from `write_hot` in its own source (`rtl/npd_report_b.sv`), and the check passes on its synthesized netlist; B is rebuilt and closed again from that RTL in release run r13.
-* In release 1.1 (run r12) the 144 MHz sign-off step was killed by the kernel for lack of memory and passed when run again alone on the same build, so `make signoff` did not exit 0 in that run; the step and the reason are in `runs/r12_release.rst`.
 * The low-SNR estimate of release 1.0 itself (design review case 15) stays as released; stepping B is its fix.
 * Two mutants survive in both designs (29 of 30 and 19 of 20 are caught); both are explained in `doc/verification.rst`.
-* B's bench takes about 73 s for its twelve runs on a loaded machine (53 s in run r12), over the 40 s that sign-off asks for speed; release 1.0's took 44 s in the killed 144 MHz sign-off of r12. Sign-off passes both with a note.
+* The benches take longer than the 40 s that sign-off asks for speed: 57 s for B's twelve runs and 45 to 46 s for release 1.0's in run r13. Sign-off passes them with a note.
+* In stepping B, 44 of 31,369 compare points of the comparison with the RTL (write data of the previous-group memories) rest on its 64 random runs of 20,000 cycles rather than on a proof.
+* The 128-repetition RTL run of stepping B was made on the RTL of 449ea7d and was not repeated on cf03ac5, whose change is in the report queue only.
+* `rtl/npd_report_b.sv` is a copy of the released queue but for four lines, so a fix to either must be made in both.
 * Power and IR drop rest on the kit's typical SRAM Liberty and are estimates.
 * The flow scripts of stepping B run the view steps and the scan bench of the released design with the top's name replaced in their text (`flow/b/views_run.tcl`, `flow/b/views_check.py`, `flow/b/scan_sim.py`), which keeps the released files unchanged but ties B to their wording.
 
@@ -126,4 +126,4 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make b-signoff` | stepping B from this checkout to GDS with the routed hold and setup ECOs, then its sign-off, the queue proof, scan shift, four-state reset check, floorplan and chain check, clock report, routed slack and views |
 | `make sim-bench-b`, `make sim-xcheck-b`, `make sim-long-b` | B's bench outside sign-off, its four-state reset check, and its 128-repetition run at -5 dB |
 
-`build/` holds every result and is rebuilt from the committed files. `make ci` (`.ci/run`) took 34 minutes on a clean clone of commit c74a1f8 with eight threads and an empty HOME, alone on the machine; later commits change documents only.
+`build/` holds every result and is rebuilt from the committed files. `make ci` (`.ci/run`) exited 0 in 43 minutes (2,557 s) on a clean clone of commit 4176348 with eight threads and an empty HOME, at the lowest scheduling priority beside the first 43 minutes of the release run r13; later commits change documents and run records only.

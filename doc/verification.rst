@@ -502,8 +502,8 @@ survivors), and the workload again printed 782, 913 and 56 cycles.
 The long run of stepping B (``make sim-long-b``) is one period of 128
 repetitions in format 0 at -5 dB group SNR per antenna, with times of
 arrival of 10 to 22 us and offsets of 10 to 25 Hz with 5 Hz/s drift on all
-four beams, 104.6 million cycles. Its result is in the record of the run
-that made it (``runs/b02_routed.rst``).
+four beams, 104.6 million cycles. It passed on the RTL of commit 449ea7d
+(``runs/b02_routed.rst``) and of commit cf03ac5 (``runs/r13_release.rst``).
 
 Sign-off's comparison of B's final netlist with the RTL failed on the report
 queue of commit 449ea7d (runs b03 to r12), while it passes the same queue in

@@ -413,5 +413,16 @@ The project's own checks, as the run printed them:
    [B] MODE func PERIOD 6.9444 ns (6_final.odb, slow corner, extracted) worst slack max 0.219 tns max 0.000
    [B] 16 views, 0 findings
 
+After the release run, the 128-repetition run of B's bench at -5 dB
+(``make sim-long-b``) passed on the RTL of commit cf03ac5 as it had on
+449ea7d in run b02: 104.6 million cycles in 304 s, the five reports as the
+model expects them, drain 782, tone update 56 and latency 913 cycles.
+
+.. code-block:: text
+
+   replay: 5 reports as expected at cycle 104627958
+   longest drain 782 cycles, longest tone update 56 cycles, report latency 913 cycles
+   BENCH PASS
+
 Not run in this record: the chip's timing through the views, a route of the
 chip to the abstract, and any silicon-side check.

@@ -89,7 +89,7 @@ Closed:
 * Stepping B at 144 MHz: built from commit cf03ac5 with the routed hold and setup ECOs, setup +0.137 ns and hold +0.022 ns, 0 DRC and LVS clean, and sign-off's comparison with the RTL passing. Its report queue decodes the entry before the write pointer from the pointer, after the same check had failed on the duplicated state of the frozen queue under every setting tried (`runs/b05_rtl_check.rst`).
 * The hand-off views of all three revisions (`make views`, `make b-views`), built and checked in run r13 and described in `doc/integration.rst`.
 * The flow (`flow/`): timing-driven placement with the chains stitched after it, the clock tree with the SRAM clock advance and the far-register buffers, B's regional clock tree (`doc/floorplan.rst`, Clock tree of stepping B), and the routed ECOs. The ECO scripts are in `eco/` (`doc/eco.rst`).
-* Stepping B's low-SNR timing estimate (design review, cases 15 and 17): the model of B's RTL is 1.5 dB (format 0) and 1.4 dB (format 1) short of true timing at -5 dB, within 1 dB from -3 dB, and at no point from -5 to +10 dB below release 1.0 (specification, Operating range of stepping B). The 128-repetition RTL run at -5 dB matches the model (`make sim-long-b`, record b02, on the RTL of 449ea7d).
+* Stepping B's low-SNR timing estimate (design review, cases 15 and 17): the model of B's RTL is 1.5 dB (format 0) and 1.4 dB (format 1) short of true timing at -5 dB, within 1 dB from -3 dB, and at no point from -5 to +10 dB below release 1.0 (specification, Operating range of stepping B). The 128-repetition RTL run at -5 dB matches the model (`make sim-long-b`, on the RTL of 449ea7d in run b02 and of cf03ac5 after run r13).
 * Continuous integration (`make ci`): the function checks of both designs, their flows through global placement with the early check and the floorplan check, and the report queue's proof with its self-test.
 
 Open:
@@ -98,7 +98,6 @@ Open:
 * Two mutants survive in both designs (29 of 30 and 19 of 20 are caught); both are explained in `doc/verification.rst`.
 * The benches take longer than the 40 s that sign-off asks for speed: 57 s for B's twelve runs and 45 to 46 s for release 1.0's in run r13. Sign-off passes them with a note.
 * In stepping B, 44 of 31,369 compare points of the comparison with the RTL (write data of the previous-group memories) rest on its 64 random runs of 20,000 cycles rather than on a proof.
-* The 128-repetition RTL run of stepping B was made on the RTL of 449ea7d and was not repeated on cf03ac5, whose change is in the report queue only.
 * `rtl/npd_report_b.sv` is a copy of the released queue but for four lines, so a fix to either must be made in both.
 * Power and IR drop rest on the kit's typical SRAM Liberty and are estimates.
 * The flow scripts of stepping B run the view steps and the scan bench of the released design with the top's name replaced in their text (`flow/b/views_run.tcl`, `flow/b/views_check.py`, `flow/b/scan_sim.py`), which keeps the released files unchanged but ties B to their wording.

@@ -125,4 +125,4 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make b-signoff` | stepping B from this checkout to GDS with the routed hold and setup ECOs, then its sign-off, the queue proof, scan shift, four-state reset check, floorplan and chain check, clock report, routed slack and views |
 | `make sim-bench-b`, `make sim-xcheck-b`, `make sim-long-b` | B's bench outside sign-off, its four-state reset check, and its 128-repetition run at -5 dB |
 
-`build/` holds every result and is rebuilt from the committed files. `make ci` (`.ci/run`) exited 0 in 43 minutes (2,557 s) on a clean clone of commit 4176348 with eight threads and an empty HOME, at the lowest scheduling priority beside the first 43 minutes of the release run r13; later commits change documents and run records only.
+`build/` holds every result and is rebuilt from the committed files. `make ci` (`.ci/run`) exited 0 in 35 minutes (2,126 s) on a clean clone of commit 241e675 with eight threads and an empty HOME, alone on the machine; later commits change documents only.

@@ -63,7 +63,14 @@ figure = "bench_tone_update_cycles"
 max = 72
 
 # OUTLINE
-# Fixed at RTL freeze: die 2,479.20 x 1,254.96 um (52% starting utilization, 2:1).
+# Fixed at RTL freeze: die 2,479.20 x 1,254.96 um (52% starting utilization, 2:1), core 2,459.04 x 1,232.28 um.
+# Both bounds, so that a rebuild may not derive another outline.
 [[goal]]
 figure = "die_area_um2"
+min = 3111296
 max = 3111297
+
+[[goal]]
+figure = "core_area_um2"
+min = 3030225
+max = 3030226

@@ -65,6 +65,28 @@ max = 72
 # OUTLINE
 # Fixed at stepping B's RTL freeze: die 2,724.48 x 1,375.92 um (sized from B's synthesis at 52% and 2:1,
 # widened to the macro rows).
+# Core 2,704.32 x 1,353.24 um. Both bounds, so that a rebuild may not derive another outline.
 [[goal]]
 figure = "die_area_um2"
+min = 3748666
 max = 3748667
+
+[[goal]]
+figure = "core_area_um2"
+min = 3659593
+max = 3659594
+
+# POWER
+# Release 1.3: 10% below the 45.13 mW of release 1.2 (run r13), on the whole workload run at the signed-off period.
+[power]
+workload = "test=workload"
+mode = "func"
+corner = "typ_1p20V_25C"
+
+[[goal]]
+figure = "power_mw"
+max = 40.6
+
+[[goal]]
+figure = "workload_ns"             # the whole run, about 21.56 ms at 6.9444 ns: no window
+min = 21000000

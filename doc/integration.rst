@@ -472,6 +472,12 @@ figures of both columns come from the same 50 trials of one run of
      - 0.0 / 0.0 dB short
 
 A chip that uses stepping B sees the same reports, fields and back-pressure
-behaviour as with the released block. Only the time of arrival changes in
-value: it comes from the hop-pair sums and holds for frequency offsets below
-178.6 Hz (format 0) and 156.3 Hz (format 1).
+behaviour as with the released block. The time of arrival, the metric and the
+frequency change in value. The time of arrival comes from the hop-pair sums
+and holds for frequency offsets below 178.6 Hz (format 0) and 156.3 Hz
+(format 1). Stepping B drives ``theta`` from its own estimate, and for R of 16
+or more the first R/16 repetitions enter the coherent sums at half weight. The
+preamble of the operating-range study at R = 128 without noise (format 0,
+cell 77, candidate 17) comes out 0.46 dB short of an ideal coherent sum, with
+``rpt_freq`` 111. A threshold set for release 1.0 does not carry over to
+stepping B for R of 16 or more.

@@ -175,10 +175,10 @@ record has ``rpt_last`` high, ``rpt_beam`` and ``rpt_tone`` zero, and:
      - zero
    * - ``rpt_toa``
      - 11:0
-     - longest drain of the period in cycles (saturating at 4095)
+     - longest drain of the period in cycles, saturating at 4095 (0 if the period had none)
    * - ``rpt_freq``
      - 11:0
-     - longest tone update of the period in cycles (saturating at 4095)
+     - longest tone update of the period in cycles, saturating at 4095 (0 if the period had none)
 
 The longest drain counts from the cycle in which the first accumulator read of
 a drain is requested to the cycle in which its last coherent write is
@@ -205,13 +205,13 @@ Where requests meet
    * - ``smp_period`` without a commit since the last period
      - the period starts with the last committed configuration; with none since reset it is ignored
    * - ``smp_period`` while a period runs (before its final group has ended)
-     - closes it early: a drain that runs finishes, the group being integrated is discarded, no detector pass, and an end record with the closed-early flag and zero detections is queued; the new period starts with this word
+     - closes it early: a drain that runs finishes and is counted in this period's record, the group being integrated is discarded, no detector pass, and an end record with the closed-early flag and zero detections is queued; the new period starts with this word
    * - ``smp_period`` after the final group has ended, during its drain
      - the old period completes normally (detections and end record); the new period starts with this word
    * - ``smp_group`` before the running group has ended
      - the group ends and is drained with the samples it holds
-   * - group starts less than 1,200 cycles apart
-     - outside the interface: the drains of such groups can queue behind each other, and a third request while two wait is lost (an assertion reports it in simulation)
+   * - group starts, or a group start and the ``smp_group`` that ends that group as the final one, less than 1,200 cycles apart
+     - outside the interface: the drains that they request can queue behind each other, and a third request while two wait is lost (an assertion reports it in simulation). A final drain that queues can delay the end record beyond the latency budget.
    * - a word to be integrated while the lanes are busy or a drain runs
      - dropped; the period's end record shows an overrun
    * - detections with 15 queue entries in use
@@ -223,7 +223,7 @@ Where requests meet
    * - ``smp_valid`` while the core is in reset
      - ignored
    * - ``smp_valid`` in the first cycle after reset
-     - taken (the word sampled at the third edge at which ``rst_n`` is high)
+     - taken (the word sampled at edge 3 of the reset table)
    * - ``rpt_ready`` while the east registers are in reset
      - ignored; ``rpt_valid`` is low
 

@@ -430,6 +430,10 @@ also carries the longest drain and the longest tone update of its period,
 measured in hardware, from which the bench takes ``drain_cycles`` and
 ``tone_update_cycles``.
 
+The same budget bounds the end record of a period closed early, counted from
+the word that closes it, and a final group ended by ``smp_group`` counts from
+the word that carries the flag.
+
 Timing estimate and gap
 -----------------------
 
@@ -1048,7 +1052,10 @@ fine angles leave it in cycles 62 and 65. The detector takes a candidate
 
 The bench measures 782 cycles of drain (first accumulator read to last
 coherent write, as for the released design), 913 cycles from the final word to
-the end record, and 56 cycles of tone update.
+the end record, and 56 cycles of tone update. As in release 1.0, the budget
+also bounds the end record of a period closed early, counted from the word
+that closes it, and a final group ended by ``smp_group`` counts from the word
+that carries the flag.
 
 Unit interfaces of stepping B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

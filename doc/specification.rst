@@ -239,19 +239,32 @@ sums of all four hop positions, after this group's update (``S'(a, 3)`` for hop
   subcarrier frame: ``d01 = +1`` if ``k0(1) > k0(0)``, ``d12 = +1`` if
   ``k0(2) > k0(1)``, ``d23 = +1`` if ``k0(3) > k0(2)``, else -1.
 * ``Q(x, y, d) = x conj(y)`` for ``d = +1`` and ``y conj(x)`` for ``d = -1``.
-* ``D1 = sum over a of Q(N(a,1), N(a,0), d01) + Q(N(a,3), N(a,2), d23)`` and
+* ``U = sum over a of Q(N(a,1), N(a,0), d01)``,
+  ``D1 = U + sum over a of Q(N(a,3), N(a,2), d23)`` and
   ``D6 = sum over a of Q(N(a,2), N(a,1), d12)``.
 * ``p1 = wrap12(-angle(D1))`` is the coarse phase per subcarrier step.
+* ``c = wrap12(angle(U) - angle(D1))``, and ``r = c`` if ``d12 = d01``, else
+  ``r = wrap12(-c)``.
 * ``q = -angle(D6) mod 4096``. For ``t = 0`` to 5,
   ``p(t) = floor((q + 4096 t) / 6)``. The candidate whose ``wrap12(p(t) - p1)``
   has the smallest magnitude is taken (the lowest ``t`` on a tie), and
-  ``p = wrap12(p(t))``.
+  ``p = wrap12(p(t) + floor((r + 3) / 6))``.
 * ``tau' = clamp((p + 8) >> 4, -128, 127)``.
 
 ``p`` is the phase that the time of arrival turns on one subcarrier step, in
 1/4096 of a turn, so one unit is 65.1 ns and the range is +-133 us. ``tau``
 keeps the top 8 bits of it (1.04 us). In groups with ``h`` from 0 to 2,
 ``tau' = tau``.
+
+The three differences each span one group spacing, so a frequency term ``F``
+that the sums hold turns each by ``+F`` on a rising hop and ``-F`` on a falling
+one. Hops 0 to 1 and 2 to 3 always go opposite ways, so ``D1`` holds no
+frequency term and ``U`` leads it by ``d01 F`` (exactly so while both halves
+have the same magnitude and ``|F|`` is below a quarter turn). ``r`` is the
+term that ``D6`` holds, and its sixth is added after the six-fold choice so
+that the noise of ``r`` cannot change that choice. The term stays in the sums
+for the whole period, because repetition 0 is summed with ``nu = 0`` and every
+later group is aligned to it.
 
 The state word written back is ``{phi', nu', tau'}``.
 

@@ -292,8 +292,7 @@ def hops():
 
 
 def offsets32():
-    # R = 32 at 0 dB group SNR: three offsets at 10 us, and one at 20 us where the released
-    # estimate fails
+    # R = 32 at 0 dB group SNR: three offsets at 10 us, and one at 20 us
     rng = np.random.default_rng(202)
     samples = 16
     config = model.Config(format=1, log2r=5, cell=301, kp=KP, ki=KI, threshold=1200)
@@ -438,8 +437,6 @@ def check(name, reports, ues, block):
 
 TOA_TOLERANCE = 48          # 3.1 us
 LONG_TOA_TOLERANCE = 64     # 4.2 us, at -5 dB
-RELEASED_MISS = 256         # 16.7 us
-OFFSET_MISS = 80            # 5.2 us
 SUM_NEAR_BOUND = 15000      # of 2^14
 
 
@@ -458,11 +455,6 @@ def check_toa(name, reports, ues, tolerance=TOA_TOLERANCE):
         expect(toa_error(report.toa, ue) <= tolerance,
                f"{name}: beam {ue.beam} tone {ue.tone} reports toa {report.toa}, "
                f"{toa_units(ue.toa):.0f} sent")
-
-
-def released_errors(words, ues):
-    _, block = model.run_words(words, stepping='a')
-    return [toa_error(block.tracker.toa[ue.beam][ue.tone], ue) for ue in ues]
 
 
 def hop_directions(ues, cell, repetitions):
@@ -498,13 +490,9 @@ def check_b(name, reports, ues, block, words):
         expect(end_metrics == [0x10000 | len(ues)], f"{name}: end record")
         expect(len(hop_directions(ues, HOPS_CELL, 1)) == 6, f"{name}: a hop direction is missing")
         check_toa(name, reports, ues)
-        released = [error for error, ue in zip(released_errors(words, ues), ues) if ue.freq]
-        expect(min(released) > OFFSET_MISS, f"{name}: the released estimate holds at 100 and 150 Hz")
     elif name == 'offsets32':
         check_ues_found(name, reports, ues)
         check_toa(name, reports, ues)
-        released = released_errors(words, ues)
-        expect(released[3] > RELEASED_MISS, f"{name}: the released estimate holds at 0 dB ({released[3]:.0f})")
     elif name in ('fullscale1', 'fullscale128'):
         check_ues_found(name, reports, ues)
         expect(end_metrics == [0x10000 | len(ues)], f"{name}: end record")

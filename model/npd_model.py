@@ -312,14 +312,26 @@ def timing_estimate(sums, first):
     d1 = [0, 0]
     d6 = [0, 0]
     for a in (0, 1):
-        for x, y, up in ((n[4 * a + 1], n[4 * a], up01), (n[4 * a + 3], n[4 * a + 2], up23)):
-            term = _hop_product(x, y, up)
-            d1[0] += term[0]
-            d1[1] += term[1]
+        term = _hop_product(n[4 * a + 1], n[4 * a], up01)
+        d1[0] += term[0]
+        d1[1] += term[1]
+    up_sum = tuple(d1)
+    for a in (0, 1):
+        term = _hop_product(n[4 * a + 3], n[4 * a + 2], up23)
+        d1[0] += term[0]
+        d1[1] += term[1]
         term = _hop_product(n[4 * a + 2], n[4 * a + 1], up12)
         d6[0] += term[0]
         d6[1] += term[1]
-    coarse = wrap12(-angle(d1[0], d1[1]))
+
+    # frequency term of the six-tone difference
+    coarse_angle = angle(d1[0], d1[1])
+    drift = wrap12(angle(up_sum[0], up_sum[1]) - coarse_angle)
+    if up12 != up01:
+        drift = wrap12(-drift)
+    shift = (drift + 3) // 6
+
+    coarse = wrap12(-coarse_angle)
     fine = (-angle(d6[0], d6[1])) % 4096
     best = None
     for t in range(6):
@@ -327,7 +339,7 @@ def timing_estimate(sums, first):
         error = abs(wrap12(trial - coarse))
         if best is None or error < best[0]:
             best = (error, trial)
-    p = wrap12(best[1])
+    p = wrap12(best[1] + shift)
     return p, max(-128, min(127, (p + 8) >> 4))
 
 

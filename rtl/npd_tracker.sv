@@ -1178,11 +1178,17 @@ module npd_tracker (
     end
   end
 
+  // The frequency correction of the six-tone difference changes sign where the six-tone hop
+  // and the first one-tone hop went opposite ways in repetition 0.
+  logic [5:0] freq_flip;
+
   always_ff @(posedge clk_slot[3] or negedge rst_n) begin
     if (!rst_n) begin
       wide_rise <= 1'b0;
+      freq_flip <= '0;
     end else begin
       wide_rise <= meta6_rise[1];
+      freq_flip <= {freq_flip[4:0], meta6_rise[1] ^ meta6_rise[0]};
     end
   end
 
@@ -1301,7 +1307,8 @@ module npd_tracker (
 
   // ANGLES
   // The phase error is taken in slot 2, the six-tone difference in slot 0 and the one-tone
-  // difference in slot 1. One stage adds the carry-save rows before the CORDIC.
+  // difference in slot 1. In slot 3 the one-tone sum holds only the hop 0 to 1 products of
+  // both antennas. One stage adds the carry-save rows before the CORDIC.
   logic [107:0]       angle_rows;
   logic [53:0]        wide_re_rows;
   logic [53:0]        wide_im_rows;
@@ -1319,8 +1326,8 @@ module npd_tracker (
       angle_y    <= '0;
     end else begin
       angle_rows <= ({108{slot_hot[0]}} & {wide_re_rows, wide_im_rows})
-                  | ({108{slot_hot[1]}} & {step_re, step_im})
-                  | ({108{slot_hot[2] | slot_hot[3]}} & {error_re, error_im});
+                  | ({108{slot_hot[1] | slot_hot[3]}} & {step_re, step_im})
+                  | ({108{slot_hot[2]}} & {error_re, error_im});
       angle_x <= signed'(angle_rows[107:81] + angle_rows[80:54]);
       angle_y <= signed'(angle_rows[53:27] + angle_rows[26:0]);
     end
@@ -1410,6 +1417,13 @@ module npd_tracker (
   // TIME OF ARRIVAL
   // q / 6 is taken as (q * 10923) >> 16, which is exact for every 12-bit q. The six trials
   // carry their magnitudes, so the last stages only compare.
+  // The hop 0 to 1 angle leads the full one-tone angle by the frequency term r. The chosen
+  // trial gets floor((r + 3) / 6), formed as floor((r + 2049) / 6) - 341 to stay unsigned.
+  logic [11:0]        up_turn;
+  logic [11:0]        freq_term;
+  logic [12:0]        freq_biased;
+  logic [26:0]        freq_product;
+  logic [9:0]         freq_sixth;
   logic [11:0]        coarse;
   logic [11:0]        coarse_late;
   logic [11:0]        fine_turn;
@@ -1441,8 +1455,18 @@ module npd_tracker (
   endfunction
 
   assign sixth_product = 26'(fine_turn) * 26'd10923;
+  assign freq_biased  = 13'(signed'(freq_term)) + 13'd2049;
+  assign freq_product = 27'(freq_biased) * 27'd10923;
   assign best_low      = closer(best_pair[0], best_pair[1]);
   assign best_all      = closer(best_low, best_pair[2]);
+
+  always_ff @(posedge clk_slot[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      up_turn <= '0;
+    end else begin
+      up_turn <= 12'(angle);
+    end
+  end
 
   always_ff @(posedge clk_slot[2] or negedge rst_n) begin
     if (!rst_n) begin
@@ -1465,8 +1489,10 @@ module npd_tracker (
       coarse_late <= '0;
       sixth       <= '0;
       best        <= '0;
+      freq_term   <= '0;
     end else begin
       coarse      <= 12'(-angle);
+      freq_term   <= freq_flip[5] ? 12'(angle) - up_turn : up_turn - 12'(angle);
       coarse_late <= coarse;
       sixth       <= sixth_product[25:16];
       best        <= best_all[23:12];
@@ -1478,10 +1504,12 @@ module npd_tracker (
       sixth_rest <= '0;
       sixth_base <= '0;
       arrival    <= '0;
+      freq_sixth <= '0;
     end else begin
       sixth_rest <= 3'(fine_turn[2:0] - 3'(sixth[1:0] * 3'd6));
       sixth_base <= 12'(sixth) - coarse;
-      arrival    <= signed'(coarse_late + best);
+      arrival    <= signed'(coarse_late + best + 12'(freq_sixth) - 12'd341);
+      freq_sixth <= freq_product[25:16];
     end
   end
 

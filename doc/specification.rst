@@ -243,8 +243,8 @@ sums of all four hop positions, after this group's update (``S'(a, 3)`` for hop
   ``D1 = U + sum over a of Q(N(a,3), N(a,2), d23)`` and
   ``D6 = sum over a of Q(N(a,2), N(a,1), d12)``.
 * ``p1 = wrap12(-angle(D1))`` is the coarse phase per subcarrier step.
-* ``c = wrap12(angle(U) - angle(D1))``, and ``r = c`` if ``d12 = d01``, else
-  ``r = wrap12(-c)``.
+* ``c = wrap12(angle(U) - angle(D1))``. In repetitions 0 to 3, ``r = c`` if
+  ``d12 = d01``, else ``r = wrap12(-c)``. From repetition 4 on, ``r = 0``.
 * ``q = -angle(D6) mod 4096``. For ``t = 0`` to 5,
   ``p(t) = floor((q + 4096 t) / 6)``. The candidate whose ``wrap12(p(t) - p1)``
   has the smallest magnitude is taken (the lowest ``t`` on a tie), and
@@ -261,10 +261,11 @@ that the sums hold turns each by ``+F`` on a rising hop and ``-F`` on a falling
 one. Hops 0 to 1 and 2 to 3 always go opposite ways, so ``D1`` holds no
 frequency term and ``U`` leads it by ``d01 F`` (exactly so while both halves
 have the same magnitude and ``|F|`` is below a quarter turn). ``r`` is the
-term that ``D6`` holds, and its sixth is added after the six-fold choice so
-that the noise of ``r`` cannot change that choice. The term stays in the sums
-for the whole period, because repetition 0 is summed with ``nu = 0`` and every
-later group is aligned to it.
+term that ``D6`` holds. Repetition 0 is summed with ``nu = 0``, so the sums
+start with the whole term, and it fades as the loop learns ``nu`` and later
+groups add without it. From repetition 4 on, ``r`` would add mostly its own
+noise to ``p``, so it is dropped. Its sixth is added after the six-fold choice,
+so that the noise of ``r`` cannot change that choice.
 
 The state word written back is ``{phi', nu', tau'}``.
 

@@ -19,6 +19,7 @@ DRAIN_ISSUE = 4
 TRACKER_PIPELINE = 128
 DETECTOR_PIPELINE = 64
 DRAIN_BUDGET = 768 + TRACKER_PIPELINE
+FREQUENCY_REPETITIONS = 4
 
 
 class ModelError(Exception):
@@ -302,7 +303,7 @@ def _hop_product(x, y, up):
     return (x[0] * y[0] + x[1] * y[1], x[1] * y[0] - x[0] * y[1])
 
 
-def timing_estimate(sums, first):
+def timing_estimate(sums, first, repetition):
     """sums holds the eight coherent sums, index 4a + h; first holds k0(0) to k0(3)."""
     flat = norm12([part for value in sums for part in value])
     n = [(flat[2 * x], flat[2 * x + 1]) for x in range(8)]
@@ -324,12 +325,12 @@ def timing_estimate(sums, first):
         d6[0] += term[0]
         d6[1] += term[1]
 
-    # frequency term of the six-tone difference
+    # frequency term of the six-tone difference, while the loop learns nu
     coarse_angle = angle(d1[0], d1[1])
     drift = wrap12(angle(up_sum[0], up_sum[1]) - coarse_angle)
     if up12 != up01:
         drift = wrap12(-drift)
-    shift = (drift + 3) // 6
+    shift = (drift + 3) // 6 if repetition < FREQUENCY_REPETITIONS else 0
 
     coarse = wrap12(-coarse_angle)
     fine = (-angle(d6[0], d6[1])) % 4096
@@ -407,7 +408,7 @@ class Tracker:
             # timing at repetition end
             tau_new = tau
             if hop == 3:
-                p, tau_new = timing_estimate(sums, first)
+                p, tau_new = timing_estimate(sums, first, repetition)
                 self.toa[beam][tone] = p
             self.state[beam][tone] = (phi_new, nu_new, tau_new)
 

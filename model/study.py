@@ -107,8 +107,8 @@ def study_full_scale():
 def held_timing(tau):
     specified = model.timing_estimate
 
-    def estimate(sums, first):
-        return specified(sums, first)[0], tau
+    def estimate(sums, first, repetition):
+        return specified(sums, first, repetition)[0], tau
     return estimate
 
 

@@ -284,6 +284,7 @@ module npd_tracker (
   logic run;
   logic group0;
   logic rep0;
+  logic rep_early;
   logic hop3;
 
   assign slot   = cycle[1:0];
@@ -291,6 +292,7 @@ module npd_tracker (
   assign run    = busy && !cfg_close;
   assign group0 = (cfg_rep == '0) && (cfg_hop == 2'd0);
   assign rep0   = (cfg_rep == '0);
+  assign rep_early = (cfg_rep[6:2] == '0);
   assign hop3   = (cfg_hop == 2'd3);
   assign finish = busy && (cycle == 10'(cfg_close ? CLOSE_END_CYCLE + 1 + DETECTOR_TAIL
                                                   : DET_END_CYCLE + 1 + DETECTOR_TAIL));
@@ -1419,6 +1421,8 @@ module npd_tracker (
   // carry their magnitudes, so the last stages only compare.
   // The hop 0 to 1 angle leads the full one-tone angle by the frequency term r. The chosen
   // trial gets floor((r + 3) / 6), formed as floor((r + 2049) / 6) - 341 to stay unsigned.
+  // From repetition 4 on, r is taken as 0, because the sums then hold little of the term
+  // and r would add only its noise.
   logic [11:0]        up_turn;
   logic [11:0]        freq_term;
   logic [12:0]        freq_biased;
@@ -1492,10 +1496,16 @@ module npd_tracker (
       freq_term   <= '0;
     end else begin
       coarse      <= 12'(-angle);
-      freq_term   <= freq_flip[5] ? 12'(angle) - up_turn : up_turn - 12'(angle);
       coarse_late <= coarse;
       sixth       <= sixth_product[25:16];
       best        <= best_all[23:12];
+      if (!rep_early) begin
+        freq_term <= '0;
+      end else if (freq_flip[5]) begin
+        freq_term <= 12'(angle) - up_turn;
+      end else begin
+        freq_term <= up_turn - 12'(angle);
+      end
     end
   end
 

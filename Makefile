@@ -30,7 +30,9 @@ FLOW_ABS     = $(abspath $(FLOW_WORK))
 FLOW_RESULTS = $(FLOW_ABS)/results/ihp-sg13g2/kranji_npd/base
 FLOW_REPORTS = $(FLOW_ABS)/reports/ihp-sg13g2/kranji_npd/base
 FLOW_LOGS    = $(FLOW_ABS)/logs/ihp-sg13g2/kranji_npd/base
-FLOW_PLAN    = $(FLOW_ABS)/plan
+
+# The frozen plan: outline, macro places, keep-outs and pin channels, written by flow/floorplan.py
+FLOW_PLAN    = $(ROOT)/flow/plan
 
 RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 
@@ -46,7 +48,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 FLOW_COMMON    = flow/config.mk
-FLOOR_HOOKS    = flow/floorplan.mk flow/kranji_npd.sdc flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
+FLOOR_HOOKS    = flow/plan/outline.mk flow/plan/plan.tcl flow/floorplan.mk flow/kranji_npd.sdc flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
                  flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_SETTINGS = flow/place.mk flow/supplies.tcl flow/scan_stitch.tcl
 CTS_SETTINGS   = flow/cts.mk flow/cts.tcl flow/sram_clock.tcl flow/clock_reach.tcl
@@ -58,7 +60,7 @@ ROUTE_SETTINGS = flow/route.mk flow/fastroute.tcl
 STAMPS = $(FLOW_ABS)/stamps
 
 STAMP_INPUTS_synth     = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_COMMON) flow/synth.mk
-STAMP_INPUTS_plan      = flow/floorplan.py scripts/cell_report.py
+STAMP_INPUTS_report    = scripts/cell_report.py
 STAMP_INPUTS_floorplan = $(FLOOR_HOOKS)
 STAMP_INPUTS_place     = $(PLACE_SETTINGS)
 STAMP_INPUTS_cts       = $(CTS_SETTINGS)
@@ -84,21 +86,14 @@ $(FLOW_RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 cell-report: $(FLOW_REPORTS)/cells_by_unit.txt
 	cat $<
 
-$(FLOW_REPORTS)/cells_by_unit.txt: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/plan.sha
+$(FLOW_REPORTS)/cells_by_unit.txt: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/report.sha
 	$(PYTHON) scripts/cell_report.py $(FLOW_REPORTS)/synth_stat.txt > $@
 
 # ---- floorplan --------------------------------------------------------------
-# The core is sized from this synthesis; the plan sits beside the results.
-$(FLOW_PLAN)/outline.mk: $(FLOW_REPORTS)/cells_by_unit.txt $(STAMPS)/plan.sha
-	mkdir -p $(FLOW_PLAN)
-	$(PYTHON) flow/floorplan.py --stat $(FLOW_REPORTS)/synth_stat.txt \
-		--lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef \
-		--mk $(FLOW_PLAN)/outline.mk --tcl $(FLOW_PLAN)/plan.tcl
-
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 # The SDC is copied in again, so a change of constraints reruns the floorplan and not synthesis.
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_PLAN)/outline.mk $(STAMPS)/floorplan.sha
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_REPORTS)/cells_by_unit.txt $(STAMPS)/floorplan.sha
 	cp flow/kranji_npd.sdc $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) do-floorplan
 
@@ -196,7 +191,7 @@ slack:
 # The reports and checks judge the database that is there, and fail if it is missing; 'make place'
 # brings it up to date.
 
-.PHONY: flow-ci flow-ci-selftest check-floorplan check-floorplan-selftest early
+.PHONY: flow-ci flow-ci-selftest check-floorplan check-floorplan-selftest plan-frozen early
 
 # Through global placement, then fail on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply.
@@ -220,7 +215,12 @@ CHECK_STAGE   ?= placed
 
 check-floorplan:
 	$(OPENROAD) -python scripts/check_floorplan.py --odb $(CHECK_RESULTS)/$(CHECK_ODB) --config flow/config.mk \
-		--stage $(CHECK_STAGE)
+		--stage $(CHECK_STAGE) --plan $(FLOW_PLAN)
+
+# The pin shapes and supply grid that check-floorplan holds the design to, from the floorplan of
+# the frozen plan. Written again only when the plan itself is changed.
+plan-frozen: $(FLOW_RESULTS)/2_floorplan.odb
+	$(OPENROAD) -python scripts/plan_frozen.py --odb $< --plan $(FLOW_PLAN)
 
 # Each fault planted in a copy of the placed database or of the settings must be caught.
 check-floorplan-selftest:
@@ -323,7 +323,7 @@ include eco/eco144.mk
 include flow/b/flow.mk
 include flow/release.mk
 
-.PHONY: model-check model-cases model-study tables-check
+.PHONY: model-check model-cases model-study tables-check plan-check
 
 model-check:
 	$(PYTHON) model/test_model.py
@@ -342,6 +342,12 @@ tables-check:
 	$(PYTHON) scripts/gen_tracker_tables.py
 	git diff --exit-code --stat rtl/npd_cos_rom.sv
 
+# The committed plan must equal what its generator writes.
+plan-check:
+	$(PYTHON) flow/floorplan.py --lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef \
+		--mk $(FLOW_PLAN)/outline.mk --tcl $(FLOW_PLAN)/plan.tcl
+	git diff --exit-code --stat $(FLOW_PLAN)
+
 
 # ==== CONTINUOUS INTEGRATION =================================================
 # The test command: the function checks of sign-off, then the flow through global placement with
@@ -351,7 +357,7 @@ tables-check:
 
 ci: ci-function ci-flow ci-function-b ci-flow-b
 
-ci-function: model-check model-cases tables-check
+ci-function: model-check model-cases tables-check plan-check
 	signoff run signoff/kranji_npd.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 		--out build/signoff/ci_function
 

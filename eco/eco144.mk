@@ -25,7 +25,7 @@ ECO_SIGNOFF    = $(ECO_WORK)/signoff
 ECO_LAST       = $(ECO_WORK)/round$(ECO_ROUNDS)
 
 ECO_ORFS = $(ORFS) WORK_HOME=$(ECO_ABS) FLOW_VARIANT=eco144 NUM_CORES=$(ECO_THREADS) \
-	KRANJI_PLAN_MK=$(ECO_FROZEN_ABS)/plan/outline.mk KRANJI_PLAN_TCL=$(ECO_FROZEN_ABS)/plan/plan.tcl
+	KRANJI_PLAN_MK=$(FLOW_PLAN)/outline.mk KRANJI_PLAN_TCL=$(FLOW_PLAN)/plan.tcl
 
 ECO_SIGNOFF_RUN = signoff run signoff/kranji_npd_eco144.toml -j $(ECO_THREADS) \
 	-D frozen_work=$(ECO_FROZEN_WORK) -D eco_work=$(ECO_WORK)

@@ -1,4 +1,4 @@
-# DIE_AREA and CORE_AREA come from flow/floorplan.py, which sizes the core from the synthesis report.
+# DIE_AREA and CORE_AREA come from the frozen plan, which flow/floorplan.py writes.
 -include $(KRANJI_PLAN_MK)
 
 # ABC's buffers go at the floorplan, and repair_design places its own.

@@ -26,7 +26,7 @@ VIEWS_144_GDS    ?= $(ECO144_RESULTS)/6_final.gds
 VIEWS_144_PERIOD ?= 6.9444
 
 # The frozen outline, in um
-VIEWS_DIE = 2479.2 1254.96
+VIEWS_DIE = $(shell sed -n 's/^export DIE_AREA *= *[0-9.]* [0-9.]* //p' flow/plan/outline.mk)
 
 # KIT VIEWS BY CORNER
 VIEWS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -2,8 +2,10 @@
 targets."""
 
 import argparse
+import math
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 import odb
@@ -15,6 +17,16 @@ ASPECT = 2.0
 HALO_UM = 20.0
 TOP_SIGNAL_LAYER = "Metal5"
 FORBIDDEN_LAYER = "TopMetal2"
+
+# FROZEN PLAN
+# Release 1.0 keeps the outline and macro places of plan.tcl, and the pin shapes and supply grid
+# that scripts/plan_frozen.py took from the floorplan database of that plan.
+PLAN_DIR = Path(__file__).resolve().parents[1] / "flow" / "plan"
+GENERATOR = "scripts/plan_frozen.py"
+PIN_COLUMNS = ["port", "layer", "x_min", "y_min", "x_max", "y_max"]
+GRID_COLUMNS = ["net", "shape", "layer", "x_min", "y_min", "x_max", "y_max"]
+COUNT_COLUMNS = ["net", "kind", "name", "count"]
+REPORTED = 5            # differences listed per table before a count of the rest
 
 # Row, orientation and the edge its pins face, for each SRAM wrapper.
 MACROS = {
@@ -37,6 +49,7 @@ MACROS = {
 TARGETS = {
     "kranji_npd": {
         "macros": MACROS,
+        "frozen": True,
         "channels": [("u_coh_ram0", "u_coh_ram1"), ("u_coh_ram1", "u_coh_ram2"),
                      ("u_coh_ram3", "u_coh_ram4"), ("u_coh_ram4", "u_coh_ram5")],
         "stacks": [("u_acc_ram0", "u_acc_ram1")],
@@ -277,6 +290,182 @@ def check_pins(block, macros, um, targets):
             fail(f"pin {name} has no target edge")
 
 
+def tcl_words(text):
+    """Words of a Tcl list, with the outer braces of a braced word removed."""
+    words, current, depth = [], [], 0
+    for char in text + " ":
+        if depth == 0 and char.isspace():
+            if current:
+                word = "".join(current)
+                if word.startswith("{"):
+                    if not word.endswith("}"):
+                        raise ValueError(f"cannot parse {word[:40]!r}")
+                    word = word[1:-1]
+                words.append(word)
+                current = []
+            continue
+        depth += {"{": 1, "}": -1}.get(char, 0)
+        if depth < 0:
+            raise ValueError("unbalanced braces")
+        current.append(char)
+    if depth:
+        raise ValueError("unbalanced braces")
+    return words
+
+
+def read_plan(path):
+    lines = [line for line in Path(path).read_text().splitlines() if not line.lstrip().startswith("#")]
+    top = tcl_words("\n".join(lines))
+    if top[:3] != ["namespace", "eval", "::kranji_plan"] or len(top) != 4:
+        raise ValueError(f"{path} holds no namespace ::kranji_plan")
+    body = tcl_words(top[3])
+    variables = {}
+    for index in range(0, len(body), 3):
+        entry = body[index:index + 3]
+        if len(entry) != 3 or entry[0] != "variable":
+            raise ValueError(f"{path}: cannot parse {' '.join(entry)[:60]!r}")
+        variables[entry[1]] = entry[2]
+
+    plan = {}
+    for name in ("die", "core"):
+        values = tcl_words(variables.get(name, ""))
+        if len(values) != 4:
+            raise ValueError(f"{path}: {name} is not four numbers")
+        plan[name] = tuple(float(value) for value in values)
+    entries = tcl_words(variables.get("macros", ""))
+    if not entries or len(entries) % 2:
+        raise ValueError(f"{path}: cannot parse the macro list")
+    plan["macros"] = {}
+    for name, place in zip(entries[::2], entries[1::2]):
+        fields = tcl_words(place)
+        if len(fields) != 4:
+            raise ValueError(f"{path}: cannot parse the place of {name}")
+        plan["macros"][name] = (float(fields[0]), float(fields[1]), fields[2], fields[3])
+    return plan
+
+
+def microns(values, um):
+    digits = math.ceil(math.log10(um) - 1e-9)
+    return tuple(f"{value / um:.{digits}f}" for value in values)
+
+
+def row_order(row):
+    return tuple((1, float(field), "") if re.fullmatch(r"-?[\d.]+", field) else (0, 0.0, field) for field in row)
+
+
+def pin_rows(block, um):
+    rows = []
+    for term in block.getBTerms():
+        for pin in term.getBPins():
+            for shape in pin.getBoxes():
+                layer = shape.getTechLayer()
+                name = layer.getName() if layer is not None else shape.getTechVia().getName()
+                rows.append((term.getName(), name, *microns(box(shape), um)))
+    return sorted(rows, key=row_order)
+
+
+def grid_rows(block, um):
+    """Every special wire shape but vias and fill patches, and the count of those by net."""
+    shapes, counts = [], Counter()
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getBlockVia()
+                    counts[(net.getName(), "via", via.getName())] += 1
+                elif shape.getWireShapeType() == "DRCFILL":
+                    counts[(net.getName(), "fill", shape.getTechLayer().getName())] += 1
+                else:
+                    shapes.append((net.getName(), shape.getWireShapeType(), shape.getTechLayer().getName(),
+                                   *microns(box(shape), um)))
+    return sorted(shapes, key=row_order), sorted((*key, str(count)) for key, count in counts.items())
+
+
+def read_table(path, columns):
+    lines = Path(path).read_text().splitlines()
+    if not lines or not lines[0].startswith(f"# Generated by {GENERATOR} "):
+        raise ValueError(f"{path} does not name {GENERATOR} on its first line")
+    if len(lines) < 3 or lines[1].split("\t") != columns:
+        raise ValueError(f"{path} has no header {' '.join(columns)} or no rows")
+    rows = []
+    for number, line in enumerate(lines[2:], 3):
+        fields = tuple(line.split("\t"))
+        if len(fields) != len(columns):
+            raise ValueError(f"{path}:{number}: cannot parse {line[:60]!r}")
+        rows.append(fields)
+    return rows
+
+
+def compare_rows(what, groups, found, frozen, key_width, path):
+    """Fail on each key (the first key_width columns) whose rows differ from the frozen table."""
+    missing = Counter(frozen) - Counter(found)
+    added = Counter(found) - Counter(frozen)
+    keys = sorted({row[:key_width] for row in list(missing) + list(added)})
+    for key in keys[:REPORTED]:
+        lost = sorted(row[key_width:] for row in missing.elements() if row[:key_width] == key)
+        new = sorted(row[key_width:] for row in added.elements() if row[:key_width] == key)
+        parts = []
+        if lost:
+            parts.append(f"frozen {' '.join(lost[0])} is missing ({len(lost)} in all)")
+        if new:
+            parts.append(f"{' '.join(new[0])} is new ({len(new)} in all)")
+        fail(f"{what} {' '.join(key)} differs from {path.name}: {', '.join(parts)}")
+    if len(keys) > REPORTED:
+        fail(f"{len(keys) - REPORTED} more {groups} differ from {path.name}")
+
+
+def compare_counts(found, frozen, path):
+    found = {row[:3]: row[3] for row in found}
+    frozen = {row[:3]: row[3] for row in frozen}
+    keys = sorted(key for key in set(found) | set(frozen) if found.get(key) != frozen.get(key))
+    for net, kind, name in keys:
+        fail(f"grid {net} has {found.get((net, kind, name), 0)} {kind} {name}, "
+             f"{path.name} has {frozen.get((net, kind, name), 0)}")
+
+
+def check_frozen_outline(block, macros, um, plan):
+    for name, area in (("die", block.getDieArea()), ("core", block.getCoreArea())):
+        found = box(area)
+        if found != tuple(round(value * um) for value in plan[name]):
+            fail(f"{name} is {' '.join(f'{v / um:g}' for v in found)} um, "
+                 f"the frozen plan has {' '.join(f'{v:g}' for v in plan[name])} um")
+
+    for wrapper, (x, y, orient, master) in plan["macros"].items():
+        inst = macros.get(wrapper)
+        if inst is None:
+            fail(f"no macro {wrapper}/u_mem for the frozen plan")
+            continue
+        if inst.getMaster().getName() != master:
+            fail(f"{wrapper} holds {inst.getMaster().getName()}, the frozen plan has {master}")
+        location = tuple(inst.getLocation())
+        if location != (round(x * um), round(y * um)) or inst.getOrient() != orient:
+            fail(f"{wrapper} is at {location[0] / um:g} {location[1] / um:g} {inst.getOrient()}, "
+                 f"the frozen plan has {x:g} {y:g} {orient}")
+    for wrapper in macros:
+        if wrapper not in plan["macros"]:
+            fail(f"macro {wrapper} is not in the frozen plan")
+
+
+def check_frozen(block, macros, um, plan_dir):
+    try:
+        plan = read_plan(plan_dir / "plan.tcl")
+        pins = read_table(plan_dir / "pins.tsv", PIN_COLUMNS)
+        grid = read_table(plan_dir / "grid.tsv", GRID_COLUMNS)
+        counts = read_table(plan_dir / "grid_counts.tsv", COUNT_COLUMNS)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read the frozen plan: {error}")
+        return
+
+    before = len(failures)
+    check_frozen_outline(block, macros, um, plan)
+    found_grid, found_counts = grid_rows(block, um)
+    compare_rows("pin", "pins", pin_rows(block, um), pins, 1, plan_dir / "pins.tsv")
+    compare_rows("grid", "grid layers", found_grid, grid, 3, plan_dir / "grid.tsv")
+    compare_counts(found_counts, counts, plan_dir / "grid_counts.tsv")
+    print(f"frozen plan: die, core, {len(plan['macros'])} macros, {len(pins)} pin shapes, {len(grid)} grid "
+          f"shapes and {len(counts)} via and fill counts compared, {len(failures) - before} failures")
+
+
 def check_scan(block):
     plain = [inst.getName() for inst in block.getInsts() if NON_SCAN_FLOP.match(inst.getMaster().getName())]
     scan = sum(1 for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName()))
@@ -383,6 +572,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk", help="flow settings")
     parser.add_argument("--stage", choices=("placed", "routed"), default="placed")
     parser.add_argument("--design", choices=sorted(TARGETS), default="kranji_npd")
+    parser.add_argument("--plan", type=Path, default=PLAN_DIR, help="folder of the frozen plan")
     args = parser.parse_args()
     targets = TARGETS[args.design]
 
@@ -413,6 +603,10 @@ def main():
     check_macros(block, macros, core, um, targets)
     check_channels(block, macros, targets)
     check_pins(block, macros, um, targets)
+    if targets.get("frozen"):
+        check_frozen(block, macros, um, args.plan)
+    else:
+        print(f"NOTE {args.design} has no frozen plan; its outline, pins and grid are held to the targets only")
     check_scan(block)
     check_chains(block)
     check_layers(block)

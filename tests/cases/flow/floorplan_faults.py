@@ -52,6 +52,32 @@ FAULTS = {
             break
         }
         """, "cells inside the keep-out of u_acc_ram1"),
+    "smaller_outline": ("""
+        set block [ord::get_db_block]
+        $block setDieArea [odb::new_Rect 0 0 2472000 1251180]
+        $block setCoreArea [odb::new_Rect 10080 11340 2461920 1239840]
+        """, "die is 0 0 2472 1251.18 um, the frozen plan has 0 0 2479.2 1254.96 um"),
+    "moved_macro": ("""
+        set inst [[ord::get_db_block] findInst u_acc_ram1/u_mem]
+        $inst setPlacementStatus PLACED
+        $inst setLocation [lindex [$inst getLocation] 0] 506520
+        $inst setPlacementStatus FIRM
+        """, "u_acc_ram1 is at 210.24 506.52 R0, the frozen plan has 210.24 510.3 R0"),
+    "shifted_pin": ("""
+        place_pin -pin_name {rpt_beam[0]} -layer Metal3 -location {2479.2 423.36} -force_to_die_boundary
+        """, "pin rpt_beam[0] differs from pins.tsv"),
+    "moved_strap": ("""
+        foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia] || [$shape getWireShapeType] ne "STRIPE"} continue
+                if {[[$shape getTechLayer] getName] ne "Metal5"} continue
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [expr {[$shape yMin] + 3780}] \\
+                    [$shape xMax] [expr {[$shape yMax] + 3780}] STRIPE
+                odb::dbSBox_destroy $shape
+                break
+            }
+        }
+        """, "grid VDD STRIPE Metal5 differs from grid.tsv"),
 }
 
 
@@ -60,7 +86,23 @@ def main():
         print(__doc__)
         return 2
     placed = Path(sys.argv[1]).resolve()
+    if not placed.is_file():
+        print(f"FAIL no database {placed}")
+        return 1
     failures = 0
+
+    # UNFAULTED DATABASE
+    # A check that rejects the unfaulted database would seem to catch every fault, so it must pass.
+    clean = subprocess.run(OPENROAD + ["-python", str(ROOT / "scripts" / "check_floorplan.py"),
+                                       "--odb", str(placed), "--config", str(ROOT / "flow" / "config.mk")],
+                           capture_output=True, text=True)
+    if clean.returncode:
+        print(f"FAIL unfaulted: rejected\n{clean.stdout[-800:]}")
+        failures += 1
+    else:
+        summary = [line for line in clean.stdout.splitlines() if line.startswith("frozen plan")]
+        print(f"ok unfaulted: accepted, {' '.join(summary)}")
+
     with tempfile.TemporaryDirectory() as scratch:
         scratch = Path(scratch)
         for name, (damage, finding) in FAULTS.items():
@@ -92,7 +134,7 @@ def main():
                 failures += 1
             else:
                 print(f"ok {name}: {found[0][5:]}")
-    print(f"{len(FAULTS) - failures} passed, {failures} failed")
+    print(f"{len(FAULTS) + 1 - failures} passed, {failures} failed")
     return 1 if failures else 0
 
 

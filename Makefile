@@ -153,9 +153,16 @@ eco-hold: $(FLOW_RESULTS)/5_route.odb
 	grep -E '^eco_hold.tcl' $(FLOW_LOGS)/5_4_eco_hold.log
 
 # The routed design is patched with the flow's own timing and finished again. Sign-off judges the
-# result afterwards.
+# result afterwards. A delay cell sized from the flow's extraction can fall short of sign-off's, so
+# each round patches what the one before left within the margin, until none is left or after
+# ECO_HOLD_ROUNDS rounds.
+ECO_HOLD_ROUNDS ?= 3
+
 eco: finish
-	$(MAKE) --no-print-directory eco-hold
+	for round in $$(seq $(ECO_HOLD_ROUNDS)); do \
+		$(MAKE) --no-print-directory eco-hold | tee $(FLOW_REPORTS)/eco_hold_round$$round.txt; \
+		if grep -q '^eco-hold: nothing within the margins' $(FLOW_REPORTS)/eco_hold_round$$round.txt; then break; fi; \
+	done
 	$(MAKE) --no-print-directory finish
 
 # ---- finishing --------------------------------------------------------------

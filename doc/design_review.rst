@@ -3,8 +3,10 @@ Design review
 
 The architecture plan was reviewed before any design work by readers who had
 no part in it and worked concrete cases through it. A second reading of the
-plan and the requirements added two cases (15 and 16), and a reading of the
-plan of stepping B added cases 17 to 22. The table keeps each fault, its
+plan and the requirements added two cases (15 and 16), a reading of the
+plan of stepping B added cases 17 to 22, and two readings of the change of
+release 1.0's timing estimate (specification, Tracker, Timing estimate) added
+cases 23 to 28. The table keeps each fault, its
 severity, the fix taken into the specification, and the test or run that
 covers it.
 
@@ -141,7 +143,7 @@ covers it.
        taken from the sums never improves.
      - serious
      - Open, confirmed by the model: at -5 dB, 22 us and 20 Hz the gain is
-       8.5 dB of the ideal 21.1 in format 0 and 12.3 dB in format 1, and the
+       8.5 dB of the ideal 21.1 in format 0 and 11.4 dB in format 1, and the
        estimate never converges, while ``tau`` held at its true value gives
        20.0 dB. The products of the running sums carry cross terms between
        repetitions as large as the wanted per-repetition products while the
@@ -152,9 +154,9 @@ covers it.
        specification and stays out of this revision. The specification states
        the operating range instead (Timing estimate and gap, Operating range
        at R = 128): at 22 us and 20 Hz with 10 Hz/s drift the gain is within
-       3 dB of ideal from -0.5 dB (format 0) and +0.5 dB (format 1), and
-       within 1 dB from +4.5 dB and +4.0 dB. These rest on 50 trials per SNR,
-       and the bootstrap range of the 1 dB threshold spans +3.0 to +6.0 dB
+       3 dB of ideal from +1.0 dB (format 0) and +0.5 dB (format 1), and
+       within 1 dB from +6.0 dB and +4.5 dB. These rest on 50 trials per SNR,
+       and the bootstrap range of the 1 dB threshold spans +4.0 to +7.0 dB
        over both formats.
      - model studies ``lowsnr`` and ``range``
    * - 16
@@ -242,3 +244,69 @@ covers it.
        ``state_ram`` at 56% local density and the report queue south of the
        hop pair at 56%, against 47% on average, so no region was given
        to them by hand
+   * - 23
+     - The operating-range study of release 1.0 (R = 128 with the gap, 22 us,
+       20 Hz, 10 Hz/s, ``kp = 3``, ``ki = 15``, cell 77, 50 trials) loses more
+       with the frequency term than without it at most SNRs, because ``r`` is
+       read off the same sums as the six-tone difference and adds their noise
+       to ``p``. With ``r`` in every repetition, format 0 was 0.84 dB short at
+       +6 dB against 0.57 dB without the term.
+     - blocking
+     - ``r`` is applied in repetitions 0 to 3 only (0.72 dB at +6 dB). The
+       rest of the loss is not removed: any estimate of the term taken from
+       the sums carries their noise, while without it the estimate runs away
+       on cells with large hop offsets (cell 5, candidate 46, 30 Hz: 7.41 dB
+       short). The specification states the operating range of the mended
+       estimate (within 1 dB from +6.0 dB in format 0 and +4.5 dB in format
+       1, within 3 dB from +1.0 and +0.5 dB), and the loss against the
+       estimate without the term stays open.
+     - model studies ``range`` (50 trials) and ``limits``
+   * - 24
+     - Above the offset range the estimate slips a six-fold step more often
+       than without the term: format 1, R = 4, 70 Hz, clean, 508 of 576 cell
+       and candidate pairs lose more than 3 dB against 160. The first loop
+       update of repetition 1 sees four group spacings of the offset, close to
+       half a turn there.
+     - serious
+     - The specification states the offset range per format, from the
+       ``limits`` study, and the limits that hold inside it. Beyond it both
+       estimates fail, because the loop cannot take the first step.
+     - model study ``limits``; model check of clean preambles over cells and
+       offsets
+   * - 25
+     - The text said that the frequency term stays in the sums for the whole
+       period, and then that it is gone by repetition 4. With ``kp = 3`` and
+       ``ki = 15`` it is still -71 units at repetition 4 on cell 5, candidate
+       46 at 30 Hz, and a clean preamble ends up to 23 units (1.5 us) off at
+       R = 32, against 1 unit with ``r`` in every repetition.
+     - minor
+     - The text says that the term fades as the loop learns ``nu``, at a rate
+       set by the loop shifts, and gives 4 as a chosen count with that cost.
+     - model study ``limits`` (time-of-arrival error)
+   * - 26
+     - The noise of ``r`` reaches ``p`` in the repetitions where it is
+       applied: at R = 1, format 0, 22 us, 0 Hz and +6 dB, the median error
+       of ``p`` rises from 31 to 48 units.
+     - minor
+     - No fix. At R of 4 or less every repetition applies ``r``, and the
+       bias it removes at the offsets of the range (up to 72 units at 75 Hz)
+       is larger than this noise.
+     - model study ``limits``
+   * - 27
+     - At ``c = -2048`` both hop directions give ``r = -2048``, a shift of
+       -341 instead of +341, one six-fold step off.
+     - minor
+     - No fix. ``|c|`` reaches half a turn only at offsets beyond 178 Hz in
+       format 0 and 156 Hz in format 1, where the one-tone sums flip as well
+       and the loop has failed long before.
+     - none
+   * - 28
+     - The change alters release 1.0's RTL after its netlist freeze, while
+       its database had been rebuilt byte for byte from the frozen sources.
+     - serious
+     - The change is taken as a new RTL of release 1.0: the whole flow and
+       sign-off run again from synthesis on the frozen outline, pins, macro
+       places and grid, and the 144 MHz revision is made again by the ECO
+       rounds on the new routed database. The claim of a byte-for-byte
+       rebuild of the earlier database is withdrawn.
+     - run r14

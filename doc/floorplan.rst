@@ -8,18 +8,19 @@ accumulator and state memories sit in a middle row between them. The logic
 fills the two bands between the rows, with the ingest and lanes in the west,
 the tracker in the middle and the detector and report queue in the east.
 
-``flow/floorplan.py`` computes the outline and the macro places from the
-synthesis report. It writes them, with the channel keep-outs and pin slots,
-to ``outline.mk`` (read by ORFS) and ``plan.tcl`` (read by the hooks in
-``flow/``) under ``build/flow/plan/``. The hooks find the macros by query
-(``<wrapper>/u_mem``). The outline is therefore derived again from every
-synthesis, and should be frozen in a committed file once the RTL settles.
+The outline is frozen. ``flow/floorplan.py`` computes the macro places,
+channel keep-outs and pin channels from the frozen core size and writes them
+to the committed plan, ``flow/plan/outline.mk`` (read by ORFS) and
+``flow/plan/plan.tcl`` (read by the hooks in ``flow/``). A synthesis no longer
+moves any of them, and ``make plan-check`` (in CI) requires the committed plan
+to equal what the script writes. The hooks find the macros by query
+(``<wrapper>/u_mem``).
 
 Core size
 ---------
 
-The core is twice as wide as it is tall, and its area is the standard-cell
-area of the synthesis (without ABC's buffers, which the floorplan removes)
+The core was sized once, at RTL freeze. It is twice as wide as it is tall,
+and its area is the standard-cell area of the synthesis (without ABC's buffers, which the floorplan removes)
 plus the macro area, over 0.52:
 
 .. math::
@@ -28,9 +29,9 @@ plus the macro area, over 0.52:
 
 The macros take 616,288 um2: eight 256x48 SRAMs of 596.48 x 118.78 um and one
 256x32 of 416.64 x 118.78 um. The plan needs at least 2,028 um of width
-(three columns, the halo and 60 um for the south-east pins), so a smaller
-synthesis raises the core to that width. Width and height are rounded up to
-the site (0.48 um) and row (3.78 um) grid. The die adds 10.08 um on the west
+(three columns, the halo and 60 um for the south-east pins). Width and height
+are rounded up to the site (0.48 um) and row (3.78 um) grid, which gave the
+frozen core of 2,459.04 x 1,232.28 um. The die adds 10.08 um on the west
 and east and 11.34 um on the south and north for pin access.
 
 Scan flops, tie cells and repair buffers come on top of the area that sized
@@ -229,9 +230,18 @@ and pin sides, scan flops, the chains (each from its ``scan_in`` to its
 ``scan_out``, every scan flop on one, balanced within one flop, none ending on
 the synchronizer's first stage), routing layers, and timing-driven global
 placement, which the chain stitching after global placement relies on.
-``make check-floorplan-selftest`` plants one fault at a time in a copy (a
-wrong routing layer, a moved pin, a mirrored macro, a plain flop, a broken
-chain, a cell in a keep-out) and requires each to be caught. ``make flow-ci`` runs the flow to global placement and fails on an
+For release 1.0 it also holds the design to the frozen plan: the die, core
+and macro places and orientations of ``plan.tcl`` exactly, and every pin shape
+and every supply stripe and rail exactly as listed in ``flow/plan/pins.tsv``
+and ``flow/plan/grid.tsv``, with the vias and fill patches of the grid by
+count (``flow/plan/grid_counts.tsv``). ``make plan-frozen`` writes these lists
+from the floorplan of the frozen plan with ``scripts/plan_frozen.py``, and is
+run only when the plan itself changes. ``make check-floorplan-selftest``
+first requires the unfaulted database to pass and then plants one fault at a
+time in a copy (a wrong routing layer, a moved pin, a mirrored macro, a plain
+flop, a broken chain, a cell in a keep-out, a die 1% smaller, ``u_acc_ram1``
+3.78 um lower, a pin moved by 2.1 um and a Metal5 supply stripe moved by 3.78 um) and
+requires each to be caught. ``make flow-ci`` runs the flow to global placement and fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply, in all three modes; ``make flow-ci-selftest`` shows
 each of these failing on a bad input from ``tests/cases/flow``.

@@ -330,8 +330,8 @@ Known limits
 
 * The timing estimate does not converge at low SNR (Design review, case 15).
   The coherent gain at R = 128 is within 3 dB of ideal only from a group SNR
-  per antenna of -0.5 dB (format 0) and +0.5 dB (format 1), and within 1 dB
-  from +4.5 dB and +4.0 dB (see Kranji-NPD specification, section Operating
+  per antenna of +1.0 dB (format 0) and +0.5 dB (format 1), and within 1 dB
+  from +6.0 dB and +4.5 dB (see Kranji-NPD specification, section Operating
   range at R = 128). Preambles below that range are detected with less gain.
 * The register skew of 0.64 ns at the slow corner is inside the block and
   costs no setup or hold at sign-off, but the chip sees it as the spread of
@@ -443,7 +443,7 @@ figures below come from the views of that run.
 The operating range of the two designs at R = 128 (22 us, 20 Hz, 10 Hz/s), as
 the gain falls short of the gain with the timing held at its true value. The
 figures of both columns come from the same 50 trials of one run of
-``python3 model/study.py stepping-b`` on the model of commit 449ea7d
+``python3 model/study.py stepping-b`` on the model of commit 75313ee
 (Kranji-NPD specification, section Operating range of stepping B).
 
 .. list-table::
@@ -453,22 +453,22 @@ figures of both columns come from the same 50 trials of one run of
      - release 1.0, format 0 / 1
      - stepping B, format 0 / 1
    * - -8 dB
-     - 11.9 / 8.0 dB short
+     - 13.2 / 10.4 dB short
      - 7.7 / 5.9 dB short
    * - -5 dB
-     - 9.2 / 7.2 dB short
+     - 9.0 / 7.9 dB short
      - 1.5 / 1.4 dB short
    * - -3 dB
-     - 5.2 / 4.5 dB short
+     - 6.2 / 4.9 dB short
      - 0.6 / 0.8 dB short
    * - 0 dB
-     - 1.9 / 2.8 dB short
+     - 3.1 / 3.0 dB short
      - 0.2 / 0.2 dB short
    * - +5 dB
-     - 0.5 / 0.7 dB short
+     - 0.7 / 0.6 dB short
      - 0.0 / 0.0 dB short
    * - +10 dB
-     - 0.1 / 0.1 dB short
+     - 0.2 / 0.1 dB short
      - 0.0 / 0.0 dB short
 
 A chip that uses stepping B sees the same reports, fields and back-pressure

@@ -262,10 +262,12 @@ one. Hops 0 to 1 and 2 to 3 always go opposite ways, so ``D1`` holds no
 frequency term and ``U`` leads it by ``d01 F`` (exactly so while both halves
 have the same magnitude and ``|F|`` is below a quarter turn). ``r`` is the
 term that ``D6`` holds. Repetition 0 is summed with ``nu = 0``, so the sums
-start with the whole term, and it fades as the loop learns ``nu`` and later
-groups add without it. From repetition 4 on, ``r`` would add mostly its own
-noise to ``p``, so it is dropped. Its sixth is added after the six-fold choice,
-so that the noise of ``r`` cannot change that choice.
+start with the whole term, and it fades as the loop learns ``nu``, at a rate
+set by ``kp`` and ``ki``. ``r`` also carries the noise of the sums into ``p``,
+so it is applied in the first four repetitions only. That count is a choice:
+with ``kp = 3`` and ``ki = 15`` part of the term is still in the sums after
+it, and a clean preamble can end up to about 1.5 us off. The sixth of ``r`` is
+added after the six-fold choice, so that its noise cannot change that choice.
 
 The state word written back is ``{phi', nu', tau'}``.
 
@@ -482,16 +484,16 @@ with a 20 Hz offset and a 10 Hz/s drift, with ``kp = 3``, ``ki = 15``, noise of
      - SNR within 3 dB
      - trials
    * - 0
-     - +4.5 dB (+3.0 to +6.0)
-     - -0.5 dB (-0.5 to 0.0)
+     - +6.0 dB (+4.0 to +6.0)
+     - +1.0 dB (0.0 to +2.0)
      - 50 per SNR
    * - 1
-     - +4.0 dB (+3.5 to +6.0)
-     - +0.5 dB (0.0 to +2.0)
+     - +4.5 dB (+4.5 to +7.0)
+     - +0.5 dB (0.0 to +3.0)
      - 50 per SNR
 
-The figures come from ``python3 model/study.py range --trials 50 --jobs 3``
-on the model of the RTL freeze, which ran for 564 s with three worker
+The figures come from ``python3 model/study.py range --trials 50 --jobs 4``
+on the model of commit 75313ee, which ran for 522 s with four worker
 processes. The sweep covers -5 to +10 dB in 1 dB steps and adds a half step
 below each threshold. A threshold is the lowest SNR of the sweep from which
 every higher point is within the bound, and the gain is taken from the mean
@@ -500,13 +502,14 @@ the points are not independent. The ranges in parentheses are the 10th and
 90th percentiles of the threshold over 1,000 bootstrap resamples of the
 trials.
 
-The 1 dB threshold is loosely defined, because the loss lies between 0.8 and
-1.3 dB from +3 to +5 dB in both formats. In that range a few trials end with
+The 1 dB threshold is loosely defined, because the loss lies between 0.9 and
+1.5 dB from +3 to +5.5 dB in both formats. In that range a few trials end with
 a timing estimate far from the true value and a metric close to the noise,
-and they pull the mean down. At +4 dB in format 0 these are 4 of the 50
-trials, and without them the loss is 0.7 dB instead of 1.0 dB. The loss is
-0.3 dB at +10 dB and grows to 10.4 dB (format 0) and 8.5 dB (format 1) at
--5 dB.
+and they pull the mean down. The loss is 0.4 dB (format 0) and 0.3 dB
+(format 1) at +10 dB and grows to 10.2 dB and 9.1 dB at -5 dB. The hop
+offsets of this cell and candidate are small, so the frequency term of the
+estimate matters little on it, while the noise that ``r`` adds in the first
+four repetitions is paid on every cell.
 
 Fixed-point summary
 -------------------
@@ -735,11 +738,18 @@ Reset and clock gate
 Outline and RTL freeze
 ----------------------
 
-The RTL is frozen at the tag ``rtl-freeze`` (commit 0636bc3). Its synthesis
-gives 62,935 logic cells and 955,869 um2 of cells without buffers, which with
-the nine SRAMs (616,288 um2) over 0.52 utilization and a 2:1 aspect fixes the
-outline below. The outline, the pins, the macro rows and the power grid are
-frozen with the RTL.
+The RTL was frozen at commit 0636bc3. Its synthesis gave 62,935 logic cells
+and 955,869 um2 of cells without buffers, which with the nine SRAMs
+(616,288 um2) over 0.52 utilization and a 2:1 aspect fixed the outline below.
+The outline, the pins, the macro rows and the power grid are frozen with it.
+The flow reads them from the committed plan in ``flow/plan``, which
+``flow/floorplan.py`` writes from the frozen core size, and no longer from a
+synthesis.
+
+One change of the RTL followed the freeze, with its own review (design
+review, cases 23 to 28): the tracker's timing estimate takes the frequency
+term out of the six-tone difference (commits 719c041 and 75313ee). The
+design was laid out again from that RTL on the frozen plan.
 
 .. list-table::
    :header-rows: 1
@@ -755,7 +765,7 @@ frozen with the RTL.
    * - macros
      - three rows as in the floorplan notes, 20 um halos
 
-The planned size is about 63,000 logic cells. It is taken from the trial
+The planned size is about 63,000 logic cells. It was taken from the trial
 synthesis of the frozen RTL (run r04) and replaces the estimate of about
 32,000 cells that stood until a synthesis existed. The lane count cannot
 bring it down, because two correlator lanes are the fewest that keep up: a
@@ -770,13 +780,13 @@ unchanged.
      - logic cells
      - flops
    * - ``u_tracker``
-     - 37,556
-     - 5,660
+     - 37,709
+     - 5,700
    * - ``u_report``
      - 6,332
      - 1,218
    * - ``u_detector``
-     - 6,156
+     - 6,256
      - 672
    * - ``u_lane0``, ``u_lane1``
      - 4,584 and 4,631
@@ -791,12 +801,12 @@ unchanged.
      - 16
      - 3
    * - total
-     - 62,935 (67,001 with ABC's buffers)
-     - 9,682
+     - 63,188 (67,275 with ABC's buffers)
+     - 9,722
 
 Logic cells exclude the buffers that ABC inserts, which the floorplan
 removes. The counts are those of ``scripts/cell_report.py`` on the synthesis
-of run r04, which run r05 took on to routing and sign-off unchanged.
+of commit 75313ee in run r14.
 
 A later change of the RTL needs its own review against this specification
 and the design review table, must fit the frozen outline and pins, and takes
@@ -1143,113 +1153,113 @@ Format 0:
      - 14.5
      - 7.9 (6.0 to 10.1)
      - 14.5
-     - 2.2
+     - 4.9
      - 3.0 / 41.8
-     - 62.4 / 111.5
+     - 43.6 / 124.7
    * - -9
      - 8.5
      - 16.7
      - 8.2 (6.7 to 10.1)
      - 12.6
-     - 2.7
+     - 1.4
      - 1.6 / 5.8
-     - 43.2 / 124.5
+     - 66.7 / 139.8
    * - -8
      - 9.9
      - 17.6
      - 7.7 (6.2 to 9.9)
      - 11.2
-     - 5.7
+     - 4.4
      - 1.4 / 4.2
-     - 56.2 / 105.5
+     - 64.1 / 118.8
    * - -7
      - 14.3
      - 18.4
      - 4.2 (3.5 to 5.0)
      - 6.8
-     - 9.2
+     - 5.2
      - 1.1 / 2.9
-     - 42.8 / 83.8
+     - 35.7 / 100.3
    * - -6
      - 16.0
      - 19.3
      - 3.3 (2.6 to 4.1)
      - 5.1
-     - 11.8
+     - 8.3
      - 0.8 / 2.3
-     - 29.2 / 102.7
+     - 43.5 / 83.5
    * - -5
      - 18.4
      - 19.9
      - 1.5 (1.2 to 1.9)
      - 2.7
-     - 10.7
+     - 10.9
      - 0.8 / 1.9
-     - 50.3 / 95.7
+     - 27.2 / 103.7
    * - -4
      - 19.1
      - 20.2
      - 1.1 (0.9 to 1.4)
      - 2.0
-     - 13.5
+     - 12.5
      - 0.7 / 1.6
-     - 32.0 / 109.8
+     - 19.9 / 86.7
    * - -3
      - 19.8
      - 20.3
      - 0.6 (0.4 to 0.7)
      - 1.3
-     - 15.1
+     - 14.1
      - 0.5 / 1.3
-     - 14.2 / 78.7
+     - 16.5 / 96.1
    * - -2
      - 20.1
      - 20.5
      - 0.4 (0.3 to 0.5)
      - 1.0
-     - 16.0
+     - 15.8
      - 0.5 / 1.1
-     - 13.4 / 87.6
+     - 9.9 / 80.6
    * - -1
      - 20.3
      - 20.5
      - 0.2 (0.2 to 0.3)
      - 0.8
-     - 17.4
+     - 16.8
      - 0.5 / 1.0
-     - 5.7 / 83.2
+     - 5.3 / 53.2
    * - +0
      - 20.5
      - 20.7
      - 0.2 (0.1 to 0.2)
      - 0.6
-     - 18.8
+     - 17.6
      - 0.4 / 0.9
-     - 3.9 / 36.9
+     - 5.4 / 47.3
    * - +2
      - 20.6
      - 20.7
      - 0.1 (0.0 to 0.2)
      - 0.4
-     - 19.4
+     - 18.9
      - 0.3 / 0.7
-     - 3.5 / 18.4
+     - 4.9 / 39.4
    * - +4
      - 20.8
      - 20.8
      - 0.1 (0.0 to 0.1)
      - 0.3
-     - 20.1
+     - 19.9
      - 0.3 / 0.5
-     - 2.7 / 7.3
+     - 3.1 / 7.5
    * - +6
      - 20.8
      - 20.8
      - 0.0 (-0.0 to 0.1)
      - 0.3
-     - 20.5
+     - 20.4
      - 0.2 / 0.4
-     - 2.0 / 4.6
+     - 2.5 / 4.9
    * - +8
      - 20.8
      - 20.9
@@ -1257,15 +1267,15 @@ Format 0:
      - 0.3
      - 20.5
      - 0.1 / 0.3
-     - 1.2 / 4.2
+     - 2.1 / 3.6
    * - +10
      - 20.8
      - 20.9
      - 0.0 (-0.0 to 0.1)
      - 0.2
-     - 20.8
+     - 20.7
      - 0.1 / 0.3
-     - 1.0 / 2.5
+     - 1.2 / 2.5
 
 Format 1:
 
@@ -1286,113 +1296,113 @@ Format 1:
      - 15.3
      - 9.5 (7.6 to 12.7)
      - 15.3
-     - -0.3
+     - -6.0
      - 3.7 / 43.2
-     - 51.0 / 111.1
+     - 58.8 / 111.0
    * - -9
      - 9.1
      - 16.4
      - 7.3 (5.7 to 9.7)
      - 12.0
-     - 3.3
+     - 6.3
      - 2.7 / 43.2
-     - 49.0 / 137.3
+     - 53.3 / 108.8
    * - -8
      - 11.7
      - 17.6
      - 5.9 (4.8 to 7.2)
      - 9.3
-     - 9.6
+     - 7.2
      - 1.7 / 5.5
-     - 41.7 / 110.7
+     - 52.2 / 131.4
    * - -7
      - 14.5
      - 18.8
      - 4.3 (3.5 to 5.3)
      - 6.6
-     - 8.8
+     - 9.8
      - 1.4 / 3.3
-     - 46.9 / 112.4
+     - 45.3 / 101.4
    * - -6
      - 16.1
      - 19.4
      - 3.4 (2.7 to 4.1)
      - 5.0
-     - 10.0
+     - 10.3
      - 1.2 / 2.9
-     - 36.6 / 85.9
+     - 46.2 / 108.3
    * - -5
      - 18.3
      - 19.8
      - 1.4 (1.1 to 1.8)
      - 2.7
-     - 12.6
+     - 11.9
      - 1.0 / 2.0
-     - 36.1 / 128.3
+     - 37.3 / 110.7
    * - -4
      - 18.9
      - 20.1
      - 1.2 (0.9 to 1.5)
      - 2.2
-     - 14.7
+     - 14.2
      - 0.8 / 1.5
-     - 14.2 / 90.7
+     - 19.2 / 94.7
    * - -3
      - 19.6
      - 20.3
      - 0.8 (0.6 to 1.0)
      - 1.5
-     - 15.8
+     - 15.4
      - 0.7 / 1.3
-     - 7.2 / 73.1
+     - 19.0 / 83.1
    * - -2
      - 19.9
      - 20.5
      - 0.6 (0.3 to 0.8)
      - 1.2
-     - 16.7
+     - 15.8
      - 0.6 / 1.0
-     - 6.1 / 62.2
+     - 12.7 / 71.0
    * - -1
      - 20.3
      - 20.6
      - 0.3 (0.1 to 0.4)
      - 0.8
-     - 17.6
+     - 17.5
      - 0.5 / 0.9
-     - 5.1 / 61.8
+     - 6.2 / 83.9
    * - +0
      - 20.4
      - 20.6
      - 0.2 (0.1 to 0.4)
      - 0.7
-     - 17.8
+     - 17.6
      - 0.4 / 0.8
-     - 6.9 / 49.7
+     - 6.4 / 75.5
    * - +2
      - 20.7
      - 20.7
      - 0.0 (-0.0 to 0.1)
      - 0.4
-     - 19.1
+     - 18.6
      - 0.3 / 0.6
-     - 4.1 / 51.9
+     - 5.1 / 32.7
    * - +4
      - 20.8
      - 20.8
      - 0.0 (-0.0 to 0.1)
      - 0.3
-     - 20.1
+     - 19.8
      - 0.2 / 0.4
-     - 2.7 / 6.4
+     - 3.5 / 9.9
    * - +6
      - 20.8
      - 20.8
      - 0.0 (-0.0 to 0.1)
      - 0.3
-     - 20.4
+     - 20.3
      - 0.1 / 0.4
-     - 2.0 / 5.2
+     - 2.5 / 5.8
    * - +8
      - 20.8
      - 20.8
@@ -1400,7 +1410,7 @@ Format 1:
      - 0.3
      - 20.7
      - 0.1 / 0.3
-     - 1.3 / 3.6
+     - 1.9 / 3.8
    * - +10
      - 20.8
      - 20.9
@@ -1408,22 +1418,22 @@ Format 1:
      - 0.2
      - 20.8
      - 0.1 / 0.2
-     - 1.2 / 3.2
+     - 1.3 / 3.2
 
 In both formats stepping B is within 3 dB of the gain with true timing at
 -5 dB (1.5 dB short in format 0, 1.4 dB in format 1) and within 1 dB from
 -3 dB upward, and no point from -5 to +10 dB falls below the released
 tracker. Against the ideal coherent gain it is within 3 dB from -5 dB and
 within 1 dB from -2 dB (format 0) and -1 dB (format 1), where the released
-design needed -0.5 and +4.5 dB (format 0) and +0.5 and +4.0 dB (format 1).
+design needs +1.0 and +6.0 dB (format 0) and +0.5 and +4.5 dB (format 1).
 Below -6 dB the final time-of-arrival error is still small in most trials,
 while the gain falls well behind the ideal loop. That points to the
 repetitions added before the estimate converged, which the weight of the
 first sixteenth only partly removes.
 
 The figures come from ``python3 model/study.py stepping-b --trials 50 --jobs 3``
-on the model of the RTL of stepping B (commit 449ea7d), which ran for
-2,400 s with three worker processes on a loaded machine.
+on the model of commit 75313ee, whose stepping B is that of commit 449ea7d,
+which ran for 1,933 s with three worker processes beside other jobs.
 
 The weight of the first repetitions was chosen with the same study, run with
 the weight changed in the model. With no weight, the shortfall at -3 dB was

@@ -49,6 +49,7 @@
       "+test=config",
       "+test=finalgroup",
       "+test=backpressure",
+      "+test=offsets",
       "+test=reset +mode=traffic +seed=3",
       "+test=reset +mode=transfer"
     ]

@@ -294,13 +294,19 @@ paths give the same reports. The studies place the preamble on beam 1,
 candidate 17, use noise of 4,000 per component and cell 77, and run the
 candidates of that beam only. Loop shifts are ``kp = 3`` and ``ki = 15`` unless
 stated. The figures below are from the model at the commit that adds this
-section, with the hop offsets of TS 36.211.
+section, with the hop offsets of TS 36.211, unless a subsection names another.
+
+The ``offset`` and ``limits`` studies sweep cells and candidates instead. They
+place one clean preamble on each beam, so that four candidates share a period,
+and correlate only the subcarrier that each candidate uses in each group.
+Before every sweep they run four periods of both steppings through this path
+and through ``run_period`` and stop unless the reports are equal.
 
 Repetitions
 ~~~~~~~~~~~
 
-``python3 model/study.py repetitions --trials 8 --snr 6`` runs periods of 1 to
-128 repetitions at a group SNR of +6 dB per antenna, with a time of arrival of
+``python3 model/study.py repetitions --trials 8 --snr 6`` (model of commit
+75313ee, 30 s) runs periods of 1 to 128 repetitions at a group SNR of +6 dB per antenna, with a time of arrival of
 6 us (92 units), a 20 Hz offset and a 10 Hz/s drift. The gain is the rise of
 the preamble's metric above the mean noise metric, relative to the input SNR.
 
@@ -317,77 +323,182 @@ the preamble's metric above the mean noise metric, relative to the input SNR.
      - 0.0
      - 0.2
      - 0.0
-     - 25
-     - 249
+     - 46
+     - 259
    * - 8
      - 9.0
-     - 7.2
-     - 7.2
-     - 457
-     - 275
+     - 6.9
+     - 7.1
+     - 65
+     - 526
    * - 32
      - 15.1
      - 14.4
-     - 13.9
-     - 45
-     - 42
+     - 13.7
+     - 48
+     - 81
    * - 64
      - 18.1
-     - 17.4
-     - 17.7
-     - 49
-     - 49
+     - 16.9
+     - 17.3
+     - 81
+     - 67
    * - 128
      - 21.1
-     - 20.7
-     - 20.3
-     - 29
-     - 72
+     - 20.6
+     - 20.2
+     - 52
+     - 74
 
 The gain keeps rising from R = 64 to R = 128 in both formats, so the prediction
 ``nu dt`` bridges the 40 ms gap. The shortfall at small R comes from the loop,
 which has learnt only part of the offset after a few repetitions, and from
 timing estimates that still miss by a step of the six-fold ambiguity in some
-trials. The 6-tone difference compares hop positions 1 and 2, which lie one
-group apart, so a frequency offset adds to it and biases ``p`` by about a
-sixth of the offset times the group duration.
+trials. With eight trials a point, the rms errors spread widely: a single
+trial off by one step of the ambiguity (683 units) gives the 526 of format 1
+at R = 8.
 
 Frequency offset
 ~~~~~~~~~~~~~~~~
 
-``python3 model/study.py offset`` runs a preamble without noise at R = 32 in
-format 0 and compares its metric with that of an ideal coherent sum.
+``python3 model/study.py offset --jobs 3`` runs clean preambles (amplitude
+2,000, no noise) at R = 32 and compares the metric of each candidate with
+that of an ideal coherent sum of the same preamble. It covers every 21st cell
+(0 to 483, 24 cells) with all 48 candidates, so 1,152 pairs per point, in both
+formats, at times of arrival of 0 and 10 us and at offsets from 0 to 90 Hz in
+steps of 15 Hz. The figures are from the model of commit 75313ee, in which the
+frequency term of the timing estimate is applied in repetitions 0 to 3. The
+run took 480 s with three worker processes.
+
+The first table gives the largest loss over the 1,152 pairs with ``kp = 1``
+and ``ki = 10``, and in parentheses the number of pairs that lose more than
+1 dB.
 
 .. list-table::
    :header-rows: 1
 
    * - offset (Hz)
-     - loss, 1/10 (dB)
-     - loss, 2/12 (dB)
-     - loss, 3/15 (dB)
+     - format 0, 0 us (dB)
+     - format 0, 10 us (dB)
+     - format 1, 0 us (dB)
+     - format 1, 10 us (dB)
+   * - 0
+     - 0.01
+     - 0.02
+     - 0.01
+     - 0.03
+   * - 15
+     - 0.03
+     - 0.50
+     - 0.03
+     - 1.28 (4)
    * - 30
-     - 0.1
-     - 0.1
-     - 0.6
+     - 0.07
+     - 1.25 (8)
+     - 0.08
+     - 2.00 (12)
+   * - 45
+     - 0.13
+     - 2.48 (12)
+     - 0.62
+     - 2.96 (21)
    * - 60
-     - 0.3
-     - 0.3
-     - 2.1
+     - 0.65
+     - 1.80 (10)
+     - 1.40 (8)
+     - 2.02 (32)
    * - 75
-     - 0.4
-     - 0.4
-     - 3.0
+     - 1.20 (8)
+     - 1.91 (32)
+     - 19.6 (988)
+     - 20.4 (973)
    * - 90
-     - 8.4
-     - 9.6
-     - 14.1
+     - 18.5 (1,152)
+     - 19.5 (948)
+     - 20.6 (1,148)
+     - 22.4 (1,148)
 
-The column heads give ``kp``/``ki``, and the time of arrival is 0. The groups
-of repetition 0 are summed without a frequency correction, because ``nu`` is 0
-until the first update, so the hop positions keep a phase offset of the
-frequency times their spacing. The tracked range of ``nu`` (about 469 Hz) is
-therefore far wider than the range over which the sums stay coherent, which
-ends between 75 and 90 Hz.
+Up to 60 Hz the mean loss stays below 0.4 dB in every column. At a time of
+arrival of 0 the largest error of ``p`` is 50 units (3.3 us) at 60 Hz and 76
+units at 75 Hz in format 0, and 83 units at 60 Hz in format 1. The range of
+coherent addition with these shifts therefore ends between 75 and 90 Hz in
+format 0, as before, and between 60 and 75 Hz in format 1, whose groups are
+1.6 ms apart instead of 1.4 ms. Within it the worst pair of the grid loses
+1.2 dB (format 0 at 75 Hz) and 1.4 dB (format 1 at 60 Hz). At 90 Hz the
+repetitions no longer add on almost any pair.
+
+A time of arrival of 10 us (``p`` = 153.6) costs more. Up to 32 pairs lose
+more than 1 dB from 30 Hz in format 0 and from 15 Hz in format 1, the worst
+2.96 dB, with errors of ``p`` up to 135 units (8.8 us). The largest losses and
+errors at 10 us come from cells 63, 84 and 105 of this grid.
+
+``python3 model/study.py limits --jobs 3`` repeats the measurement with
+``kp = 1`` and ``ki = 10`` on all 504 cells (24,192 pairs per point) at 0, 30,
+60 and 75 Hz, and for stepping B at 0, 50, 100 and 150 Hz. It took 3,955 s
+with three worker processes on the model of commit 75313ee. The grid above
+misses the worst pairs. At a time of arrival of 0, release 1.0 loses at most
+1.21 dB at 60 Hz and 2.26 dB at 75 Hz in format 0 (8 and 144 pairs over 1 dB,
+``p`` off by up to 130 units), and 2.36 dB at 60 Hz in format 1 (157 pairs,
+131 units). At 10 us it loses up to 3.1 dB in format 0 and 3.7 dB in format 1
+within these ranges, with errors of ``p`` up to 176 and 193 units (11.5 and
+12.6 us). Stepping B keeps every pair of both formats within 0.91 dB up to
+150 Hz, of which 0.28 dB is the half weight of its first two repetitions, and
+``p`` within 3.6 units.
+
+The other loop shifts give, at a time of arrival of 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset (Hz)
+     - 2/12, format 0 (dB)
+     - 2/12, format 1 (dB)
+     - 3/15, format 0 (dB)
+     - 3/15, format 1 (dB)
+   * - 15
+     - 0.03
+     - 0.03
+     - 0.22
+     - 0.23
+   * - 30
+     - 0.07
+     - 0.08
+     - 0.62
+     - 0.65
+   * - 45
+     - 0.14
+     - 0.15
+     - 1.19 (1,152)
+     - 2.42 (1,152)
+   * - 60
+     - 0.40
+     - 0.42
+     - 6.54 (1,152)
+     - 12.7 (1,152)
+   * - 75
+     - 0.39
+     - 1.02 (8)
+     - 22.9 (1,152)
+     - 25.5 (1,152)
+   * - 90
+     - 19.5 (1,152)
+     - 23.2 (1,152)
+     - 26.4 (1,152)
+     - 23.3 (1,152)
+
+With ``kp = 2`` and ``ki = 12`` every pair stays within 0.42 dB up to 60 Hz in
+both formats, and at 10 us within 0.86 dB. The slower loop of ``kp = 3`` and
+``ki = 15``, which the other studies use, is coherent only to about 30 Hz, and
+from 45 Hz every pair loses more than 1 dB. The groups of repetition 0 are
+summed without a frequency correction, because ``nu`` is 0 until the first
+update, so the loop must learn the offset within the first repetitions. The
+tracked range of ``nu`` (about 469 Hz) is therefore far wider than the range
+of coherent addition.
+
+The same sweep in format 0 on the model of commit 4b1efa4, whose estimate
+still held the frequency term, gave with ``kp = 1`` and ``ki = 10`` at a time
+of arrival of 0 a worst loss of 2.23 dB at 15 Hz and 11.0 dB at 30 Hz, with
+184 of 1,152 pairs over 1 dB and errors of ``p`` up to 1,928 units.
 
 Full scale
 ~~~~~~~~~~
@@ -407,7 +518,8 @@ Lowest SNR
 
 ``python3 model/study.py lowsnr --trials 20`` (``--format 1`` for format 1)
 runs R = 128 with the gap at a group SNR of -5 dB per antenna and a time of
-arrival of 22 us. One study takes about 145 s. Ideal coherent addition gives
+arrival of 22 us. One study takes about 180 s, and the figures are from the
+model of commit 75313ee. Ideal coherent addition gives
 21.1 dB. "Top" counts the trials in which the preamble's metric is the
 largest of its beam.
 
@@ -421,25 +533,25 @@ largest of its beam.
      - format 1 top
    * - -5 dB, 20 Hz with 10 Hz/s drift
      - 8.5
-     - 7/20
-     - 12.3
-     - 7/20
+     - 6/20
+     - 11.4
+     - 6/20
    * - -5 dB, 0 Hz
-     - 14.8
-     - 10/20
-     - 16.1
-     - 12/20
+     - 13.8
+     - 11/20
+     - 12.5
+     - 7/20
    * - +10 dB, 20 Hz (control)
-     - 20.8
-     - 20/20
      - 20.9
      - 20/20
+     - 20.7
+     - 20/20
 
-The rms error of ``p`` stays between 600 and 1,300 units at every repetition
+The rms error of ``p`` stays between 550 and 1,400 units at every repetition
 end up to R = 128, which is the spread of a uniformly wrong estimate (683
-units is one step of the six-fold ambiguity). At +10 dB it stays near 20 to 36
+units is one step of the six-fold ambiguity). At +10 dB it stays near 20 to 42
 units. Other loop shifts do not help: at -5 dB and 20 Hz, ``kp``/``ki`` of
-1/10, 2/12, 2/14 and 4/15 give 2.8, 7.1, 14.0 and 12.1 dB in format 0 (10
+1/10, 2/12, 2/14 and 4/15 give 4.7, 7.8, 8.4 and 11.7 dB in format 0 (10
 trials each).
 
 Three variants of the tracker, which are not the specified design, locate the
@@ -460,9 +572,9 @@ summed over repetitions, or more signal before ``tau`` is applied.
 Operating range
 ~~~~~~~~~~~~~~~
 
-``python3 model/study.py range --trials 50 --jobs 3`` sweeps the group SNR
+``python3 model/study.py range --trials 50 --jobs 4`` sweeps the group SNR
 per antenna from -5 to +10 dB at R = 128 with the same offset, drift and seeds
 as the study above, for both formats, and prints the gain, its loss against
-ideal and the lowest SNRs from which the loss stays within 1 dB and 3 dB. It
-took 564 s with three worker processes. The thresholds are given in the
+ideal and the lowest SNRs from which the loss stays within 1 dB and 3 dB. On
+the model of commit 75313ee it took 522 s with four worker processes. The thresholds are given in the
 specification (Timing estimate and gap, Operating range at R = 128).

@@ -381,6 +381,32 @@ def long_run_b():
     return stimulus, ues
 
 
+# RELEASED CASE WITH SHORT GROUPS
+# R = 32 fits the word limit with groups of 42 sample times, an eighth of format 0's 336, sent as
+# the cases of stepping B send theirs. With ki three lower and eight times the offset, the loop
+# sees per group what full groups see at the offset itself. Beam 1 holds candidate 46 of cell 5
+# at the equivalent of 30 Hz, beams 2 and 3 the equivalents of -30 and +50 Hz, and beam 0 a
+# control at 0 Hz.
+OFFSET_SAMPLES = 26
+OFFSET_SCALE = 8
+OFFSET_AMPLITUDE = 2000.0 * model.SYMBOL_SAMPLES / OFFSET_SAMPLES
+OFFSET_LOSS = 0.5           # dB
+
+
+def offsets():
+    config = model.Config(format=0, log2r=5, cell=5, kp=1, ki=7, threshold=100000)
+    stimulus = Stimulus(seed=11, spacing=SHORT_SPACING)
+    stimulus.idle(4)
+    stimulus.configure(config)
+    ues = [Preamble(0, 9, OFFSET_AMPLITUDE, us(10.0), 0.0, 0.0, (0.3, 1.0)),
+           Preamble(1, 46, OFFSET_AMPLITUDE, 0.0, 30.0 * OFFSET_SCALE, 0.0, (0.3, 1.0)),
+           Preamble(2, 41, OFFSET_AMPLITUDE, 0.0, -30.0 * OFFSET_SCALE, 0.0, (0.3, 1.0)),
+           Preamble(3, 34, OFFSET_AMPLITUDE, us(5.0), 50.0 * OFFSET_SCALE, 0.0, (0.3, 1.0))]
+    short_period(stimulus, config, ues, OFFSET_SAMPLES)
+    stimulus.idle(4)
+    return stimulus, ues
+
+
 # INTENT CHECKS
 
 def detections(reports):
@@ -404,9 +430,19 @@ def check_ues_found(name, reports, ues, exact=True):
         expect(found == wanted, f"{name}: noise detections {sorted(found - wanted)}")
 
 
+def check_offsets(name, reports, ues):
+    ideal = 8 * (OFFSET_AMPLITUDE * OFFSET_SAMPLES * 2047 / 4096 / 2 / 256) ** 2 / 4
+    for ue in ues:
+        report = reported(reports, ue)
+        loss = 10 * math.log10(ideal / max(report.metric, 1))
+        expect(loss <= OFFSET_LOSS, f"{name}: beam {ue.beam} tone {ue.tone} {loss:.2f} dB below a coherent sum")
+        expect(toa_error(report.toa, ue) <= TOA_TOLERANCE,
+               f"{name}: beam {ue.beam} tone {ue.tone} reports toa {report.toa}, {toa_units(ue.toa):.0f} sent")
+
+
 def check(name, reports, ues, block):
     end_metrics = ends(reports)
-    if name in ('workload', 'format1', 'reset', 'fullscale', 'tones', 'finalgroup', 'long'):
+    if name in ('workload', 'format1', 'reset', 'fullscale', 'tones', 'finalgroup', 'offsets', 'long'):
         check_ues_found(name, reports, ues, exact=name != 'workload')
         expect(end_metrics == [0x10000 | len(detections(reports))], f"{name}: end record")
         if name == 'workload':
@@ -431,6 +467,8 @@ def check(name, reports, ues, block):
     if name == 'fullscale':
         largest = max(abs(part) for words in block.accumulators for word in words for part in word)
         expect(largest > 1 << 22, f"{name}: accumulators not near full scale ({largest})")
+    if name == 'offsets':
+        check_offsets(name, reports, ues)
 
 
 # INTENT CHECKS OF STEPPING B
@@ -568,11 +606,14 @@ BUILDERS = {
     'fullscale': fullscale,
     'tones': tones,
     'reset': reset,
+    'offsets': offsets,
 }
 
 
-BUILDERS_B = dict(BUILDERS, hops=hops, offsets32=offsets32, fullscale1=fullscale1,
-                  fullscale128=fullscale128, close=close)
+# The offset case is written for the released estimate only.
+BUILDERS_B = dict({name: builder for name, builder in BUILDERS.items() if name != 'offsets'},
+                  hops=hops, offsets32=offsets32, fullscale1=fullscale1, fullscale128=fullscale128,
+                  close=close)
 
 
 def main():

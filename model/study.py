@@ -167,23 +167,159 @@ def study_low_snr(trials, fmt):
           "top counts the trials in which the preamble's metric beats all 47 other candidates of its beam")
 
 
+# CLEAN SWEEPS
+# A sweep puts one clean preamble on each beam, so four candidates share a period, and
+# correlates only the subcarrier that each candidate uses in each group. That is the model's
+# correlator cut down to those columns, 48 times less work than run_period. sweep_check compares
+# both paths before every sweep.
+
+CLEAN_AMPLITUDE = 2000.0
+CLEAN_PHASES = (0.3, 1.0)
+CLEAN_IDEAL = 8 * (CLEAN_AMPLITUDE * model.SYMBOL_SAMPLES * 2047 / 4096 / 2 / 256) ** 2 / 4
+LANE_COS = np.array([c for c, _ in model.LANE_TABLE], dtype=np.int64)
+LANE_SIN = np.array([s for _, s in model.LANE_TABLE], dtype=np.int64)
+
+
+def clean_preambles(tones, toa, freq):
+    return [Preamble(beam, tone, CLEAN_AMPLITUDE, toa, freq, 0.0, CLEAN_PHASES)
+            for beam, tone in enumerate(tones)]
+
+
+def used_values(config, starts, samples, row, candidates):
+    """Group values of the subcarriers in use, indexed [group][stream][subcarrier]."""
+    groups = 4 * config.repetitions
+    offsets = model.hop_offsets(config.cell, config.repetitions)
+    m = np.arange(model.SYMBOL_SAMPLES, dtype=np.int64)
+    windows = np.asarray(starts[:groups], dtype=np.int64)[:, None] + config.cyclic_prefix + m
+    values = [[{} for _ in range(model.STREAMS)] for _ in range(groups)]
+    limit = 1 << 23
+    for beam, tone in candidates:
+        k = np.array([model.subcarrier(tone, offsets[g // 4], g % 4) for g in range(groups)],
+                     dtype=np.int64)
+        index = ((2 * k[:, None] - 47) * m[None, :]) % 128
+        c, s = LANE_COS[index], LANE_SIN[index]
+        for a in (0, 1):
+            x = samples[row[2 * beam + a]][windows]
+            xi = x.real.astype(np.int64)
+            xq = x.imag.astype(np.int64)
+            run_i = np.cumsum((xi * c + xq * s + 2048) >> 12, axis=1)
+            run_q = np.cumsum((xq * c - xi * s + 2048) >> 12, axis=1)
+            if min(run_i.min(), run_q.min()) < -limit or max(run_i.max(), run_q.max()) >= limit:
+                raise model.ModelError("a clean sweep reached the correlator's saturation")
+            for g in range(groups):
+                values[g][2 * beam + a][int(k[g])] = (int(run_i[g, -1]), int(run_q[g, -1]))
+    return values
+
+
+def clean_period(config, tones, toa, freq, stepping):
+    stimulus = Stimulus(seed=1)
+    starts = stimulus.period(config, clean_preambles(tones, toa, freq))
+    candidates = list(enumerate(tones))
+    streams = sorted(2 * beam + a for beam, _ in candidates for a in (0, 1))
+    samples, row = stimulus.samples(streams)
+    values = used_values(config, starts, samples, row, candidates)
+    tracker = model.TRACKERS[stepping]()
+    offsets = model.hop_offsets(config.cell, config.repetitions)
+    groups = 4 * config.repetitions
+    for index in range(groups):
+        dt = 0 if index == 0 else min(starts[index] - starts[index - 1], 65535)
+        group = model.Group(index, config.log2r, dt, offsets[index // 4], config.kp, config.ki)
+        results = tracker.drain(values[index], group, index == groups - 1, candidates)
+    return results
+
+
+def clean_job(job):
+    stepping, fmt, log2r, kp, ki, cell, tones, toa, freq = job
+    config = model.Config(format=fmt, log2r=log2r, cell=cell, kp=kp, ki=ki)
+    rows = []
+    for target in clean_period(config, tones, toa, freq, stepping):
+        loss = 10 * math.log10(CLEAN_IDEAL / max(target.metric, 1))
+        rows.append((cell, target.tone, loss, target.toa - toa_units(toa), target.freq))
+    return rows
+
+
+def sweep_check():
+    """Raises unless the sweep path gives exactly the reports of run_period."""
+    settings = [('a', 0, 5, 1, 10, 5, (46, 3, 17, 30), 0.0, 30.0),
+                ('a', 1, 3, 3, 15, 77, (17, 40, 2, 29), 10e-6, 75.0),
+                ('b', 0, 5, 1, 10, 301, (4, 21, 31, 43), 10e-6, 150.0),
+                ('b', 1, 2, 1, 10, 503, (0, 47, 12, 35), 0.0, 60.0)]
+    for stepping, fmt, log2r, kp, ki, cell, tones, toa, freq in settings:
+        config = model.Config(format=fmt, log2r=log2r, cell=cell, kp=kp, ki=ki)
+        fast = clean_period(config, tones, toa, freq, stepping)
+        stimulus = Stimulus(seed=1)
+        starts = stimulus.period(config, clean_preambles(tones, toa, freq))
+        samples, _ = stimulus.samples()
+        full = model.run_period(samples, starts, config, list(enumerate(tones)), stepping=stepping)
+        if fast != full:
+            raise model.ModelError(f"sweep path differs from run_period: {config}, {stepping}")
+
+        # a candidate on beam 1 alone gives the same report as in the shared period
+        alone, _ = run(config, [Preamble(1, tones[2], CLEAN_AMPLITUDE, toa, freq, 0.0, CLEAN_PHASES)],
+                       1, noise=0.0, candidates=[(1, tones[2])], stepping=stepping)
+        shared = fast[2]
+        if (alone[0].toa, alone[0].freq, alone[0].metric) != (shared.toa, shared.freq, shared.metric):
+            raise model.ModelError(f"beam 1 alone differs from beam 2 in a shared period: {config}")
+
+
+def clean_sweep(jobs, settings, cells, toas, offsets):
+    """Every candidate of every cell for each (stepping, format, log2r, kp, ki)."""
+    sweep_check()
+    batches = [tuple(range(start, model.TONES, 12)) for start in range(12)]
+    work = [setting + (cell, tones, toa, freq)
+            for setting in settings for toa in toas for freq in offsets
+            for cell in cells for tones in batches]
+    pool = multiprocessing.Pool(jobs) if jobs > 1 else None
+    try:
+        rows = pool.map(clean_job, work, chunksize=8) if pool else [clean_job(job) for job in work]
+    finally:
+        if pool:
+            pool.close()
+            pool.join()
+    outcome = {}
+    for job, found in zip(work, rows):
+        stepping, fmt, log2r, kp, ki, _, _, toa, freq = job
+        outcome.setdefault((stepping, fmt, log2r, kp, ki, toa, freq), []).extend(found)
+    return outcome
+
+
+def sweep_line(rows):
+    losses = np.array([row[2] for row in rows])
+    errors = np.array([abs(row[3]) for row in rows])
+    worst = rows[int(np.argmax(losses))]
+    late = rows[int(np.argmax(errors))]
+    return (f"{len(rows):6d} {losses.max():7.2f} {losses.mean():6.2f} {int((losses > 1.0).sum()):5d} "
+            f"{errors.max():7.1f}  {worst[0]:3d}/{worst[1]:<2d}  {late[0]:3d}/{late[1]:<2d}")
+
+
+SWEEP_HEADER = "pairs  max dB mean dB  >1 dB  max |p err|  worst   latest"
+
+
+def cell_list(step):
+    return list(range(0, 504, step))
+
+
 # (D) FREQUENCY OFFSET
 
-def study_offset():
-    print("(d) no noise, format 0, R = 32, loss against an ideal coherent sum of the same preamble")
-    print("kp ki   TOA    Hz  loss dB      nu  nu true     p  p true")
-    amplitude = 2000.0
-    ideal = 8 * (amplitude * model.SYMBOL_SAMPLES * 2047 / 4096 / 2 / 256) ** 2 / 4
-    for kp, ki in ((1, 10), (2, 12), (3, 15)):
-        for toa in (0.0, 10e-6):
-            for freq in (0.0, 15.0, 30.0, 45.0, 60.0, 75.0, 90.0):
-                config = model.Config(format=0, log2r=5, cell=77, kp=kp, ki=ki)
-                ue = Preamble(BEAM, TONE, amplitude, toa, freq, 0.0, (0.3, 1.0))
-                results, _ = run(config, [ue], 1, noise=0.0, candidates=[(BEAM, TONE)])
-                target = results[0]
-                loss = 10 * math.log10(ideal / max(target.metric, 1))
-                print(f"{kp:2d} {ki:2d} {toa * 1e6:4.0f}us {freq:5.0f} {loss:8.1f} {target.freq:7d} "
-                      f"{freq_units(freq):8.0f} {target.toa:5d} {toa_units(toa):7.0f}")
+OFFSET_LOOPS = ((1, 10), (2, 12), (3, 15))
+OFFSET_HZ = (0.0, 15.0, 30.0, 45.0, 60.0, 75.0, 90.0)
+OFFSET_TOAS = (0.0, 10e-6)
+
+
+def study_offset(jobs, cell_step, formats):
+    cells = cell_list(cell_step)
+    print(f"(d) no noise, R = 32, cells 0 to {cells[-1]} in steps of {cell_step} "
+          f"({len(cells)} cells), all 48 candidates, loss against an ideal coherent sum")
+    settings = [('a', fmt, 5, kp, ki) for fmt in formats for kp, ki in OFFSET_LOOPS]
+    outcome = clean_sweep(jobs, settings, cells, OFFSET_TOAS, OFFSET_HZ)
+    print("format kp ki   TOA    Hz  " + SWEEP_HEADER)
+    for stepping, fmt, log2r, kp, ki in settings:
+        for toa in OFFSET_TOAS:
+            for freq in OFFSET_HZ:
+                rows = outcome[(stepping, fmt, log2r, kp, ki, toa, freq)]
+                print(f"{fmt:6d} {kp:2d} {ki:2d} {toa * 1e6:4.0f}us {freq:5.0f} {sweep_line(rows)}")
+    print("p errors in units of 65.1 ns; worst and latest give cell/candidate of the largest loss "
+          "and of the largest p error")
 
 
 # (E) OPERATING RANGE AT R = 128
@@ -381,13 +517,47 @@ def study_stepping_b(trials, jobs, formats, points=None):
           "B short is true minus B; p errors in units of 65.1 ns")
 
 
+# (G) LIMITS OVER EVERY CELL AND CANDIDATE
+
+LIMIT_SETTINGS = (('a', (0.0, 30.0, 60.0, 75.0)), ('b', (0.0, 50.0, 100.0, 150.0)))
+LIMIT_TOAS = (0.0, 10e-6)
+
+
+def study_limits(jobs, cell_step, loop=(1, 10), steppings=('a', 'b')):
+    cells = cell_list(cell_step)
+    print(f"(g) no noise, R = 32, kp {loop[0]}, ki {loop[1]}, cells 0 to {cells[-1]} in steps of "
+          f"{cell_step} ({len(cells)} cells), all 48 candidates, loss against an ideal coherent sum")
+    print("stepping format   TOA    Hz  " + SWEEP_HEADER)
+    for stepping, offsets in LIMIT_SETTINGS:
+        if stepping not in steppings:
+            continue
+        settings = [(stepping, fmt, 5, *loop) for fmt in (0, 1)]
+        outcome = clean_sweep(jobs, settings, cells, LIMIT_TOAS, offsets)
+        for _, fmt, log2r, kp, ki in settings:
+            for toa in LIMIT_TOAS:
+                for freq in offsets:
+                    rows = outcome[(stepping, fmt, log2r, kp, ki, toa, freq)]
+                    print(f"{stepping:>8s} {fmt:6d} {toa * 1e6:4.0f}us {freq:5.0f} {sweep_line(rows)}")
+        sys.stdout.flush()
+    print("p errors in units of 65.1 ns; worst and latest give cell/candidate of the largest loss "
+          "and of the largest p error; stepping B's half weight of the first two repetitions "
+          f"costs {-20 * math.log10(31 / 32):.2f} dB of the loss")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('name', choices=('repetitions', 'fullscale', 'lowsnr', 'offset', 'range', 'stepping-b', 'all'))
+    parser.add_argument('name', choices=('repetitions', 'fullscale', 'lowsnr', 'offset', 'range', 'stepping-b',
+                                         'limits', 'all'))
     parser.add_argument('--trials', type=int, default=None)
     parser.add_argument('--format', type=int, default=None, choices=(0, 1))
     parser.add_argument('--snr', type=float, default=6.0, help='group SNR per antenna for the repetition study')
-    parser.add_argument('--jobs', type=int, default=1, help='worker processes for the range study')
+    parser.add_argument('--jobs', type=int, default=1, help='worker processes for the sweeps')
+    parser.add_argument('--cell-step', type=int, default=None,
+                        help='cell spacing of the offset (21) and limits (1) studies')
+    parser.add_argument('--loop', type=int, nargs=2, default=(1, 10), metavar=('KP', 'KI'),
+                        help='loop shifts of the limits study')
+    parser.add_argument('--stepping', choices=('a', 'b'), default=None,
+                        help='only this stepping in the limits study')
     args = parser.parse_args()
     started = time.time()
     if args.name in ('repetitions', 'all'):
@@ -395,7 +565,7 @@ def main():
     if args.name in ('fullscale', 'all'):
         study_full_scale()
     if args.name in ('offset', 'all'):
-        study_offset()
+        study_offset(args.jobs, args.cell_step or 21, (0, 1) if args.format is None else (args.format,))
     if args.name in ('lowsnr', 'all'):
         study_low_snr(args.trials or 20, args.format or 0)
     if args.name == 'range':
@@ -404,6 +574,9 @@ def main():
     if args.name == 'stepping-b':
         formats = (0, 1) if args.format is None else (args.format,)
         study_stepping_b(args.trials or 50, args.jobs, formats)
+    if args.name == 'limits':
+        study_limits(args.jobs, args.cell_step or 1, tuple(args.loop),
+                     (args.stepping,) if args.stepping else ('a', 'b'))
     print(f"run time {time.time() - started:.0f} s")
     return 0
 

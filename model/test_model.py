@@ -268,6 +268,41 @@ def clean_preamble():
         assert abs(best.metric / predicted - 1) < 0.03, (best.metric, predicted)
 
 
+# Format 1 stays coherent only to 60 Hz. The bounds are the largest loss and p error over all
+# 504 cells in these ranges (2.4 dB and 131 units in study.py limits), rounded up.
+OFFSET_HZ = ((0, (15.0, 30.0, 45.0, 60.0, 75.0)), (1, (30.0, 60.0)))
+OFFSET_LOSS = 2.5           # dB
+OFFSET_TOA_ERROR = 144      # 9.4 us
+
+
+def offset_losses(fmt, cell, tones, freq):
+    config = model.Config(format=fmt, log2r=5, cell=cell, kp=1, ki=10)
+    stimulus = signals.Stimulus(seed=1)
+    ues = [signals.Preamble(beam, tone, 2000, 0.0, freq, 0.0, (0.3, 1.0)) for beam, tone in enumerate(tones)]
+    starts = stimulus.period(config, ues)
+    samples, _ = stimulus.samples()
+    ideal = 8 * (2000 * 320 * 2047 / 4096 / 2 / 256) ** 2 / 4
+    return [(candidate.tone, 10 * math.log10(ideal / max(candidate.metric, 1)), candidate.toa)
+            for candidate in model.run_period(samples, starts, config, list(enumerate(tones)))]
+
+
+@check
+def offset_range():
+    # clean R = 32 preambles with kp = 1, ki = 10, four candidates a cell
+    failures = []
+    count = 0
+    for fmt, offsets in OFFSET_HZ:
+        for cell in range(5, 504, 42):
+            tones = [(cell + 13 * beam) % 48 for beam in range(model.BEAMS)]
+            for freq in offsets:
+                for tone, loss, toa in offset_losses(fmt, cell, tones, freq):
+                    count += 1
+                    if loss > OFFSET_LOSS or abs(toa) > OFFSET_TOA_ERROR:
+                        failures.append(f"format {fmt} cell {cell} tone {tone} {freq:.0f} Hz: "
+                                        f"{loss:.2f} dB, p {toa}")
+    assert not failures, f"{len(failures)} of {count} runs out of bounds: {failures[:4]}"
+
+
 # STEPPING B
 
 @check

@@ -21,10 +21,18 @@ if {![llength $names] && ![llength $drivers]} { error "eco_hold.tcl: nothing lis
 remove_fillers
 global_route -start_incremental
 
+# A later round numbers its cells after those of the rounds before it.
+proc first_free {block prefix} {
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+    return $index
+}
+
 # DRIVE BUFFERS
 # A buffer beside each listed driver takes over its whole net, so the driver sees one input.
 set drive_master [[ord::get_db] findMaster sg13g2_buf_4]
-set index 0
+set first [first_free $block eco_drive_buffer]
+set index $first
 foreach name $drivers {
     set inst_name [string map {[ \\[ ] \\]} [file dirname $name]]
     set inst [$block findInst $inst_name]
@@ -50,9 +58,10 @@ foreach name $drivers {
     [$buffer findITerm X] connect $driven
     incr index
 }
-puts "eco_hold.tcl: $index drive buffers"
+puts "eco_hold.tcl: [expr {$index - $first}] drive buffers"
 
-set index 0
+set first [first_free $block eco_hold_delay]
+set index $first
 foreach name $names {
     set inst_name [string map {[ \\[ ] \\]} [file dirname $name]]
     set inst [$block findInst $inst_name]
@@ -73,7 +82,7 @@ foreach name $names {
     [$delay findITerm X] connect $delayed
     incr index
 }
-puts "eco_hold.tcl: $index delay cells"
+puts "eco_hold.tcl: [expr {$index - $first}] delay cells"
 
 # Only the new cells may move, so no routed pin moves under its wire.
 set locked {}

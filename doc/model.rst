@@ -164,6 +164,15 @@ backpressure case ends in a merged record). The loop shifts are ``kp = 1`` and
      - 60
      - 10,821
      - an ordinary R = 1 period with four detections
+   * - ``offsets``
+     - 56
+     - 43,077
+     - no noise, format 0, R = 32, cell 5, groups of 42 sample times (an
+       eighth of 336) with 26 integrated, ``ki = 7`` and eight times the
+       offsets, so that the loop sees per group what full groups see at 0,
+       30, -30 and 50 Hz (candidates 9, 46, 41 and 34, at 10, 0, 0 and 5 us);
+       each must come within 0.5 dB of a coherent sum and 48 units of its
+       time of arrival
 
 The ``config`` case starts with a ``smp_period`` before any commit, which is
 ignored. A first period (format 0, cell 11) has three groups cut short by
@@ -259,7 +268,7 @@ the file assumes.
 Self-checks
 -----------
 
-``python3 model/test_model.py`` runs 20 checks and exits non-zero if any of
+``python3 model/test_model.py`` runs 26 checks and exits non-zero if any of
 them fails or crashes. They cover the twiddle and arctangent tables, the
 accuracy of ``angle`` (within 0.7 LSB from magnitudes of 2^14, 1.5 LSB from
 2^11) and the 28-bit width of its registers, the bounds of ``norm12``, the
@@ -267,8 +276,11 @@ Gold sequence against a separate shift-register form, the hop pattern (every
 band's 12 candidates on its 12 subcarriers in every group, the 1- and 6-tone
 steps), the drain order, the correlator against its scalar definition
 including saturation, full-scale coherent sums at R = 1 and R = 128, the
-detector's saturation, a clean preamble, the report queue, the configuration
-rules, the overrun rule, and the reproduction of every committed case.
+detector's saturation, a clean preamble, clean preambles on 48 cells at
+offsets up to 75 Hz (format 0) and 60 Hz (format 1), within 2.5 dB of a
+coherent sum and 144 units of their time of arrival, the report queue, the
+configuration rules, the overrun rule, stepping B's own checks, and the
+reproduction of every committed case.
 
 The table check compares each twiddle with its conjugate, half-turn and
 quarter-turn partners. It is run once on a table with one corrupted value and

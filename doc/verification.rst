@@ -169,6 +169,13 @@ Runs
      - queue reserve, drop count and merge, report hold, design review case 6
      - 1,296,390
      - 2.6
+   * - ``offsets``
+     - No noise, R = 32 in short groups, four preambles of cell 5 at the
+       equivalents of 0, 30, -30 and 50 Hz (candidate 46 at 30 Hz among them).
+     - the frequency term of the timing estimate, design review cases 23
+       and 24
+     - 1,628,854
+     - 3.4
    * - ``reset`` (traffic)
      - Random traffic, then resets in mid-traffic, each followed by a replay
        (see below).
@@ -183,7 +190,8 @@ Runs
      - 6.0
 
 The seconds are wall time of the simulation alone (``make sim-bench``), 26 in
-all for the ten runs on an idle machine. The sign-off bench check reports 23
+all for the ten runs before ``offsets`` on an idle machine and 31 for all
+eleven beside a layout run. The sign-off bench check reports 23
 seconds of simulation, against its limit of 40. Building the bench with
 Verilator takes about 12 seconds more.
 
@@ -382,8 +390,9 @@ What is not covered
 * No case has a commit in the cycle before ``smp_period``.
 * The saturation of the end-record counts (255 detections, 15 periods) is not
   reached.
-* In CI no case has more than four repetitions, so repetition indices above
-  3 are only reached in the long run.
+* In CI only the ``offsets`` case has more than four repetitions (R = 32, in
+  short groups), so repetition indices above 31 and the 40 ms gap are only
+  reached in the long run.
 * ``scan_en`` and the scan chains are left to the scan shift simulation.
   ``test_mode`` is used only for the one direct reset.
 * The bench compares reports, not internal values. A fault that changes

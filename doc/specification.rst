@@ -466,6 +466,75 @@ resolves ``p`` six times more finely than the 1-tone one, and the 1-tone one
 removes the six-fold ambiguity, which holds while the 1-tone error stays below
 30 degrees (about 22 us).
 
+Limits on a clean preamble
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A preamble without noise at R = 32 must come out within these limits on every
+cell and every candidate. The loss is taken against an ideal coherent sum of
+the same preamble, and the time-of-arrival error is that of the reported
+``p``. The limits hold at times of arrival of 0 and 10 us and at the listed
+offsets (0, 30, 60 and 75 Hz for release 1.0, 0, 50, 100 and 150 Hz for
+stepping B), and they are the largest figures of ``python3 model/study.py
+limits`` over all 504 cells and 48 candidates, rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - loop shifts ``kp``/``ki``
+     - format
+     - offsets
+     - loss at most
+     - time-of-arrival error at most
+   * - release 1.0
+     - 2/12
+     - 0
+     - 0 to 60 Hz
+     - 1.2 dB
+     - 97 units (6.3 us)
+   * - release 1.0
+     - 2/12
+     - 0
+     - 75 Hz
+     - 2.5 dB
+     - 146 units (9.5 us)
+   * - release 1.0
+     - 2/12
+     - 1
+     - 0 to 75 Hz
+     - 1.9 dB
+     - 142 units (9.2 us)
+   * - release 1.0
+     - 1/10
+     - 0
+     - 0 to 75 Hz
+     - 3.1 dB
+     - 177 units (11.5 us)
+   * - release 1.0
+     - 1/10
+     - 1
+     - 0 to 60 Hz
+     - 3.7 dB
+     - 194 units (12.6 us)
+   * - stepping B
+     - 1/10
+     - 0 and 1
+     - 0 to 150 Hz
+     - 1.0 dB
+     - 4 units (0.3 us)
+
+The figures of release 1.0 are from the model of commit 75313ee (1,795 s for
+``--loop 2 12 --stepping a`` and 3,955 s for the default run, with three
+worker processes), and those of stepping B from the same run of the model,
+whose stepping B is that of commit 449ea7d. With a time of arrival of 0,
+release 1.0 stays within 0.7 dB and 68 units up to 60 Hz with ``kp = 2``
+and ``ki = 12``. The larger losses of release 1.0 come at 10 us and at the
+top of the range, where part of the frequency term is left in the sums
+(Timing estimate). Beyond the range the first loop update of repetition 1
+sees four group spacings of the offset, close to half a turn, and the
+repetitions no longer add. Stepping B's half weight of its first two
+repetitions accounts for 0.28 dB of its loss.
+
 Operating range at R = 128
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -3,8 +3,8 @@
 
 The 144 MHz revision of Kranji-NPD is the routed 138.24 MHz database with
 rounds of timing ECO on top. The RTL, constraints, outline, pins, macro
-placement and power grid are those of the frozen design, and ``make`` still
-rebuilds the 138.24 MHz database unchanged in ``build/flow``. The ECO works on
+placement and power grid are those of the frozen design, and ``make``
+rebuilds the 138.24 MHz database in ``build/flow``. The ECO works on
 a copy of that database in its own folder (``build/eco144``), and a round may
 only resize cells, insert or remove buffers and inverter pairs, and move
 cells. It adds no flop.
@@ -158,7 +158,7 @@ Make targets
 names the flow folder of the frozen database (default ``build/flow``),
 ``ECO_WORK`` the ECO's folder (default ``build/eco144``), and ``ECO_ROUNDS``
 the round whose database goes to GDS (default 1, which met the period with
-margin on the final database of r09; the copy of r07 needed 2).
+margin on the final databases of r09 and r14; the copy of r07 needed 2).
 
 .. list-table::
    :header-rows: 1
@@ -367,13 +367,12 @@ Rounds on the release database
 ------------------------------
 
 The development runs above worked on the copy of r07. The 144 MHz revision
-itself starts from the routed database of the release run, which
-``make signoff`` builds from a clean checkout. Run r11 rebuilt exactly the
-database of run r09 (the same ``6_final.odb``, byte for byte, at eight
-threads), and ran the ECO on it in the same command. Sign-off read that
-database at +0.021 ns of setup and +0.005 ns of hold at 6.9444 ns before any
-edit, because the repair margin of the 138.24 MHz flow (Timing constraints,
-section Repair margins) had already closed most of the gap.
+itself starts from the routed database that ``make signoff`` builds. Run r14
+built it from the RTL of commit 75313ee, whose tracker's timing estimate
+changed after the first freeze, on the frozen plan and with three rounds of
+the routed hold ECO. Sign-off read that database at -0.090 ns of setup on 2
+endpoints and +0.024 ns of hold at 6.9444 ns before any edit, and one round
+closed it.
 
 .. list-table::
    :header-rows: 1
@@ -381,42 +380,35 @@ section Repair margins) had already closed most of the gap.
    * - round
      - run
      - setup WNS / TNS, slow (ns)
-     - hold WNS, slow / fast (ns)
+     - hold WNS, fast (ns)
      - cells touched, round / all (share)
      - equivalence
      - DRC, LVS
    * - start
-     - r10, r11
-     - +0.021 / 0
-     - 0.175 / 0.005
+     - r14
+     - -0.090 / -0.111
+     - +0.024
      - 0 / 0
      - not applicable
      - as the 138.24 MHz revision
    * - 1
-     - r10, r11
-     - +0.131 / 0
-     - 0.175 / 0.026
-     - 7 / 7 of 80,022 (0.01%)
+     - r14
+     - +0.108 / 0
+     - +0.024
+     - 3 / 3 of 80,547 (0.004%)
      - pass
      - DRC 0, LVS clean
 
-Round 1 added six buffers and resized one cell (the budget line below is from
-run r11). The round passed its own sign-off run, so no second round was
-started.
-
 .. code-block:: text
 
-   denominator: 80022 standard cells in the frozen database
-   resized 1, added 6, removed 0, moved 0
-   touched 7 of 80022 (0.01%), budget 4.00% (3200 cells)
-   sign-off, check frozen: cells_added=6, cells_removed=0, cells_resized=1, cells_moved=1, nets_rerouted=128
+   touched 3 of 80547 (0.00%), budget 4.00% (3221 cells)
    BUDGET PASS
 
-Run r10 was the same round, started by hand on r09's database, and wrote the
-same database, byte for byte. The whole configuration ``kranji_npd_eco144`` was first run in
-one sign-off run on r10's final database, where every check passed except
-``record``, because ``runs/signoff.csv`` had no row for the configuration yet.
-Run r11 ran it with ``--record`` (see the run record of r11).
+The round passed its own sign-off run, so no second round was started. On
+the database of the first freeze (runs r10 to r13) the same round touched 7
+of 80,022 cells and ended at +0.131 ns. No script or patch of those runs
+became unneeded: the round recipe finds its edits from the timing of the
+database it is given.
 
 What is open
 ------------

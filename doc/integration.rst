@@ -11,8 +11,8 @@ The views of a revision are built from its routed database and GDS with
 ``make views-138`` (138.24 MHz) or ``make views-144`` (the 144 MHz ECO), and
 ``make views`` builds both. They land in ``build/views/<revision>/`` and are
 never committed. ``make signoff`` builds them for both revisions. Unless
-another run is named, every figure below comes from the views of the release
-run r11, and where the two revisions differ both figures are given.
+another run is named, every figure below comes from the views of run r14,
+and where the two revisions differ both figures are given.
 
 Views
 -----
@@ -73,8 +73,7 @@ misses at the chip.
 The platform's extraction rules are nominal. We scale coupling and ground
 capacitance by the corner's factor and keep resistance nominal, as sign-off
 does for its maximum and minimum RC corners. The three extractions give
-661.3, 590.4 and 519.6 pF in all, on 79,768 nets at 138.24 MHz and on 79,774
-nets at 144 MHz.
+677.5, 604.9 and 532.3 pF in all, on 80,313 nets in both revisions.
 
 The models are written without the SDC's driving cells. ``write_timing_model``
 would add the delay of the cell on ``clk`` to every arc, so each input is
@@ -176,9 +175,9 @@ show.
 Clock
 -----
 
-``clk`` feeds a tree of 3,048 buffers and dummy loads and 17 clock gates
+``clk`` feeds a tree of 3,045 buffers and dummy loads and 17 clock gates
 inside the block. The ECO changed no clock net, so both revisions have the
-same tree. The table gives the clock arrival at the 9,682 registers, as the
+same tree. The table gives the clock arrival at the 9,722 registers, as the
 mean with the range in parentheses, and the tree paths that the models carry
 on ``clk``.
 
@@ -190,24 +189,24 @@ on ``clk``.
      - typ
      - fast
    * - ``make clock-report`` on the final databases, flow extraction
-     - 2.44 ns (2.13 to 2.78)
+     - 2.44 ns (2.14 to 2.78)
      -
-     - 1.14 ns (1.01 to 1.31)
+     - 1.13 ns (0.99 to 1.27)
    * - models, ``min_clock_tree_path`` to ``max_clock_tree_path``
-     - 1.51 to 2.78 ns
-     - 0.99 to 1.79 ns
-     - 0.70 to 1.26 ns
+     - 1.61 to 2.81 ns
+     - 1.05 to 1.84 ns
+     - 0.72 to 1.26 ns
 
 The port budgets hold only if the chip's registers at the west and east edges
 are clocked together with the block's register mean. The chip's tree must
 therefore reach ``clk`` earlier than those registers by the block's own
-insertion, 2.44 ns at the slow corner and 1.14 ns at the fast corner from an
+insertion, 2.44 ns at the slow corner and 1.13 ns at the fast corner from an
 ideal edge. The delay of the chip's last buffer is its own. The minimum tree
 path of the models is an SRAM clock pin, which is clocked ahead of the
-registers on purpose, by 0.38 to 0.85 ns at the slow corner (see Timing
+registers on purpose, by 0.49 to 0.76 ns at the slow corner (see Timing
 constraints, section SRAM clock advance). The register skew is 0.64 ns at the
-slow corner and 0.30 ns at the fast corner. The input capacitance of ``clk``
-is 0.155 pF at the slow corner, 0.144 pF at typical and 0.133 pF at the fast
+slow corner and 0.28 ns at the fast corner. The input capacitance of ``clk``
+is 0.141 pF at the slow corner, 0.131 pF at typical and 0.122 pF at the fast
 corner.
 
 Timing models
@@ -215,8 +214,9 @@ Timing models
 
 All arcs are on the rising edge of ``clk`` at the pin. Setup and hold are
 single values, and clock-to-output is a table over the output load, quoted
-here at 20 fF. The models of the two revisions differ by at most 2 ps on the
-arcs below, because the ECO touched no path to or from a port.
+here at 20 fF as the slower of rise and fall. The models of the two revisions
+agree to 0.01 ns on the arcs below, because the ECO touched no path to or
+from a port.
 
 .. list-table::
    :header-rows: 1
@@ -228,34 +228,34 @@ arcs below, because the ECO touched no path to or from a port.
      - fast
    * - ``smp_*``
      - setup / hold
-     - -1.81 to -0.24 / 1.21 to 1.92 ns
-     - -1.16 to -0.26 / 0.83 to 1.22 ns
-     - -0.83 to -0.28 / 0.63 to 0.87 ns
+     - -1.93 to -0.65 / 1.47 to 2.04 ns
+     - -1.23 to -0.51 / 1.00 to 1.29 ns
+     - -0.88 to -0.45 / 0.74 to 0.91 ns
    * - ``rpt_ready``
      - setup / hold
-     - 0.07 / 1.51 ns
-     - -0.04 / 1.01 ns
-     - -0.14 / 0.75 ns
+     - 0.19 / 1.44 ns
+     - 0.02 / 0.96 ns
+     - -0.09 / 0.72 ns
    * - ``scan_in*``
      - setup / hold
-     - -1.52 to -0.78 / 0.94 to 1.66 ns
-     - -1.02 to -0.59 / 0.68 to 1.09 ns
-     - -0.72 to -0.48 / 0.54 to 0.77 ns
+     - -1.64 to -0.99 / 1.11 to 1.75 ns
+     - -1.06 to -0.68 / 0.74 to 1.12 ns
+     - -0.75 to -0.49 / 0.54 to 0.79 ns
    * - ``rst_n``
      - setup
-     - -1.83 ns
-     - -1.18 ns
-     - -0.85 ns
+     - -1.98 ns
+     - -1.29 ns
+     - -0.93 ns
    * - ``rpt_*`` outputs
      - clock to output
-     - 2.99 to 3.88 ns
-     - 1.90 to 2.45 ns
-     - 1.33 to 1.67 ns
+     - 3.63 to 4.10 ns
+     - 2.31 to 2.58 ns
+     - 1.60 to 1.76 ns
    * - ``scan_out*``
      - clock to output
-     - 3.19 to 3.71 ns
-     - 2.00 to 2.33 ns
-     - 1.35 to 1.59 ns
+     - 3.20 to 3.99 ns
+     - 2.05 to 2.49 ns
+     - 1.37 to 1.67 ns
 
 The hold values near 2 ns at the slow corner are the block's insertion seen
 from the pin. They are met once the chip's tree leads the block as described
@@ -288,10 +288,10 @@ latch. The SRAMs are disabled while ``scan_en`` is high, and their contents
 are not on any chain.
 
 A trace of each revision's final netlist (``tests/scan/scan_chain.py``)
-finds all 9,682 scan flops on the chains, 1,211 on chains 0 and 1 and 1,210
+finds all 9,722 scan flops on the chains, 1,216 on chains 0 and 1 and 1,215
 on chains 2 to 7, as the floorplan notes require (see Floorplan, section
 Scan). ``make signoff`` simulated the shift through every chain of both
-netlists in run r11 (``make scan-sim``).
+netlists in run r14 (``make scan-sim``).
 
 Supplies
 --------
@@ -306,10 +306,10 @@ every 84.48 um, with the first ``VSS`` strap at x = 48.08 um and the last
 TopMetal2 straps through TopVia2.
 
 The specification's limit is 3% static drop on each rail. Sign-off measured
-0.11% (1.36 mV) inside the block at 138.24 MHz and 0.12% (1.42 mV) at
-144 MHz on the workload, at 43.3 and 45.1 mW (run r11), with the grid fed at
-every TopMetal1 strap. That leaves 2.88% of the supply (about 34.5 mV at
-1.2 V) for the chip's grid and package up to the straps.
+0.10% (1.18 mV) inside the block at 138.24 MHz and 0.10% (1.23 mV) at
+144 MHz on the workload, at 43.5 and 45.4 mW (run r14), with the grid fed at
+every TopMetal1 strap. That leaves 2.90% (about 34.8 mV at 1.2 V) of the supply for the chip's grid
+and package up to the straps.
 These figures rest on the kit's typical SRAM Liberty and are estimates.
 
 Keep-out
@@ -360,10 +360,10 @@ finds a fault in the views. The check covers:
 
 The views are then read back in OpenROAD. The netlist links on the kit's
 views and takes each corner's parasitics, with no driver left without them
-except the 722 outputs that drive nothing (clock-tree dummy loads and delay
+except the 702 outputs that drive nothing (clock-tree dummy loads and delay
 buffers at the end of SRAM clock chains). The abstract and the three models
 load as a macro. Timed flat from the netlist, the parasitics and the
-constraints alone, each revision reads as sign-off read it in run r11:
+constraints alone, each revision reads as sign-off read it in run r14:
 
 .. list-table::
    :header-rows: 1
@@ -372,26 +372,26 @@ constraints alone, each revision reads as sign-off read it in run r11:
      - setup, views / sign-off
      - hold, views / sign-off
    * - 138.24 MHz, ``func``, slow
-     - 0.311 / 0.311 ns
-     - 0.175 / 0.175 ns
+     - 0.199 / 0.199 ns
+     - 0.122 / 0.122 ns
    * - 138.24 MHz, ``func``, fast
-     - 2.449 / 2.422 ns
-     - 0.005 / 0.005 ns
+     - 2.367 / 2.374 ns
+     - 0.024 / 0.024 ns
    * - 138.24 MHz, ``scan_shift``, fast
-     - 29.062 / 29.035 ns
-     - 0.005 / 0.005 ns
+     - 29.088 / 29.095 ns
+     - 0.024 / 0.024 ns
    * - 144 MHz, ``func``, slow
-     - 0.131 / 0.131 ns
-     - 0.175 / 0.175 ns
+     - 0.108 / 0.108 ns
+     - 0.123 / 0.123 ns
    * - 144 MHz, ``func``, fast
-     - 2.121 / 2.133 ns
-     - 0.026 / 0.026 ns
+     - 2.073 / 2.084 ns
+     - 0.024 / 0.024 ns
    * - 144 MHz, ``scan_shift``, fast
-     - 29.023 / 29.035 ns
-     - 0.026 / 0.026 ns
+     - 29.083 / 29.095 ns
+     - 0.024 / 0.024 ns
 
 Slack at the slow corner and all hold slacks agree to the picosecond. Setup
-at the fast corner differs by up to 27 ps, on paths far from any limit.
+at the fast corner differs by up to 11 ps, on paths far from any limit.
 
 The typical corner and the slow corner in ``scan_shift`` were not timed flat.
 

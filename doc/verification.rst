@@ -191,8 +191,8 @@ Runs
 
 The seconds are wall time of the simulation alone (``make sim-bench``), 26 in
 all for the ten runs before ``offsets`` on an idle machine and 31 for all
-eleven beside a layout run. The sign-off bench check reports 23
-seconds of simulation, against its limit of 40. Building the bench with
+eleven beside a layout run. In run r14 the sign-off bench check reported 34
+seconds of simulation for the eleven runs, against its limit of 40. Building the bench with
 Verilator takes about 12 seconds more.
 
 Figures
@@ -373,9 +373,9 @@ the running drain's ``kp`` only when a new period has opened during a final
 drain, and there ``kp`` only moves ``phi'``, which the next period's group 0
 never reads.
 
-The runs take about 25 s on an idle machine. Under the load of the CI run,
-with the bench built beside the mutants, sign-off measured 45 s and noted that
-this is over the 40 s that it allows for speed.
+The runs take about 31 s beside a layout run. Under the load of a CI run,
+with the bench built beside the mutants, sign-off has measured up to 45 s and
+noted that this is over the 40 s that it allows for speed.
 
 What is not covered
 -------------------

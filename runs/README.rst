@@ -204,6 +204,19 @@ corner. Cells count the synthesized logic without ABC's buffers.
      - 1.0's databases of r12 byte for byte, B rebuilt (61.6% routed); SIGNOFF
        PASS for all three, exit 0 in 4 h 51 min, machine peak 39.1 GB
 
+   * - r14
+     - release 1.0 from its mended timing estimate: ``make signoff`` from an
+       empty ``build/`` on the frozen plan, three rounds of the routed hold
+       ECO, full sign-off of both revisions
+     - 75313ee
+     - +0.199; +0.108 at 6.9444 (144 MHz)
+     - 0
+     - +0.024; +0.024 (fast)
+     - 0 (global route)
+     - 0 (kit deck), LVS clean, both
+     - 63,188 cells, 65.1% routed; SIGNOFF PASS, PASS (3 of 80,547 cells touched); the first
+       try missed hold by 10 ps after one hold round
+
 Records:
 
 * ``r01_first_synthesis.rst``: cell count by unit and the lane count.
@@ -224,3 +237,4 @@ Records:
 * ``r12_release.rst``: release 1.1, all three revisions rebuilt and signed off from one checkout; B SIGNOFF OPEN with only ``rtl`` open.
 * ``b05_rtl_check.rst``: why B's ``rtl`` check failed where 1.0's passes, the trials with the check's settings, and B's own report queue, which passes it.
 * ``r13_release.rst``: release 1.2 by ``make release``, all three revisions signed off, with the time and peak memory of every step.
+* ``r14_respin.rst``: release 1.0 laid out again from its mended timing estimate on the frozen plan, the hold ECO in rounds, and both revisions signed off.

@@ -33,8 +33,7 @@ biased the estimate and made it run away on many cells (design review, cases
 23 to 28). Both revisions of release 1.0 were laid out and signed off again
 from the RTL of 75313ee in run r14, on the frozen outline, pins, macro places
 and grid, which the flow now reads from the committed plan in `flow/plan`.
-The RTL
-of stepping B was frozen at commit 449ea7d with a die of
+The RTL of stepping B was frozen at commit 449ea7d with a die of
 2,724.48 x 1,375.92 um (core 2,704.32 x 1,353.24 um, 51.3% at the floorplan,
 2:1), and its report queue changed at commit cf03ac5, after that freeze, to
 pass sign-off's comparison with the RTL (`runs/b05_rtl_check.rst`); outline,
@@ -44,12 +43,13 @@ already the flat timing of the whole design.
 ## Targets
 
 The figures of release 1.0 and its 144 MHz revision come from run r14
-(`runs/r14_respin.rst`): `make signoff SIGNOFF_FLAGS=--record` on the tree of
-commit e77e11f (later commits change documents, study options and run records
-only), with `build/` started empty, which laid out the RTL of 75313ee
-to GDS with three rounds of the routed hold ECO, then signed off the
-138.24 MHz database beside one round of the 144 MHz ECO and its sign-off,
-and wrote their figures to `runs/signoff.csv`. Stepping B was not built again:
+(`runs/r14_respin.rst`). From an empty `build/`, the flow laid out the RTL
+of 75313ee to GDS with three rounds of the routed hold ECO (the third round
+added after a first sign-off try), and `make signoff SIGNOFF_FLAGS=--record`
+then signed off the 138.24 MHz database beside one round of the 144 MHz ECO
+and its sign-off, and wrote their figures to `runs/signoff.csv`. The tree was
+that of commit e77e11f; later commits change documents, study options and run
+records only. Stepping B was not built again:
 its figures are those of run r13, the release run of 1.2 on commit 005871d
 (`runs/r13_release.rst`). Figures from the model and bench name their commit.
 

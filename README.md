@@ -44,7 +44,7 @@ already the flat timing of the whole design.
 
 The figures of release 1.0 and its 144 MHz revision come from run r14
 (`runs/r14_respin.rst`). From an empty `build/`, the flow laid out the RTL
-of 75313ee to GDS with three rounds of the routed hold ECO (the third round
+of 75313ee to GDS with three rounds of the routed hold ECO (rounds 2 and 3
 added after a first sign-off try), and `make signoff SIGNOFF_FLAGS=--record`
 then signed off the 138.24 MHz database beside one round of the 144 MHz ECO
 and its sign-off, and wrote their figures to `runs/signoff.csv`. The tree was

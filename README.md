@@ -139,4 +139,4 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make b-signoff` | stepping B from this checkout to GDS with the routed hold and setup ECOs, then its sign-off, the queue proof, scan shift, four-state reset check, floorplan and chain check, clock report, routed slack and views |
 | `make sim-bench-b`, `make sim-xcheck-b`, `make sim-long-b` | B's bench outside sign-off, its four-state reset check, and its 128-repetition run at -5 dB |
 
-`build/` holds every result and is rebuilt from the committed files. `make ci` (`.ci/run`) exited 0 in 47 minutes (2,828 s) on a clean clone of commit 86e0237 with eight threads and an empty HOME, at the lowest priority beside the sign-off runs of r14; later commits change documents, the study options of `model/study.py` and the run records only.
+`build/` holds every result and is rebuilt from the committed files. `make ci` (`.ci/run`) exited 0 in 38 minutes (2,306 s) on a clean clone of commit def7d6a with eight threads and an empty HOME, alone on the machine; later commits change the README only.

@@ -50,6 +50,7 @@
       "+test=finalgroup",
       "+test=backpressure",
       "+test=offsets",
+      "+test=coherence",
       "+test=reset +mode=traffic +seed=3",
       "+test=reset +mode=transfer"
     ]

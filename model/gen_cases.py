@@ -7,7 +7,7 @@ from dataclasses import replace
 import numpy as np
 
 import npd_model as model
-from signals import GAP_SAMPLES, Preamble, Stimulus, format_word, group_snr_amplitude, toa_units
+from signals import GAP_SAMPLES, Preamble, Stimulus, format_word, freq_units, group_snr_amplitude, toa_units
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
@@ -391,6 +391,8 @@ OFFSET_SAMPLES = 26
 OFFSET_SCALE = 8
 OFFSET_AMPLITUDE = 2000.0 * model.SYMBOL_SAMPLES / OFFSET_SAMPLES
 OFFSET_LOSS = 0.5           # dB
+COHERENCE_AMPLITUDE = 2000.0
+COHERENCE_TOA = 16          # 1.04 us
 
 
 def offsets():
@@ -403,6 +405,19 @@ def offsets():
            Preamble(2, 41, OFFSET_AMPLITUDE, 0.0, -30.0 * OFFSET_SCALE, 0.0, (0.3, 1.0)),
            Preamble(3, 34, OFFSET_AMPLITUDE, us(5.0), 50.0 * OFFSET_SCALE, 0.0, (0.3, 1.0))]
     short_period(stimulus, config, ues, OFFSET_SAMPLES)
+    stimulus.idle(4)
+    return stimulus, ues
+
+
+def coherence():
+    # clean preambles at 10 us and 30 Hz with kp 1, ki 10, groups at the true spacing
+    config = model.Config(format=0, log2r=3, cell=28, kp=1, ki=10, threshold=100000)
+    stimulus = Stimulus(seed=12, spacing=SHORT_SPACING)
+    stimulus.idle(4)
+    stimulus.configure(config)
+    ues = [Preamble(beam, tone, COHERENCE_AMPLITUDE, us(10.0), 30.0, 0.0, (0.3, 1.0))
+           for beam, tone in enumerate((17, 29, 46, 3))]
+    stimulus.period(config, ues)
     stimulus.idle(4)
     return stimulus, ues
 
@@ -440,9 +455,23 @@ def check_offsets(name, reports, ues):
                f"{name}: beam {ue.beam} tone {ue.tone} reports toa {report.toa}, {toa_units(ue.toa):.0f} sent")
 
 
+def check_coherence(name, reports, ues):
+    ideal = 8 * (COHERENCE_AMPLITUDE * model.SYMBOL_SAMPLES * 2047 / 4096 / 2 / 256) ** 2 / 4
+    for ue in ues:
+        report = reported(reports, ue)
+        loss = 10 * math.log10(ideal / max(report.metric, 1))
+        label = f"{name}: beam {ue.beam} tone {ue.tone}"
+        expect(loss <= OFFSET_LOSS, f"{label} {loss:.2f} dB below a coherent sum")
+        expect(toa_error(report.toa, ue) <= COHERENCE_TOA,
+               f"{label} reports toa {report.toa}, {toa_units(ue.toa):.0f} sent")
+        expect(abs(report.freq - freq_units(ue.freq)) <= FREQ_TOLERANCE,
+               f"{label} reports freq {report.freq}, {freq_units(ue.freq):.0f} sent")
+
+
 def check(name, reports, ues, block):
     end_metrics = ends(reports)
-    if name in ('workload', 'format1', 'reset', 'fullscale', 'tones', 'finalgroup', 'offsets', 'long'):
+    if name in ('workload', 'format1', 'reset', 'fullscale', 'tones', 'finalgroup', 'offsets', 'coherence',
+                'long'):
         check_ues_found(name, reports, ues, exact=name != 'workload')
         expect(end_metrics == [0x10000 | len(detections(reports))], f"{name}: end record")
         if name == 'workload':
@@ -469,11 +498,14 @@ def check(name, reports, ues, block):
         expect(largest > 1 << 22, f"{name}: accumulators not near full scale ({largest})")
     if name == 'offsets':
         check_offsets(name, reports, ues)
+    if name == 'coherence':
+        check_coherence(name, reports, ues)
 
 
 # INTENT CHECKS OF STEPPING B
 
 TOA_TOLERANCE = 48          # 3.1 us
+FREQ_TOLERANCE = 44         # 10 Hz, in units of nu at the true group spacing
 LONG_TOA_TOLERANCE = 64     # 4.2 us, at -5 dB
 SUM_NEAR_BOUND = 15000      # of 2^14
 
@@ -607,11 +639,12 @@ BUILDERS = {
     'tones': tones,
     'reset': reset,
     'offsets': offsets,
+    'coherence': coherence,
 }
 
 
-# The offset case is written for the released estimate only.
-BUILDERS_B = dict({name: builder for name, builder in BUILDERS.items() if name != 'offsets'},
+# The offset and coherence cases are written for the released estimate only.
+BUILDERS_B = dict({name: builder for name, builder in BUILDERS.items() if name not in ('offsets', 'coherence')},
                   hops=hops, offsets32=offsets32, fullscale1=fullscale1, fullscale128=fullscale128,
                   close=close)
 

@@ -19,7 +19,6 @@ DRAIN_ISSUE = 4
 TRACKER_PIPELINE = 128
 DETECTOR_PIPELINE = 64
 DRAIN_BUDGET = 768 + TRACKER_PIPELINE
-FREQUENCY_REPETITIONS = 4
 
 
 class ModelError(Exception):
@@ -303,7 +302,7 @@ def _hop_product(x, y, up):
     return (x[0] * y[0] + x[1] * y[1], x[1] * y[0] - x[0] * y[1])
 
 
-def timing_estimate(sums, first, repetition):
+def timing_estimate(sums, first):
     """sums holds the eight coherent sums, index 4a + h; first holds k0(0) to k0(3)."""
     flat = norm12([part for value in sums for part in value])
     n = [(flat[2 * x], flat[2 * x + 1]) for x in range(8)]
@@ -325,12 +324,11 @@ def timing_estimate(sums, first, repetition):
         d6[0] += term[0]
         d6[1] += term[1]
 
-    # frequency term of the six-tone difference, while the loop learns nu
+    # frequency term of the six-tone difference, summed with nu = 0
     coarse_angle = angle(d1[0], d1[1])
     drift = wrap12(angle(up_sum[0], up_sum[1]) - coarse_angle)
     if up12 != up01:
         drift = wrap12(-drift)
-    shift = (drift + 3) // 6 if repetition < FREQUENCY_REPETITIONS else 0
 
     coarse = wrap12(-coarse_angle)
     fine = (-angle(d6[0], d6[1])) % 4096
@@ -340,8 +338,21 @@ def timing_estimate(sums, first, repetition):
         error = abs(wrap12(trial - coarse))
         if best is None or error < best[0]:
             best = (error, trial)
-    p = wrap12(best[1] + shift)
-    return p, max(-128, min(127, (p + 8) >> 4))
+    return wrap12(best[1] + (drift + 3) // 6)
+
+
+def wrap10(value):
+    return ((value + 512) & 1023) - 512
+
+
+def timing_shift(kp):
+    return max(10, 12 - kp)
+
+
+def timing_step(position, error, kp):
+    """Correction of tau from the phase error of a candidate on band position 0 to 11."""
+    shift = timing_shift(kp)
+    return ((11 - 2 * position) * error + (1 << (shift - 1))) >> shift
 
 
 def detector_metric(sums16):
@@ -380,20 +391,21 @@ class Tracker:
                 phi, nu, tau = self.state[beam][tone]
 
             # prediction and de-rotation
-            phi_pred = (phi + ((nu * group.dt + 128) >> 8)) % 4096
-            theta = -(k - first[hop]) * tau * 16
+            phi_pred = (4 * phi + ((nu * group.dt + 128) >> 8)) % 4096
+            theta = -(k - first[hop]) * tau * 4
             psi = (phi_pred + theta) % 4096
             c, s = DEROTATION_TABLE[((psi + 2) >> 2) % 1024]
             z = [derotate(values[2 * beam + a][k], c, s) for a in (0, 1)]
             sums = self.sums[beam][tone]
 
-            # loop update
+            # loop and timing update
             if repetition >= 1:
                 error = phase_error(z, (sums[hop], sums[4 + hop]))
                 phi_new = (phi_pred + (error >> group.kp)) % 4096
                 nu_new = sat(nu + ((256 * error) >> group.ki), 12)
+                tau_new = wrap10(tau + timing_step(k % 12, error, group.kp))
             else:
-                phi_new, nu_new = phi_pred, nu
+                phi_new, nu_new, tau_new = phi_pred, nu, tau
 
             # coherent sums
             for a in (0, 1):
@@ -405,16 +417,14 @@ class Tracker:
                     old = sums[4 * a + hop]
                     sums[4 * a + hop] = (sat(old[0] + v[0], 24), sat(old[1] + v[1], 24))
 
-            # timing at repetition end
-            tau_new = tau
-            if hop == 3:
-                p, tau_new = timing_estimate(sums, first, repetition)
-                self.toa[beam][tone] = p
-            self.state[beam][tone] = (phi_new, nu_new, tau_new)
+            # acquisition at the end of repetition 0
+            if repetition == 0 and hop == 3:
+                tau_new = wrap10((timing_estimate(sums, first) + 2) >> 2)
+            self.state[beam][tone] = (((phi_new + 2) >> 2) % 1024, nu_new, tau_new)
 
             if final:
                 sums16 = [(re >> 8, im >> 8) for re, im in sums]
-                results.append(Candidate(beam, tone, sums16, self.toa[beam][tone], nu_new,
+                results.append(Candidate(beam, tone, sums16, wrap12(4 * tau_new), nu_new,
                                          detector_metric(sums16)))
         return results
 

@@ -104,39 +104,30 @@ def study_full_scale():
 
 # (C) LOWEST SNR AT R = 128
 
-def held_timing(tau):
-    specified = model.timing_estimate
-
-    def estimate(sums, first, repetition):
-        return specified(sums, first, repetition)[0], tau
-    return estimate
-
-
-def low_snr_row(label, trials, fmt, snr, delay, freq, kp=KP, ki=KI, variant=None):
+def low_snr_row(label, trials, fmt, snr, delay, freq, kp=KP, ki=KI, held=None):
+    """held keeps tau at that value after every group, a diagnostic and not the design."""
     config = model.Config(format=fmt, log2r=7, cell=77, kp=kp, ki=ki)
     marks = (0, 1, 3, 7, 15, 31, 63, 127)
     signal, noise, hits = [], [], 0
     errors = {r: [] for r in marks}
-    specified = model.timing_estimate
-    if variant is not None:
-        model.timing_estimate = variant
-    try:
-        for trial in range(trials):
-            rng = np.random.default_rng(3000 + trial)
-            ue = Preamble(BEAM, TONE, group_snr_amplitude(snr, NOISE), delay, freq,
-                          10.0 if freq else 0.0, tuple(rng.uniform(0, 2 * math.pi, 2)))
+    for trial in range(trials):
+        rng = np.random.default_rng(3000 + trial)
+        ue = Preamble(BEAM, TONE, group_snr_amplitude(snr, NOISE), delay, freq,
+                      10.0 if freq else 0.0, tuple(rng.uniform(0, 2 * math.pi, 2)))
 
-            def trace(index, accumulators, tracker):
-                if index % 4 == 3 and index // 4 in errors:
-                    errors[index // 4].append(tracker.toa[BEAM][TONE] - toa_units(delay))
+        def trace(index, accumulators, tracker):
+            phi, nu, tau = tracker.state[BEAM][TONE]
+            if held is not None:
+                tau = held
+                tracker.state[BEAM][TONE] = (phi, nu, tau)
+            if index % 4 == 3 and index // 4 in errors:
+                errors[index // 4].append(model.wrap12(4 * tau) - toa_units(delay))
 
-            results, _ = run(config, [ue], 4000 + trial, candidates=beam_candidates(), trace=trace)
-            target, mean_noise = split(results)
-            signal.append(target.metric)
-            noise.append(mean_noise)
-            hits += target.metric > max(c.metric for c in results if (c.beam, c.tone) != (BEAM, TONE))
-    finally:
-        model.timing_estimate = specified
+        results, _ = run(config, [ue], 4000 + trial, candidates=beam_candidates(), trace=trace)
+        target, mean_noise = split(results)
+        signal.append(target.metric)
+        noise.append(mean_noise)
+        hits += target.metric > max(c.metric for c in results if (c.beam, c.tone) != (BEAM, TONE))
     gain = gain_db(np.mean(signal), np.mean(noise), snr)
     spread = " ".join(f"{np.sqrt(np.mean(np.square(errors[r]))):6.0f}" for r in marks)
     print(f"{label:38s} {kp:2d} {ki:2d} {gain:7.1f} {hits:3d}/{trials:<3d} {spread}")
@@ -145,7 +136,7 @@ def low_snr_row(label, trials, fmt, snr, delay, freq, kp=KP, ki=KI, variant=None
 
 def study_low_snr(trials, fmt):
     toa = 22e-6
-    true_tau = (round(toa_units(toa)) + 8) >> 4
+    true_tau = (round(toa_units(toa)) + 2) >> 2
     print(f"(c) format {fmt}, R = 128 with the gap, {trials} trials per row, "
           f"ideal coherent gain {IDEAL_128:.1f} dB; 20 Hz rows add a 10 Hz/s drift")
     print("setting                                kp ki gain dB  top   rms error of p after repetition r")
@@ -157,12 +148,10 @@ def study_low_snr(trials, fmt):
     for kp, ki in ((1, 10), (2, 12), (2, 14), (4, 15)):
         low_snr_row('-5 dB, 22 us, 20 Hz', trials // 2, fmt, -5.0, toa, 20.0, kp, ki)
     print("diagnostic variants, not the specified design:")
-    low_snr_row('-5 dB, 22 us, 20 Hz, tau held at 0', trials, fmt, -5.0, toa, 20.0,
-                variant=held_timing(0))
-    low_snr_row('-5 dB, 0 us, 20 Hz, tau held at 0', trials, fmt, -5.0, 0.0, 20.0,
-                variant=held_timing(0))
+    low_snr_row('-5 dB, 22 us, 20 Hz, tau held at 0', trials, fmt, -5.0, toa, 20.0, held=0)
+    low_snr_row('-5 dB, 0 us, 20 Hz, tau held at 0', trials, fmt, -5.0, 0.0, 20.0, held=0)
     low_snr_row(f'-5 dB, 22 us, 20 Hz, tau = {true_tau} (true)', trials, fmt, -5.0, toa, 20.0,
-                variant=held_timing(true_tau))
+                held=true_tau)
     print("p is in units of 65.1 ns; 683 units is one step of the six-fold ambiguity; "
           "top counts the trials in which the preamble's metric beats all 47 other candidates of its beam")
 
@@ -234,7 +223,8 @@ def clean_job(job):
     rows = []
     for target in clean_period(config, tones, toa, freq, stepping):
         loss = 10 * math.log10(CLEAN_IDEAL / max(target.metric, 1))
-        rows.append((cell, target.tone, loss, target.toa - toa_units(toa), target.freq))
+        rows.append((cell, target.tone, loss, target.toa - toa_units(toa),
+                     (target.freq - freq_units(freq)) * SAMPLE_RATE / 2 ** 20))
     return rows
 
 
@@ -286,13 +276,14 @@ def clean_sweep(jobs, settings, cells, toas, offsets):
 def sweep_line(rows):
     losses = np.array([row[2] for row in rows])
     errors = np.array([abs(row[3]) for row in rows])
+    drifts = np.array([abs(row[4]) for row in rows])
     worst = rows[int(np.argmax(losses))]
     late = rows[int(np.argmax(errors))]
     return (f"{len(rows):6d} {losses.max():7.2f} {losses.mean():6.2f} {int((losses > 1.0).sum()):5d} "
-            f"{errors.max():7.1f}  {worst[0]:3d}/{worst[1]:<2d}  {late[0]:3d}/{late[1]:<2d}")
+            f"{errors.max():7.1f} {drifts.max():8.1f}  {worst[0]:3d}/{worst[1]:<2d}  {late[0]:3d}/{late[1]:<2d}")
 
 
-SWEEP_HEADER = "pairs  max dB mean dB  >1 dB  max |p err|  worst   latest"
+SWEEP_HEADER = "pairs  max dB mean dB  >1 dB  max |p err|  max |f err| Hz  worst   latest"
 
 
 def cell_list(step):

@@ -10,6 +10,7 @@ import numpy as np
 import npd_model as model
 import gen_cases
 import signals
+import study
 
 CHECKS = []
 
@@ -268,38 +269,44 @@ def clean_preamble():
         assert abs(best.metric / predicted - 1) < 0.03, (best.metric, predicted)
 
 
-# Format 1 stays coherent only to 60 Hz. The bounds are the largest loss and p error over all
-# 504 cells in these ranges (2.4 dB and 131 units in study.py limits), rounded up.
-OFFSET_HZ = ((0, (15.0, 30.0, 45.0, 60.0, 75.0)), (1, (30.0, 60.0)))
-OFFSET_LOSS = 2.5           # dB
-OFFSET_TOA_ERROR = 144      # 9.4 us
+# Limits on a clean preamble at R = 32 (specification), checked on every 42nd cell with four
+# candidates a cell, both formats, both loop settings and both times of arrival.
+LIMIT_LOOPS = ((1, 10), (2, 12))
+LIMIT_TOAS = (0.0, 10e-6)
+LIMIT_HZ = (30.0, 60.0, 75.0)
+LIMIT_LOSS = 1.0            # dB
+LIMIT_TOA_ERROR = 48        # 3.1 us
+LIMIT_FREQ_ERROR = 13.0     # Hz
 
 
-def offset_losses(fmt, cell, tones, freq):
-    config = model.Config(format=fmt, log2r=5, cell=cell, kp=1, ki=10)
-    stimulus = signals.Stimulus(seed=1)
-    ues = [signals.Preamble(beam, tone, 2000, 0.0, freq, 0.0, (0.3, 1.0)) for beam, tone in enumerate(tones)]
-    starts = stimulus.period(config, ues)
-    samples, _ = stimulus.samples()
-    ideal = 8 * (2000 * 320 * 2047 / 4096 / 2 / 256) ** 2 / 4
-    return [(candidate.tone, 10 * math.log10(ideal / max(candidate.metric, 1)), candidate.toa)
-            for candidate in model.run_period(samples, starts, config, list(enumerate(tones)))]
+def offset_reports(fmt, kp, ki, cell, tones, toa, freq):
+    # study.clean_period correlates only the subcarriers in use; study.sweep_check compares it
+    # with run_period
+    config = model.Config(format=fmt, log2r=5, cell=cell, kp=kp, ki=ki)
+    return [(candidate.tone, 10 * math.log10(study.CLEAN_IDEAL / max(candidate.metric, 1)),
+             candidate.toa - signals.toa_units(toa),
+             (candidate.freq - signals.freq_units(freq)) * signals.SAMPLE_RATE / 2 ** 20)
+            for candidate in study.clean_period(config, tones, toa, freq, 'a')]
 
 
 @check
 def offset_range():
-    # clean R = 32 preambles with kp = 1, ki = 10, four candidates a cell
+    study.sweep_check()
     failures = []
     count = 0
-    for fmt, offsets in OFFSET_HZ:
-        for cell in range(5, 504, 42):
-            tones = [(cell + 13 * beam) % 48 for beam in range(model.BEAMS)]
-            for freq in offsets:
-                for tone, loss, toa in offset_losses(fmt, cell, tones, freq):
-                    count += 1
-                    if loss > OFFSET_LOSS or abs(toa) > OFFSET_TOA_ERROR:
-                        failures.append(f"format {fmt} cell {cell} tone {tone} {freq:.0f} Hz: "
-                                        f"{loss:.2f} dB, p {toa}")
+    for fmt in (0, 1):
+        for kp, ki in LIMIT_LOOPS:
+            for cell in range(5, 504, 42):
+                tones = [(cell + 13 * beam) % 48 for beam in range(model.BEAMS)]
+                for toa in LIMIT_TOAS:
+                    for freq in LIMIT_HZ:
+                        for tone, loss, toa_error, freq_error in offset_reports(fmt, kp, ki, cell, tones, toa, freq):
+                            count += 1
+                            if (loss > LIMIT_LOSS or abs(toa_error) > LIMIT_TOA_ERROR
+                                    or abs(freq_error) > LIMIT_FREQ_ERROR):
+                                failures.append(f"format {fmt} kp {kp} ki {ki} cell {cell} tone {tone} "
+                                                f"{toa * 1e6:.0f} us {freq:.0f} Hz: {loss:.2f} dB, "
+                                                f"p error {toa_error:.0f}, {freq_error:.1f} Hz")
     assert not failures, f"{len(failures)} of {count} runs out of bounds: {failures[:4]}"
 
 
@@ -490,7 +497,7 @@ def committed_cases():
             with open(os.path.join(directory, file_name)) as handle:
                 assert handle.readline().rstrip('\n') == gen_cases.HEADER, f"{name}/{file_name} header"
         words, end_idle = model.read_stimulus(os.path.join(directory, 'stimulus.txt'))
-        assert end_idle >= 2000 and len(words) <= 44000, name
+        assert end_idle >= 2000 and len(words) <= (88000 if name == "coherence" else 44000), name
         expected = model.read_expected(os.path.join(directory, 'expected.txt'))
         reports, _ = model.run_words(words, gen_cases.ready_lows(name, words))
         assert reports == expected, f"case {name} does not reproduce"

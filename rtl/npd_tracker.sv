@@ -284,7 +284,6 @@ module npd_tracker (
   logic run;
   logic group0;
   logic rep0;
-  logic rep_early;
   logic hop3;
 
   assign slot   = cycle[1:0];
@@ -292,7 +291,6 @@ module npd_tracker (
   assign run    = busy && !cfg_close;
   assign group0 = (cfg_rep == '0) && (cfg_hop == 2'd0);
   assign rep0   = (cfg_rep == '0);
-  assign rep_early = (cfg_rep[6:2] == '0);
   assign hop3   = (cfg_hop == 2'd3);
   assign finish = busy && (cycle == 10'(cfg_close ? CLOSE_END_CYCLE + 1 + DETECTOR_TAIL
                                                   : DET_END_CYCLE + 1 + DETECTOR_TAIL));
@@ -408,11 +406,13 @@ module npd_tracker (
   logic [4:0]        meta1_sub;
   logic              meta1_lane;
   logic signed [4:0] meta1_step;
+  logic signed [4:0] meta1_centre;
   logic [2:0]        meta1_rise;
   logic [1:0]        meta2_beam;
   logic [5:0]        meta2_tone;
   logic              meta2_lane;
   logic signed [4:0] meta2_step;
+  logic signed [4:0] meta2_centre;
   logic [2:0]        meta2_rise;
   logic [1:0]        meta3_bank;
   logic [2:0]        meta3_rise;
@@ -428,11 +428,13 @@ module npd_tracker (
       meta1_sub  <= '0;
       meta1_lane <= 1'b0;
       meta1_step <= '0;
+      meta1_centre <= '0;
       meta1_rise <= '0;
       meta2_beam <= '0;
       meta2_tone <= '0;
       meta2_lane <= 1'b0;
       meta2_step <= '0;
+      meta2_centre <= '0;
       meta2_rise <= '0;
       meta3_bank <= '0;
       meta3_rise <= '0;
@@ -446,11 +448,13 @@ module npd_tracker (
       meta1_sub  <= pre_band[0] ? 5'(sub_now) + 5'd12 : 5'(sub_now);
       meta1_lane <= pre_band[1];
       meta1_step <= signed'(5'(sub_first[cfg_hop]) - 5'(sub_now));
+      meta1_centre <= signed'(5'd11 - 5'({sub_now, 1'b0}));
       meta1_rise <= {sub_first[3] > sub_first[2], sub_first[2] > sub_first[1], sub_first[1] > sub_first[0]};
       meta2_beam <= meta1_beam;
       meta2_tone <= meta1_tone;
       meta2_lane <= meta1_lane;
       meta2_step <= meta1_step;
+      meta2_centre <= meta1_centre;
       meta2_rise <= meta1_rise;
       meta3_bank <= meta2_tone[5:4];
       meta3_rise <= meta2_rise;
@@ -581,7 +585,8 @@ module npd_tracker (
   // state, group values and sums
   logic [11:0]        phi_t4;
   logic signed [11:0] nu_t4;
-  logic signed [7:0]  tau_t4;
+  logic signed [9:0]  tau_t4;
+  logic signed [4:0]  centre_t4;
   logic [47:0]        y0_t4;
   logic [47:0]        y1_t5;
   logic [95:0]        sums_t4;
@@ -598,13 +603,15 @@ module npd_tracker (
       phi_t4  <= '0;
       nu_t4   <= '0;
       tau_t4  <= '0;
+      centre_t4 <= '0;
       y0_t4   <= '0;
       sums_t4 <= '0;
       hop1_t8 <= '0;
     end else begin
-      phi_t4  <= group0 ? 12'd0 : state_rdata[31:20];
-      nu_t4   <= group0 ? 12'sd0 : signed'(state_rdata[19:8]);
-      tau_t4  <= group0 ? 8'sd0 : signed'(state_rdata[7:0]);
+      phi_t4  <= group0 ? 12'd0 : {state_rdata[31:22], 2'b00};
+      nu_t4   <= group0 ? 12'sd0 : signed'(state_rdata[21:10]);
+      tau_t4  <= group0 ? 10'sd0 : signed'(state_rdata[9:0]);
+      centre_t4 <= meta2_centre;
       y0_t4   <= acc_word;
       sums_t4 <= bank_early;
       hop1_t8 <= bank_late;
@@ -641,7 +648,7 @@ module npd_tracker (
   logic [19:0]        drift_total;
   logic [19:0]        drift_sum_q;
   logic [19:0]        drift_carry_q;
-  logic [7:0]         turn;
+  logic [9:0]         turn;
   logic [11:0]        drift;
   logic [11:0]        phase_offset;
   logic [11:0]        predicted_t7;
@@ -678,7 +685,7 @@ module npd_tracker (
     end else begin
       drift_sum_q   <= drift_sum;
       drift_carry_q <= drift_carry;
-      turn          <= 8'(meta2_step * tau_t4);
+      turn          <= 10'(meta2_step * tau_t4);
     end
   end
 
@@ -688,7 +695,7 @@ module npd_tracker (
       phase_offset <= '0;
     end else begin
       drift        <= drift_total[19:8];
-      phase_offset <= phi_t4 + {turn, 4'd0} + 12'd2;
+      phase_offset <= phi_t4 + {turn, 2'b00} + 12'd2;
     end
   end
 
@@ -1346,8 +1353,8 @@ module npd_tracker (
   // LOOP UPDATE
   // carried loop state
   logic [11:0]        predicted [8];
-  logic [19:0]        carried [9];
-  logic signed [7:0]  tau_late [3];
+  logic [26:0]        carried [9];
+  logic signed [9:0]  tau_late [2];
   logic [11:0]        phi_new [2];
   logic signed [11:0] nu_new [2];
   logic signed [11:0] error;
@@ -1357,7 +1364,7 @@ module npd_tracker (
   logic signed [11:0] nu_next;
 
   assign error   = rep0 ? 12'sd0 : angle;
-  assign nu_sum  = 21'(signed'(carried[8][19:8])) + 21'(error_freq);
+  assign nu_sum  = 21'(signed'(carried[8][21:10])) + 21'(error_freq);
   assign nu_next = (nu_sum[20:11] == {10{nu_sum[20]}}) ? nu_sum[11:0] : {nu_sum[20], {11{!nu_sum[20]}}};
 
   always_ff @(posedge clk_slot[2] or negedge rst_n) begin
@@ -1378,17 +1385,16 @@ module npd_tracker (
       for (int k = 0; k < 9; k++) begin
         carried[k] <= '0;
       end
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 2; k++) begin
         tau_late[k] <= '0;
       end
     end else begin
-      carried[0] <= {nu_t4, tau_t4};
+      carried[0] <= {centre_t4, nu_t4, tau_t4};
       for (int k = 1; k < 9; k++) begin
         carried[k] <= carried[k-1];
       end
-      tau_late[0] <= signed'(carried[7][7:0]);
+      tau_late[0] <= signed'(carried[7][9:0]);
       tau_late[1] <= tau_late[0];
-      tau_late[2] <= tau_late[1];
     end
   end
 
@@ -1411,8 +1417,43 @@ module npd_tracker (
     end else begin
       phi_new[0] <= predicted[7] + error_phase;
       nu_new[0]  <= nu_next;
-      phi_new[1] <= phi_new[0];
+      phi_new[1] <= phi_new[0] + 12'd2;
       nu_new[1]  <= nu_new[0];
+    end
+  end
+
+  // TIMING UPDATE
+  // tau moves by ((11 - 2 pos) e) >> s, pos being the subcarrier's place in its band. The
+  // shift s is 11 for kp = 1 and 12 for kp = 0, so that a fast phase loop, which carries much
+  // of each timing residual into the next group, does not chase the same error.
+  logic signed [15:0] timing_product;
+  logic signed [16:0] timing_round;
+  logic signed [5:0]  timing_step;
+  logic signed [9:0]  tau_tracked;
+
+  always_comb begin
+    case (cfg_kp)
+      4'd0:    timing_round = (17'(timing_product) + 17'sd2048) >>> 12;
+      4'd1:    timing_round = (17'(timing_product) + 17'sd1024) >>> 11;
+      default: timing_round = (17'(timing_product) + 17'sd512) >>> 10;
+    endcase
+  end
+
+  always_ff @(posedge clk_slot[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_product <= '0;
+    end else begin
+      timing_product <= signed'(carried[8][26:22]) * error;
+    end
+  end
+
+  always_ff @(posedge clk_slot[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_step <= '0;
+      tau_tracked <= '0;
+    end else begin
+      timing_step <= 6'(timing_round);
+      tau_tracked <= tau_late[1] + 10'(timing_step);
     end
   end
 
@@ -1421,8 +1462,7 @@ module npd_tracker (
   // carry their magnitudes, so the last stages only compare.
   // The hop 0 to 1 angle leads the full one-tone angle by the frequency term r. The chosen
   // trial gets floor((r + 3) / 6), formed as floor((r + 2049) / 6) - 341 to stay unsigned.
-  // From repetition 4 on, r is taken as 0, because the sums then hold little of the term
-  // and r would add only its noise.
+  // Only the estimate of repetition 0 is used, whose sums are single groups of equal weight.
   logic [11:0]        up_turn;
   logic [11:0]        freq_term;
   logic [12:0]        freq_biased;
@@ -1499,9 +1539,7 @@ module npd_tracker (
       coarse_late <= coarse;
       sixth       <= sixth_product[25:16];
       best        <= best_all[23:12];
-      if (!rep_early) begin
-        freq_term <= '0;
-      end else if (freq_flip[5]) begin
+      if (freq_flip[5]) begin
         freq_term <= 12'(angle) - up_turn;
       end else begin
         freq_term <= up_turn - 12'(angle);
@@ -1539,12 +1577,10 @@ module npd_tracker (
   // WRITE-BACK
   logic [95:0]        coh_data;
   logic signed [12:0] arrival_round;
-  logic signed [8:0]  tau_wide;
-  logic signed [7:0]  tau_next;
+  logic signed [9:0]  tau_next;
 
-  assign arrival_round = 13'(arrival) + 13'sd8;
-  assign tau_wide      = 9'(arrival_round >>> 4);
-  assign tau_next      = (tau_wide > 9'sd127) ? 8'sd127 : 8'(tau_wide);
+  assign arrival_round = 13'(arrival) + 13'sd2;
+  assign tau_next      = arrival_round[11:2];
 
   always_ff @(posedge clk_slot[1] or negedge rst_n) begin
     if (!rst_n) begin
@@ -1552,7 +1588,7 @@ module npd_tracker (
       state_wdata <= '0;
     end else begin
       coh_data    <= sums_new_t22;
-      state_wdata <= {phi_new[1], nu_new[1], hop3 ? tau_next : tau_late[2]};
+      state_wdata <= {phi_new[1][11:2], nu_new[1], (rep0 && hop3) ? tau_next : tau_tracked};
     end
   end
 
@@ -1602,8 +1638,8 @@ module npd_tracker (
     end else begin
       det_beam <= state_write_id[7:6];
       det_tone <= {state_write_id[1:0], state_write_id[5:2]};
-      det_toa  <= arrival;
-      det_freq <= state_wdata[19:8];
+      det_toa  <= {state_wdata[9:0], 2'b00};
+      det_freq <= state_wdata[21:10];
     end
   end
 

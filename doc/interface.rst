@@ -78,7 +78,7 @@ Ports
    * - ``rpt_toa``
      - out
      - 12
-     - time of arrival, signed, 65.1 ns a unit (1/4096 turn of a 3.75 kHz step)
+     - time of arrival, signed, 65.1 ns a unit (1/4096 turn of a 3.75 kHz step); a detection's bits 1:0 are zero
    * - ``rpt_freq``
      - out
      - 12
@@ -123,7 +123,7 @@ after reset.
    * - 2
      - ``LOOP``
      - bits 3:0
-     - ``kp``, proportional gain as a right shift
+     - ``kp``, proportional gain as a right shift; it also sets the timing loop's shift
    * -
      -
      - bits 11:8

@@ -181,8 +181,8 @@ In group 0 of a period the state is taken as zero, whatever the memory holds.
 Phase prediction and de-rotation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``phi_pred = (phi + ((nu dt + 128) >> 8)) mod 4096``
-* ``theta = -(k - k0(h)) tau 16`` turns the candidate's timing estimate into
+* ``phi_pred = (4 phi + ((nu dt + 128) >> 8)) mod 4096``
+* ``theta = -(k - k0(h)) tau 4`` turns the candidate's timing estimate into
   the phase between its current subcarrier and the one that hop position ``h``
   had in repetition 0.
 * ``psi = (phi_pred + theta) mod 4096`` and ``a10 = ((psi + 2) >> 2) mod 1024``
@@ -212,12 +212,29 @@ Loop update
 
 For ``r >= 1``:
 
-* ``phi' = (phi_pred + (e >> kp)) mod 4096``
+* ``phi1 = (phi_pred + (e >> kp)) mod 4096``
 * ``nu' = sat12(nu + ((256 e) >> ki))``
+* ``tau' = wrap10(tau + (((11 - 2 (k mod 12)) e + 2^(s-1)) >> s))`` with
+  ``s = max(10, 12 - kp)``
 
-In repetition 0, ``phi' = phi_pred`` and ``nu' = nu``. ``kp`` and ``ki`` are
-the configured shifts. ``nu`` is in units of ``2^-20`` turns per sample
-(0.2289 Hz), so its range is about +-469 Hz.
+In repetition 0, ``phi1 = phi_pred``, ``nu' = nu`` and ``tau' = tau``, except
+at its end (below). The phase is kept to 10 bits, ``phi' = ((phi1 + 2) >> 2)
+mod 1024``. ``kp`` and ``ki`` are the configured shifts. ``nu`` is in units of
+``2^-20`` turns per sample (0.2289 Hz), so its range is about +-469 Hz.
+``wrap10`` keeps the low 10 bits as a signed value.
+
+The ``tau`` update is a timing loop. With ``tau`` off by ``d`` units of
+``p``, the value of a group on subcarrier ``k`` keeps a phase of about
+``(k - m) d`` against the sum of its hop position, ``m`` being the mean
+subcarrier that the sum has seen, so the phase error correlates with the
+subcarrier's place in its band. ``11 - 2 (k mod 12)`` is that place
+counted from the band centre, with the sign that moves ``tau`` toward the
+arrival. The sums themselves cannot correct ``tau`` after repetition 0,
+because hopping adds each hop position at subcarriers on both sides of its
+repetition-0 subcarrier, so their differences only repeat ``tau``. A phase
+loop with ``kp = 1`` carries half of each timing residual into the next
+group, so the timing loop runs at half that rate then (``s = 11``), and at a
+quarter with ``kp = 0``.
 
 Coherent sums
 ~~~~~~~~~~~~~
@@ -227,47 +244,41 @@ Coherent sums
 values of at most ``2^23`` each is at most ``2^22``, so the saturation acts
 only on out-of-range input.
 
-Timing estimate
-~~~~~~~~~~~~~~~
+Timing acquisition
+~~~~~~~~~~~~~~~~~~
 
-In every group with ``h = 3`` the tracker refines the timing estimate from the
-sums of all four hop positions, after this group's update (``S'(a, 3)`` for hop
-3, the stored sums for hops 0 to 2):
+At the end of repetition 0 (``r = 0``, ``h = 3``) the tracker sets the timing
+estimate from the sums of all four hop positions, after this group's update
+(``S'(a, 3)`` for hop 3, the stored sums for hops 0 to 2):
 
 * All 16 components pass through one ``norm12``, giving ``N(a, h)``.
-* The hop directions come from repetition 0, because the sums are held in its
-  subcarrier frame: ``d01 = +1`` if ``k0(1) > k0(0)``, ``d12 = +1`` if
-  ``k0(2) > k0(1)``, ``d23 = +1`` if ``k0(3) > k0(2)``, else -1.
+* ``d01 = +1`` if ``k0(1) > k0(0)``, ``d12 = +1`` if ``k0(2) > k0(1)``,
+  ``d23 = +1`` if ``k0(3) > k0(2)``, else -1.
 * ``Q(x, y, d) = x conj(y)`` for ``d = +1`` and ``y conj(x)`` for ``d = -1``.
 * ``U = sum over a of Q(N(a,1), N(a,0), d01)``,
   ``D1 = U + sum over a of Q(N(a,3), N(a,2), d23)`` and
   ``D6 = sum over a of Q(N(a,2), N(a,1), d12)``.
 * ``p1 = wrap12(-angle(D1))`` is the coarse phase per subcarrier step.
-* ``c = wrap12(angle(U) - angle(D1))``. In repetitions 0 to 3, ``r = c`` if
-  ``d12 = d01``, else ``r = wrap12(-c)``. From repetition 4 on, ``r = 0``.
+* ``c = wrap12(angle(U) - angle(D1))``, and ``r = c`` if ``d12 = d01``, else
+  ``r = wrap12(-c)``.
 * ``q = -angle(D6) mod 4096``. For ``t = 0`` to 5,
   ``p(t) = floor((q + 4096 t) / 6)``. The candidate whose ``wrap12(p(t) - p1)``
   has the smallest magnitude is taken (the lowest ``t`` on a tie), and
   ``p = wrap12(p(t) + floor((r + 3) / 6))``.
-* ``tau' = clamp((p + 8) >> 4, -128, 127)``.
+* ``tau' = wrap10((p + 2) >> 2)``.
 
 ``p`` is the phase that the time of arrival turns on one subcarrier step, in
 1/4096 of a turn, so one unit is 65.1 ns and the range is +-133 us. ``tau``
-keeps the top 8 bits of it (1.04 us). In groups with ``h`` from 0 to 2,
-``tau' = tau``.
+keeps it in steps of 4 units (260 ns) over the whole turn.
 
-The three differences each span one group spacing, so a frequency term ``F``
-that the sums hold turns each by ``+F`` on a rising hop and ``-F`` on a falling
-one. Hops 0 to 1 and 2 to 3 always go opposite ways, so ``D1`` holds no
-frequency term and ``U`` leads it by ``d01 F`` (exactly so while both halves
-have the same magnitude and ``|F|`` is below a quarter turn). ``r`` is the
-term that ``D6`` holds. Repetition 0 is summed with ``nu = 0``, so the sums
-start with the whole term, and it fades as the loop learns ``nu``, at a rate
-set by ``kp`` and ``ki``. ``r`` also carries the noise of the sums into ``p``,
-so it is applied in the first four repetitions only. That count is a choice:
-with ``kp = 3`` and ``ki = 15`` part of the term is still in the sums after
-it, and a clean preamble can end up to about 1.5 us off. The sixth of ``r`` is
-added after the six-fold choice, so that its noise cannot change that choice.
+Repetition 0 is summed with ``nu = 0``, so each difference also holds the
+phase ``F`` that the frequency offset turns over one group spacing, ``+F`` on
+a rising hop and ``-F`` on a falling one. Hops 0 to 1 and 2 to 3 always go
+opposite ways, so ``D1`` holds no frequency term and ``U`` leads it by
+``d01 F``, exactly so because the sums of repetition 0 are single groups of
+equal magnitude on a clean preamble (and while ``|F|`` is below a quarter
+turn). ``r`` is the term that ``D6`` holds. Its sixth is added after the
+six-fold choice, so that its noise cannot change that choice.
 
 The state word written back is ``{phi', nu', tau'}``.
 
@@ -293,14 +304,14 @@ Detector
 
 In the last group of a complete period the tracker hands the detector, for
 each candidate in drain order, the top 16 bits of its eight final sums
-(``S' >> 8``), ``p`` and ``nu'``. The detector computes
+(``S' >> 8``), ``wrap12(4 tau')`` and ``nu'``. The detector computes
 
 * ``E = sum over the eight sums of (re^2 + im^2)`` and
   ``metric = min(E >> 2, 2^32 - 1)``,
 
 and queues a detection report when ``metric`` is greater than the period's
-threshold (unsigned). The report carries the beam, ``c``, ``p`` as the time of
-arrival, ``nu'`` as the frequency and ``metric``. After the last candidate the
+threshold (unsigned). The report carries the beam, ``c``, ``wrap12(4 tau')`` as
+the time of arrival, ``nu'`` as the frequency and ``metric``. After the last candidate the
 detector queues the end record. A period that was closed early gets its end
 record without a detector pass.
 
@@ -337,7 +348,7 @@ Memories
    * - ``state_ram``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - ``{beam[1:0], c[5:0]}``, 192 words used
-     - ``{phi[11:0], nu[11:0], tau[7:0]}``
+     - ``{phi[9:0], nu[11:0], tau[9:0]}``
    * - ``coh_ram0`` to ``coh_ram5``
      - RM_IHPSG13_1P_256x48_c2_bm_bist
      - bank ``3a + c / 16``, address ``{h[1:0], beam[1:0], (c mod 16)[3:0]}``
@@ -471,11 +482,12 @@ Limits on a clean preamble
 
 A preamble without noise at R = 32 must come out within these limits on every
 cell and every candidate. The loss is taken against an ideal coherent sum of
-the same preamble, and the time-of-arrival error is that of the reported
-``p``. The limits hold at times of arrival of 0 and 10 us and at the listed
-offsets (0, 30, 60 and 75 Hz for release 1.0, 0, 50, 100 and 150 Hz for
-stepping B), and they are the largest figures of ``python3 model/study.py
-limits`` over all 504 cells and 48 candidates, rounded up.
+the same preamble, the time-of-arrival error is that of the reported time of
+arrival, and the frequency error is that of the reported ``nu'`` against the
+offset sent. The limits hold at times of arrival of 0 and 10 us and at the
+listed offsets (of 0, 30, 60 and 75 Hz for release 1.0, and 0, 50, 100 and
+150 Hz for stepping B). They are the largest figures of ``python3
+model/study.py limits`` over all 504 cells and 48 candidates, rounded up.
 
 .. list-table::
    :header-rows: 1
@@ -486,51 +498,79 @@ limits`` over all 504 cells and 48 candidates, rounded up.
      - offsets
      - loss at most
      - time-of-arrival error at most
+     - frequency error at most
+   * - release 1.0
+     - 1/10
+     - 0
+     - 0 and 30 Hz
+     - 0.2 dB
+     - 14 units (0.9 us)
+     - 8 Hz
+   * - release 1.0
+     - 1/10
+     - 0
+     - 60 and 75 Hz
+     - 0.8 dB
+     - 28 units (1.8 us)
+     - 20 Hz
+   * - release 1.0
+     - 1/10
+     - 1
+     - 0 and 30 Hz
+     - 0.2 dB
+     - 12 units (0.8 us)
+     - 9 Hz
+   * - release 1.0
+     - 1/10
+     - 1
+     - 60 and 75 Hz
+     - 1.1 dB
+     - 68 units (4.4 us)
+     - 26 Hz
    * - release 1.0
      - 2/12
      - 0
      - 0 to 60 Hz
-     - 1.2 dB
-     - 97 units (6.3 us)
+     - 0.8 dB
+     - 38 units (2.5 us)
+     - 5 Hz
    * - release 1.0
      - 2/12
      - 0
      - 75 Hz
-     - 2.5 dB
-     - 146 units (9.5 us)
+     - 1.2 dB
+     - 54 units (3.5 us)
+     - 5 Hz
    * - release 1.0
      - 2/12
      - 1
-     - 0 to 75 Hz
-     - 1.9 dB
-     - 142 units (9.2 us)
-   * - release 1.0
-     - 1/10
-     - 0
-     - 0 to 75 Hz
-     - 3.1 dB
-     - 177 units (11.5 us)
-   * - release 1.0
-     - 1/10
-     - 1
      - 0 to 60 Hz
-     - 3.7 dB
-     - 194 units (12.6 us)
+     - 0.9 dB
+     - 54 units (3.5 us)
+     - 6 Hz
+   * - release 1.0
+     - 2/12
+     - 1
+     - 75 Hz
+     - 1.4 dB
+     - 58 units (3.8 us)
+     - 5 Hz
    * - stepping B
      - 1/10
      - 0 and 1
      - 0 to 150 Hz
      - 1.0 dB
      - 4 units (0.3 us)
+     - not stated
 
-The figures of release 1.0 are from the model of commit 75313ee (1,795 s for
-``--loop 2 12 --stepping a`` and 3,955 s for the default run, with three
-worker processes), and those of stepping B from the same run of the model,
-whose stepping B is that of commit 449ea7d. With a time of arrival of 0,
-release 1.0 stays within 0.7 dB and 68 units up to 60 Hz with ``kp = 2``
-and ``ki = 12``. The larger losses of release 1.0 come at 10 us and at the
-top of the range, where part of the frequency term is left in the sums
-(Timing estimate). Beyond the range the first loop update of repetition 1
+The figures of release 1.0 are from the model of commit 008a248 (552 s for
+the default run and 729 s for ``--loop 2 12``, both ``--stepping a`` with ten
+worker processes), and those of stepping B from the model of commit 75313ee,
+whose stepping B is that of commit 449ea7d. Most of the loss at 60 and 75 Hz
+is the offset's own turn within a group (0.26 to 0.50 dB on average over the
+cells), which tracking cannot remove. With ``kp = 1`` the loop's ``nu`` moves
+by up to a quarter of each phase error, so the frequency it reports scatters
+more than with ``kp = 2``. Beyond 75 Hz the first loop update of repetition 1
 sees four group spacings of the offset, close to half a turn, and the
 repetitions no longer add. Stepping B's half weight of its first two
 repetitions accounts for 0.28 dB of its loss.
@@ -595,11 +635,11 @@ Fixed-point summary
    * - group value, de-rotated value, coherent sum
      - 24-bit I and Q, saturating
    * - loop phase ``phi``
-     - 12 bits, 1/4096 turn, wrapping
+     - 12 bits, 1/4096 turn, wrapping; 10 bits in the state word
    * - loop frequency ``nu``
      - 12 bits signed, ``2^-20`` turn per sample, saturating
    * - timing ``tau``
-     - 8 bits signed, 1/256 turn per subcarrier step
+     - 10 bits signed, 1/1024 turn per subcarrier step, wrapping
    * - time of arrival ``p``
      - 12 bits signed, 1/4096 turn per subcarrier step
    * - energy metric

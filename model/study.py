@@ -319,14 +319,71 @@ RANGE_TOA = 22e-6
 RANGE_BOUNDS = (1.0, 3.0)
 
 
+def estimate_before(sums, first):
+    """The estimate of the frozen release 1.0 RTL (commit 0636bc3): six-tone difference
+    resolved by the one-tone one, with no frequency term, at every repetition end."""
+    flat = model.norm12([part for value in sums for part in value])
+    n = [(flat[2 * x], flat[2 * x + 1]) for x in range(8)]
+    up = [first[h + 1] > first[h] for h in range(3)]
+    d1 = [0, 0]
+    d6 = [0, 0]
+    for a in (0, 1):
+        for h, total in ((0, d1), (2, d1), (1, d6)):
+            term = model._hop_product(n[4 * a + h + 1], n[4 * a + h], up[h])
+            total[0] += term[0]
+            total[1] += term[1]
+    coarse = model.wrap12(-model.angle(*d1))
+    fine = (-model.angle(*d6)) % 4096
+    trials = [(fine + 4096 * t) // 6 for t in range(6)]
+    p = model.wrap12(min(trials, key=lambda trial: abs(model.wrap12(trial - coarse))))
+    return p, max(-128, min(127, (p + 8) >> 4))
+
+
+class TrackerBefore(model.Tracker):
+    """Release 1.0's tracker as frozen, for the comparison of the operating range only."""
+
+    def drain(self, values, group, final=False, candidates=None):
+        results = []
+        for beam, tone in candidates or model.DRAIN_ORDER:
+            k = model.subcarrier(tone, group.offset, group.hop)
+            first = model.FIRST_SUBCARRIERS[tone]
+            phi, nu, tau = (0, 0, 0) if group.index == 0 else self.state[beam][tone]
+            phi_pred = (phi + ((nu * group.dt + 128) >> 8)) % 4096
+            psi = (phi_pred - (k - first[group.hop]) * tau * 16) % 4096
+            c, s = model.DEROTATION_TABLE[((psi + 2) >> 2) % 1024]
+            z = [model.derotate(values[2 * beam + a][k], c, s) for a in (0, 1)]
+            sums = self.sums[beam][tone]
+            if group.repetition >= 1:
+                error = model.phase_error(z, (sums[group.hop], sums[4 + group.hop]))
+                phi, nu = (phi_pred + (error >> group.kp)) % 4096, model.sat(nu + ((256 * error) >> group.ki), 12)
+            else:
+                phi = phi_pred
+            for a in (0, 1):
+                v = tuple((part + (1 << group.log2r)) >> (group.log2r + 1) for part in z[a])
+                old = (0, 0) if group.repetition == 0 else sums[4 * a + group.hop]
+                sums[4 * a + group.hop] = (model.sat(old[0] + v[0], 24), model.sat(old[1] + v[1], 24))
+            if group.hop == 3:
+                self.toa[beam][tone], tau = estimate_before(sums, first)
+            self.state[beam][tone] = (phi, nu, tau)
+            if final:
+                sums16 = [(re >> 8, im >> 8) for re, im in sums]
+                results.append(model.Candidate(beam, tone, sums16, self.toa[beam][tone], nu,
+                                               model.detector_metric(sums16)))
+        return results
+
+
+model.TRACKERS['before'] = TrackerBefore
+
+
 def range_trial(job):
-    # Seeds depend on the trial only, so every SNR point sees the same noise and phases
-    fmt, snr, trial = job
+    # Seeds depend on the trial only, so every SNR point and both trackers see the same noise
+    # and phases
+    fmt, snr, trial, stepping = job
     config = model.Config(format=fmt, log2r=7, cell=77, kp=KP, ki=KI)
     rng = np.random.default_rng(3000 + trial)
     ue = Preamble(BEAM, TONE, group_snr_amplitude(snr, NOISE), RANGE_TOA, 20.0, 10.0,
                   tuple(rng.uniform(0, 2 * math.pi, 2)))
-    results, _ = run(config, [ue], 4000 + trial, candidates=beam_candidates())
+    results, _ = run(config, [ue], 4000 + trial, candidates=beam_candidates(), stepping=stepping)
     target, mean_noise = split(results)
     top = target.metric > max(c.metric for c in results if (c.beam, c.tone) != (BEAM, TONE))
     return target.metric, mean_noise, target.toa, top
@@ -336,9 +393,9 @@ def range_loss(signal, noise, snr):
     return IDEAL_128 - gain_db(float(np.mean(signal)), float(np.mean(noise)), snr)
 
 
-def range_sweep(mapper, fmt, points, trials, outcome):
+def range_sweep(mapper, fmt, points, trials, outcome, stepping='a'):
     points = [snr for snr in points if snr not in outcome]
-    rows = mapper(range_trial, [(fmt, snr, trial) for snr in points for trial in range(trials)])
+    rows = mapper(range_trial, [(fmt, snr, trial, stepping) for snr in points for trial in range(trials)])
     for n, snr in enumerate(points):
         outcome[snr] = np.array(rows[n * trials:(n + 1) * trials], dtype=np.float64)
 
@@ -357,10 +414,11 @@ def range_threshold(losses, bound):
     return found
 
 
-def study_range(trials, jobs, formats):
-    coarse = [float(snr) for snr in range(-5, 11)]
+def study_range(trials, jobs, formats, points=None):
+    coarse = points or [float(snr) for snr in range(-5, 11)]
     print(f"(e) R = 128 with the gap, TOA {RANGE_TOA * 1e6:.0f} us, 20 Hz offset, 10 Hz/s drift, "
-          f"kp {KP}, ki {KI}, {trials} trials per point, ideal coherent gain {IDEAL_128:.1f} dB")
+          f"kp {KP}, ki {KI}, {trials} trials per point, ideal coherent gain {IDEAL_128:.1f} dB; "
+          f"'frozen' is the tracker of commit 0636bc3 on the same seeds")
     pool = multiprocessing.Pool(jobs) if jobs > 1 else None
     mapper = pool.map if pool else lambda function, items: list(map(function, items))
     try:
@@ -370,11 +428,13 @@ def study_range(trials, jobs, formats):
             # Coarse sweep, then half steps below each threshold
             range_sweep(mapper, fmt, coarse, trials, outcome)
             refine = []
-            for bound in RANGE_BOUNDS:
+            for bound in RANGE_BOUNDS if points is None else ():
                 snr = range_threshold(range_losses(outcome), bound)
                 if snr is not None and snr > coarse[0]:
                     refine.append(snr - 0.5)
             range_sweep(mapper, fmt, refine, trials, outcome)
+            frozen = {}
+            range_sweep(mapper, fmt, sorted(outcome), trials, frozen, 'before')
 
             # Spread over trials by bootstrap
             rng = np.random.default_rng(7)
@@ -390,20 +450,31 @@ def study_range(trials, jobs, formats):
                     resampled[bound].append(np.inf if snr is None else snr)
 
             print(f"format {fmt}")
-            print("  SNR dB  gain dB  loss dB  loss 10-90% dB   top   p rms err")
+            print("  SNR dB  gain dB  loss dB  loss 10-90% dB   top   p rms err  frozen loss dB  "
+                  "frozen top  frozen p rms err")
             true_p = toa_units(RANGE_TOA)
             point_losses = range_losses(outcome)
+            frozen_losses = range_losses(frozen)
             for snr in sorted(outcome):
                 rows = outcome[snr]
                 low, high = np.percentile(spread[snr], (10, 90), method="nearest")
                 error = np.sqrt(np.mean(np.square(rows[:, 2] - true_p)))
-                print(f"  {snr:+6.1f} {IDEAL_128 - point_losses[snr]:8.1f} {point_losses[snr]:8.1f} "
-                      f"{low:7.1f} to {high:4.1f} {int(rows[:, 3].sum()):3d}/{trials:<3d} {error:8.0f}")
+                frozen_error = np.sqrt(np.mean(np.square(frozen[snr][:, 2] - true_p)))
+                print(f"  {snr:+6.1f} {IDEAL_128 - point_losses[snr]:8.1f} {point_losses[snr]:8.2f} "
+                      f"{low:7.1f} to {high:4.1f} {int(rows[:, 3].sum()):3d}/{trials:<3d} {error:8.0f} "
+                      f"{frozen_losses[snr]:14.2f} {int(frozen[snr][:, 3].sum()):7d}/{trials:<3d} "
+                      f"{frozen_error:12.0f}")
+            worse = [snr for snr in sorted(outcome) if point_losses[snr] > frozen_losses[snr]]
+            print(f"  points where the loss is above the frozen tracker's: "
+                  f"{', '.join(f'{snr:+.1f}' for snr in worse) if worse else 'none'}")
             for bound in RANGE_BOUNDS:
                 snr = range_threshold(point_losses, bound)
                 low, high = np.percentile(resampled[bound], (10, 90), method="nearest")
                 shown = "none up to +10 dB" if snr is None else f"{snr:+.1f} dB"
-                print(f"  within {bound:.0f} dB of ideal from {shown} (bootstrap 10-90%: {low:+.1f} to {high:+.1f} dB)")
+                frozen_snr = range_threshold(frozen_losses, bound)
+                frozen_shown = "none up to +10 dB" if frozen_snr is None else f"{frozen_snr:+.1f} dB"
+                print(f"  within {bound:.0f} dB of ideal from {shown} (bootstrap 10-90%: {low:+.1f} to {high:+.1f} dB), "
+                      f"frozen tracker from {frozen_shown}")
             sys.stdout.flush()
     finally:
         if pool:
@@ -545,6 +616,8 @@ def main():
     parser.add_argument('--jobs', type=int, default=1, help='worker processes for the sweeps')
     parser.add_argument('--cell-step', type=int, default=None,
                         help='cell spacing of the offset (21) and limits (1) studies')
+    parser.add_argument('--points', type=float, nargs='+', default=None,
+                        help='SNR points of the range study (-5 to +10 dB by default)')
     parser.add_argument('--loop', type=int, nargs=2, default=(1, 10), metavar=('KP', 'KI'),
                         help='loop shifts of the limits study')
     parser.add_argument('--stepping', choices=('a', 'b'), default=None,
@@ -561,7 +634,7 @@ def main():
         study_low_snr(args.trials or 20, args.format or 0)
     if args.name == 'range':
         formats = (0, 1) if args.format is None else (args.format,)
-        study_range(args.trials or 50, args.jobs, formats)
+        study_range(args.trials or 50, args.jobs, formats, args.points)
     if args.name == 'stepping-b':
         formats = (0, 1) if args.format is None else (args.format,)
         study_stepping_b(args.trials or 50, args.jobs, formats)

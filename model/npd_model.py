@@ -19,6 +19,7 @@ DRAIN_ISSUE = 4
 TRACKER_PIPELINE = 128
 DETECTOR_PIPELINE = 64
 DRAIN_BUDGET = 768 + TRACKER_PIPELINE
+ACQUISITION_REPETITIONS = 2
 
 
 class ModelError(Exception):
@@ -352,7 +353,7 @@ def timing_shift(kp):
 def timing_step(position, error, kp):
     """Correction of tau from the phase error of a candidate on band position 0 to 11."""
     shift = timing_shift(kp)
-    return ((11 - 2 * position) * error + (1 << (shift - 1))) >> shift
+    return max(-1, min(1, ((11 - 2 * position) * error + (1 << (shift - 1))) >> shift))
 
 
 def detector_metric(sums16):
@@ -417,8 +418,8 @@ class Tracker:
                     old = sums[4 * a + hop]
                     sums[4 * a + hop] = (sat(old[0] + v[0], 24), sat(old[1] + v[1], 24))
 
-            # acquisition at the end of repetition 0
-            if repetition == 0 and hop == 3:
+            # acquisition at the ends of repetitions 0 and 1
+            if repetition < ACQUISITION_REPETITIONS and hop == 3:
                 tau_new = wrap10((timing_estimate(sums, first) + 2) >> 2)
             self.state[beam][tone] = (((phi_new + 2) >> 2) % 1024, nu_new, tau_new)
 

@@ -284,6 +284,7 @@ module npd_tracker (
   logic run;
   logic group0;
   logic rep0;
+  logic acquire;
   logic hop3;
 
   assign slot   = cycle[1:0];
@@ -291,6 +292,7 @@ module npd_tracker (
   assign run    = busy && !cfg_close;
   assign group0 = (cfg_rep == '0) && (cfg_hop == 2'd0);
   assign rep0   = (cfg_rep == '0);
+  assign acquire = (cfg_rep[6:1] == '0);
   assign hop3   = (cfg_hop == 2'd3);
   assign finish = busy && (cycle == 10'(cfg_close ? CLOSE_END_CYCLE + 1 + DETECTOR_TAIL
                                                   : DET_END_CYCLE + 1 + DETECTOR_TAIL));
@@ -1423,12 +1425,14 @@ module npd_tracker (
   end
 
   // TIMING UPDATE
-  // tau moves by ((11 - 2 pos) e) >> s, pos being the subcarrier's place in its band. The
-  // shift s is 11 for kp = 1 and 12 for kp = 0, so that a fast phase loop, which carries much
-  // of each timing residual into the next group, does not chase the same error.
+  // tau moves by one step toward the sign of ((11 - 2 pos) e) >> s, pos being the subcarrier's
+  // place in its band. The shift s is 11 for kp = 1 and 12 for kp = 0, so that a fast phase
+  // loop, which carries much of each timing residual into the next group, does not chase the
+  // same error. The single step keeps tau near the arrival while a slow loop pulls in a
+  // large offset.
   logic signed [15:0] timing_product;
   logic signed [16:0] timing_round;
-  logic signed [5:0]  timing_step;
+  logic signed [1:0]  timing_step;
   logic signed [9:0]  tau_tracked;
 
   always_comb begin
@@ -1452,7 +1456,7 @@ module npd_tracker (
       timing_step <= '0;
       tau_tracked <= '0;
     end else begin
-      timing_step <= 6'(timing_round);
+      timing_step <= (timing_round > 17'sd0) ? 2'sd1 : (timing_round < 17'sd0) ? -2'sd1 : 2'sd0;
       tau_tracked <= tau_late[1] + 10'(timing_step);
     end
   end
@@ -1462,7 +1466,7 @@ module npd_tracker (
   // carry their magnitudes, so the last stages only compare.
   // The hop 0 to 1 angle leads the full one-tone angle by the frequency term r. The chosen
   // trial gets floor((r + 3) / 6), formed as floor((r + 2049) / 6) - 341 to stay unsigned.
-  // Only the estimate of repetition 0 is used, whose sums are single groups of equal weight.
+  // Only the estimates of repetitions 0 and 1 are used, while the sums hold one or two groups.
   logic [11:0]        up_turn;
   logic [11:0]        freq_term;
   logic [12:0]        freq_biased;
@@ -1588,7 +1592,7 @@ module npd_tracker (
       state_wdata <= '0;
     end else begin
       coh_data    <= sums_new_t22;
-      state_wdata <= {phi_new[1][11:2], nu_new[1], (rep0 && hop3) ? tau_next : tau_tracked};
+      state_wdata <= {phi_new[1][11:2], nu_new[1], (acquire && hop3) ? tau_next : tau_tracked};
     end
   end
 

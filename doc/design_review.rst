@@ -4,9 +4,10 @@ Design review
 The architecture plan was reviewed before any design work by readers who had
 no part in it and worked concrete cases through it. A second reading of the
 plan and the requirements added two cases (15 and 16), a reading of the
-plan of stepping B added cases 17 to 22, and two readings of the change of
-release 1.0's timing estimate (specification, Tracker, Timing estimate) added
-cases 23 to 28. The table keeps each fault, its
+plan of stepping B added cases 17 to 22, two readings of the first change of
+release 1.0's timing estimate added cases 23 to 28, and a reading of its
+second change, the timing loop (specification, Tracker, Loop update and
+Timing acquisition), added cases 30 to 32. The table keeps each fault, its
 severity, the fix taken into the specification, and the test or run that
 covers it.
 
@@ -252,15 +253,14 @@ covers it.
        to ``p``. With ``r`` in every repetition, format 0 was 0.84 dB short at
        +6 dB against 0.57 dB without the term.
      - blocking
-     - ``r`` is applied in repetitions 0 to 3 only (0.72 dB at +6 dB). The
-       rest of the loss is not removed: any estimate of the term taken from
-       the sums carries their noise, while without it the estimate runs away
-       on cells with large hop offsets (cell 5, candidate 46, 30 Hz: 7.41 dB
-       short). The specification states the operating range of the mended
-       estimate (within 1 dB from +6.0 dB in format 0 and +4.5 dB in format
-       1, within 3 dB from +1.0 and +0.5 dB), and the loss against the
-       estimate without the term stays open.
-     - model studies ``range`` (50 trials) and ``limits``
+     - ``r`` enters only the two estimates of the acquisition, at the ends of
+       repetitions 0 and 1, and a timing loop driven by the phase error tracks
+       ``tau`` after them (specification, Loop update and Timing acquisition).
+       On the range study's seeds the loss is below that of the frozen
+       tracker at every point (200 trials: 2.73, 1.16 and 0.42 dB at 0, +3
+       and +6 dB in format 0, against 2.99, 1.37 and 0.57 dB).
+     - model study ``range``, which runs the frozen tracker on the same
+       seeds; model check of clean preambles over cells and offsets
    * - 24
      - Above the offset range the estimate slips a six-fold step more often
        than without the term: format 1, R = 4, 70 Hz, clean, 508 of 576 cell
@@ -280,17 +280,18 @@ covers it.
        46 at 30 Hz, and a clean preamble ends up to 23 units (1.5 us) off at
        R = 32, against 1 unit with ``r`` in every repetition.
      - minor
-     - The text says that the term fades as the loop learns ``nu``, at a rate
-       set by the loop shifts, and gives 4 as a chosen count with that cost.
+     - The term is no longer used after repetition 1. The timing loop moves
+       ``tau`` from the phase errors, so the term left in the sums does not
+       steer it (the same case ends 4 units off with ``kp = 3``, ``ki = 15``).
      - model study ``limits`` (time-of-arrival error)
    * - 26
      - The noise of ``r`` reaches ``p`` in the repetitions where it is
        applied: at R = 1, format 0, 22 us, 0 Hz and +6 dB, the median error
        of ``p`` rises from 31 to 48 units.
      - minor
-     - No fix. At R of 4 or less every repetition applies ``r``, and the
-       bias it removes at the offsets of the range (up to 72 units at 75 Hz)
-       is larger than this noise.
+     - No fix. At R = 1 the only estimate applies ``r``, and the bias it
+       removes at the offsets of the range (up to 72 units at 75 Hz) is
+       larger than this noise.
      - model study ``limits``
    * - 27
      - At ``c = -2048`` both hop directions give ``r = -2048``, a shift of
@@ -309,4 +310,52 @@ covers it.
        places and grid, and the 144 MHz revision is made again by the ECO
        rounds on the new routed database. The claim of a byte-for-byte
        rebuild of the earlier database is withdrawn.
-     - run r14
+     - runs r14 and r15
+   * - 29
+     - Cell 28, candidate 17, format 0, R = 32, a clean preamble at 10 us and
+       30 Hz with ``kp = 1``, ``ki = 10``: 1.35 dB short of a coherent sum,
+       ``p = 247`` for 153.6 and ``nu = -38`` for 131. After repetition 0 the
+       sums of a hop position hold groups from subcarriers on both sides of
+       its repetition-0 subcarrier, so their differences repeat ``tau`` and
+       cannot correct it, and the frequency term and the loop's kicks walk it
+       away.
+     - serious
+     - The timing loop of the specification (Loop update) moves ``tau`` from
+       the phase error of every group, weighted by the subcarrier's place in
+       its band, and the estimate from the sums is used only at the ends of
+       repetitions 0 and 1 (0.08 dB, 148 and 134 now).
+     - bench case ``coherence`` (fails on the RTL of e8f3a2c); model check
+       of clean preambles over cells and offsets at 0 and 10 us
+   * - 30
+     - Format 1, cell 378, R = 32, ``kp = 3``, ``ki = 15``, clean preambles at
+       10 us and 45 Hz on candidates 36, 0, 12 and 24: with a timing step of
+       up to 15 units a group, the phase errors of the pull-in (about a
+       quarter turn for many repetitions) walk ``tau`` to 708 units by
+       repetition 15, and the loops settle in a false lock 13.4 dB below the
+       earlier trackers. 1,496 candidates lost more than 6 dB on a grid of
+       ``kp`` 3 to 5, ``ki`` 12 to 15 and 30 to 60 Hz.
+     - serious
+     - ``tau`` moves by at most one step (4 units) a group. None of the grid
+       loses more than 6 dB, and the case comes out 1.18 dB short, 6 units
+       off, as the frozen tracker does.
+     - model check of clean preambles (``kp = 3``, ``ki = 15`` rows)
+   * - 31
+     - Format 0, cell 15, ``kp = 2``, ``ki = 12``, 10 us, 45 Hz: at R = 4 the
+       reported time of arrival is 98 units off, against 0 for the earlier
+       tracker, because the loop's pull-in in the first repetitions moves
+       ``tau`` and the period ends before it returns. Only R = 32 was
+       checked.
+     - serious
+     - The single step and the second estimate at the end of repetition 1
+       (at most 38 units at R = 2 to 8, 45 and 75 Hz, every ninth cell).
+     - model check ``short_periods`` (fails on the models of 008a248 and
+       e8f3a2c)
+   * - 32
+     - The specification still took the time-of-arrival error from ``p``,
+       named a renamed section and explained the operating range by the
+       noise of ``r`` in four repetitions, and it gave no loop setting
+       beyond the two of the limits table for which the timing loop holds.
+     - minor
+     - The text was written again for the timing loop, and the limits table
+       adds ``kp = 3``, ``ki = 15``.
+     - none

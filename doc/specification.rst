@@ -214,11 +214,11 @@ For ``r >= 1``:
 
 * ``phi1 = (phi_pred + (e >> kp)) mod 4096``
 * ``nu' = sat12(nu + ((256 e) >> ki))``
-* ``tau' = wrap10(tau + (((11 - 2 (k mod 12)) e + 2^(s-1)) >> s))`` with
-  ``s = max(10, 12 - kp)``
+* ``g = ((11 - 2 (k mod 12)) e + 2^(s-1)) >> s`` with ``s = max(10, 12 - kp)``
+* ``tau' = wrap10(tau + clamp(g, -1, 1))``
 
-In repetition 0, ``phi1 = phi_pred``, ``nu' = nu`` and ``tau' = tau``, except
-at its end (below). The phase is kept to 10 bits, ``phi' = ((phi1 + 2) >> 2)
+In repetition 0, ``phi1 = phi_pred``, ``nu' = nu`` and ``tau' = tau``. At the
+ends of repetitions 0 and 1 the acquisition below sets ``tau'`` instead. The phase is kept to 10 bits, ``phi' = ((phi1 + 2) >> 2)
 mod 1024``. ``kp`` and ``ki`` are the configured shifts. ``nu`` is in units of
 ``2^-20`` turns per sample (0.2289 Hz), so its range is about +-469 Hz.
 ``wrap10`` keeps the low 10 bits as a signed value.
@@ -229,12 +229,15 @@ The ``tau`` update is a timing loop. With ``tau`` off by ``d`` units of
 subcarrier that the sum has seen, so the phase error correlates with the
 subcarrier's place in its band. ``11 - 2 (k mod 12)`` is that place
 counted from the band centre, with the sign that moves ``tau`` toward the
-arrival. The sums themselves cannot correct ``tau`` after repetition 0,
-because hopping adds each hop position at subcarriers on both sides of its
-repetition-0 subcarrier, so their differences only repeat ``tau``. A phase
-loop with ``kp = 1`` carries half of each timing residual into the next
-group, so the timing loop runs at half that rate then (``s = 11``), and at a
-quarter with ``kp = 0``.
+arrival. The sums themselves cannot correct ``tau`` for long, because hopping
+adds each hop position at subcarriers on both sides of its repetition-0
+subcarrier, so after a few repetitions their differences only repeat ``tau``.
+A phase loop with ``kp = 1`` carries half of each timing residual into the
+next group, so the timing loop needs a larger error then (``s = 11``), and
+``s = 12`` with ``kp = 0``. ``tau`` moves by at most one step a group,
+because while a slow phase loop pulls in a large offset the phase errors
+stay near a quarter turn for many repetitions and larger steps would walk
+``tau`` away from the arrival.
 
 Coherent sums
 ~~~~~~~~~~~~~
@@ -247,9 +250,9 @@ only on out-of-range input.
 Timing acquisition
 ~~~~~~~~~~~~~~~~~~
 
-At the end of repetition 0 (``r = 0``, ``h = 3``) the tracker sets the timing
-estimate from the sums of all four hop positions, after this group's update
-(``S'(a, 3)`` for hop 3, the stored sums for hops 0 to 2):
+At the ends of repetitions 0 and 1 (``r <= 1``, ``h = 3``) the tracker sets the
+timing estimate from the sums of all four hop positions, after this group's
+update (``S'(a, 3)`` for hop 3, the stored sums for hops 0 to 2):
 
 * All 16 components pass through one ``norm12``, giving ``N(a, h)``.
 * ``d01 = +1`` if ``k0(1) > k0(0)``, ``d12 = +1`` if ``k0(2) > k0(1)``,
@@ -275,10 +278,13 @@ Repetition 0 is summed with ``nu = 0``, so each difference also holds the
 phase ``F`` that the frequency offset turns over one group spacing, ``+F`` on
 a rising hop and ``-F`` on a falling one. Hops 0 to 1 and 2 to 3 always go
 opposite ways, so ``D1`` holds no frequency term and ``U`` leads it by
-``d01 F``, exactly so because the sums of repetition 0 are single groups of
-equal magnitude on a clean preamble (and while ``|F|`` is below a quarter
-turn). ``r`` is the term that ``D6`` holds. Its sixth is added after the
-six-fold choice, so that its noise cannot change that choice.
+``d01 F``, exactly so while both halves have the same magnitude and ``|F|``
+is below a quarter turn. In repetition 0 the sums are single groups, so the
+halves match on a clean preamble. ``r`` is the term that ``D6`` holds. Its
+sixth is added after the six-fold choice, so that its noise cannot change
+that choice. The second estimate, from two repetitions, halves the noise of
+the first at low SNR. Later estimates are not used, because by then the sums
+mostly repeat ``tau`` (Loop update).
 
 The state word written back is ``{phi', nu', tau'}``.
 

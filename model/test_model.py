@@ -318,6 +318,27 @@ def offset_range():
     assert not failures, f"{len(failures)} of {count} runs out of bounds: {failures[:4]}"
 
 
+# A short period ends before a slow loop has pulled in the offset, and the reported time of
+# arrival must still be near the acquisition's (R = 2 to 8, kp 2, ki 12, 10 us).
+SHORT_TOA_ERROR = 40        # 2.6 us
+
+
+@check
+def short_periods():
+    failures = []
+    for log2r in (1, 2, 3):
+        for cell in range(5, 504, 42):
+            tones = [(cell + 13 * beam) % 48 for beam in range(model.BEAMS)]
+            for freq in (45.0, 75.0):
+                config = model.Config(format=0, log2r=log2r, cell=cell, kp=2, ki=12)
+                for candidate in study.clean_period(config, tones, 10e-6, freq, 'a'):
+                    error = candidate.toa - signals.toa_units(10e-6)
+                    if abs(error) > SHORT_TOA_ERROR:
+                        failures.append(f"R = {1 << log2r} cell {cell} tone {candidate.tone} {freq:.0f} Hz: "
+                                        f"p error {error:.0f}")
+    assert not failures, f"{len(failures)} runs out of bounds: {failures[:4]}"
+
+
 # STEPPING B
 
 @check

@@ -5,9 +5,9 @@ The architecture plan was reviewed before any design work by readers who had
 no part in it and worked concrete cases through it. A second reading of the
 plan and the requirements added two cases (15 and 16), a reading of the
 plan of stepping B added cases 17 to 22, two readings of the first change of
-release 1.0's timing estimate added cases 23 to 28, and a reading of its
+release 1.0's timing estimate added cases 23 to 28, and two readings of its
 second change, the timing loop (specification, Tracker, Loop update and
-Timing acquisition), added cases 30 to 32. The table keeps each fault, its
+Timing acquisition), added cases 30 to 35. The table keeps each fault, its
 severity, the fix taken into the specification, and the test or run that
 covers it.
 
@@ -358,4 +358,41 @@ covers it.
      - minor
      - The text was written again for the timing loop, and the limits table
        adds ``kp = 3``, ``ki = 15``.
+     - none
+   * - 33
+     - Format 1, ``kp = 1``, ``ki = 10``, cell 60, candidates 1, 13, 25 and
+       37, no noise, 75 Hz, time of arrival 0, R = 16: repetition 0 gives
+       ``p = 0``, and the estimate at the end of repetition 1 takes another
+       six-fold step (-692), from which the one-step loop cannot return
+       (-776 and 9.6 dB at the end). Four group spacings of 75 Hz are close
+       to half a turn in format 1, so repetition 1 nearly cancels repetition
+       0 in the sums. The same happens at 70 Hz, and with ``kp = 0`` at
+       45 Hz.
+     - blocking
+     - None in this RTL. The limits keep format 1 with ``kp = 1`` to 60 Hz,
+       as for the frozen tracker, and give no row for ``kp = 0``, with which
+       the frozen tracker fails the same case. Keeping the six-fold step of
+       repetition 0 at repetition 1 mends both (0.64 dB, 4 units), but the
+       operating range at 0 dB then falls below the frozen tracker's (format
+       1: 3.63 against 3.29 dB, 200 trials), so the case is left open.
+     - model check of clean preambles (format 1 with ``kp = 1`` to 60 Hz)
+   * - 34
+     - R = 128, 22 us, 20 Hz, 10 Hz/s, ``kp = 3``, ``ki = 15``, format 0 at
+       +6 dB, trial 12 of the range study: repetition 0 gives 352 units (338
+       true), repetition 1 another six-fold step (-304), and the period ends
+       13.4 dB below the frozen tracker, whose later estimates return to 352.
+       Over 40 trials a point such failures (error above 300 units) number
+       6 against 4 at +4 dB in format 0, and 7 against 2 in format 1.
+     - serious
+     - None, for the reason of case 33. The mean gain of the range study is
+       above the frozen tracker's at these points, so its thresholds do not
+       show the failures, and the README lists them.
+     - model study ``range`` (the ``top`` column)
+   * - 35
+     - With ``kp = 1`` the one-step loop returns from an acquisition 40 units
+       off but not from one 80 units off (format 0, cell 77, 10 us, 20 Hz:
+       +390 units and 8.5 dB at the end). With ``kp = 2`` it returns from
+       82 units.
+     - minor
+     - The specification states the pull-in range of the timing loop.
      - none

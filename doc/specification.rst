@@ -237,7 +237,10 @@ next group, so the timing loop needs a larger error then (``s = 11``), and
 ``s = 12`` with ``kp = 0``. ``tau`` moves by at most one step a group,
 because while a slow phase loop pulls in a large offset the phase errors
 stay near a quarter turn for many repetitions and larger steps would walk
-``tau`` away from the arrival.
+``tau`` away from the arrival. The loop therefore corrects only small
+errors of the acquisition. It returns from about 40 units (2.6 us) with
+``kp = 1`` and from about 80 units with ``kp = 2``, and an acquisition off
+by a six-fold step (683 units) stays off.
 
 Coherent sums
 ~~~~~~~~~~~~~
@@ -861,10 +864,12 @@ The flow reads them from the committed plan in ``flow/plan``, which
 ``flow/floorplan.py`` writes from the frozen core size, and no longer from a
 synthesis.
 
-One change of the RTL followed the freeze, with its own review (design
-review, cases 23 to 28): the tracker's timing estimate takes the frequency
-term out of the six-tone difference (commits 719c041 and 75313ee). The
-design was laid out again from that RTL on the frozen plan.
+Two changes of the tracker's timing estimate followed the freeze, each with
+its own review: the frequency term taken out of the six-tone difference
+(commits 719c041 and 75313ee, design review cases 23 to 28), and then the
+acquisition at the ends of repetitions 0 and 1 with the timing loop that
+tracks ``tau`` after it (commits 008a248 and 48e7515, cases 29 to 35). The
+design was laid out again from the RTL of 48e7515 on the frozen plan.
 
 .. list-table::
    :header-rows: 1
@@ -895,16 +900,16 @@ unchanged.
      - logic cells
      - flops
    * - ``u_tracker``
-     - 37,709
-     - 5,700
+     - 38,218
+     - 5,784
    * - ``u_report``
      - 6,332
      - 1,218
    * - ``u_detector``
-     - 6,256
+     - 6,188
      - 672
    * - ``u_lane0``, ``u_lane1``
-     - 4,584 and 4,631
+     - 4,550 and 4,597
      - 300 each
    * - ``u_ingest``
      - 2,684
@@ -916,12 +921,12 @@ unchanged.
      - 16
      - 3
    * - total
-     - 63,188 (67,275 with ABC's buffers)
-     - 9,722
+     - 63,561 (67,710 with ABC's buffers)
+     - 9,806
 
 Logic cells exclude the buffers that ABC inserts, which the floorplan
 removes. The counts are those of ``scripts/cell_report.py`` on the synthesis
-of commit 75313ee in run r14.
+of commit 48e7515 in run r15.
 
 A later change of the RTL needs its own review against this specification
 and the design review table, must fit the frozen outline and pins, and takes

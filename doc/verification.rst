@@ -176,6 +176,15 @@ Runs
        and 24
      - 1,628,854
      - 3.4
+   * - ``coherence``
+     - No noise, R = 8 in full groups, cell 28, ``kp = 1``, ``ki = 10``,
+       candidates 17, 29, 46 and 3 at 10 us and 30 Hz. Each report must be
+       within 0.5 dB of a coherent sum, 16 units (1.04 us) of the time of
+       arrival and 10 Hz of the offset.
+     - the timing loop, design review case 29; the RTL of e8f3a2c reports
+       ``0x0c2`` for ``0x090`` and fails
+     - 4,823,734
+     - 10.6
    * - ``reset`` (traffic)
      - Random traffic, then resets in mid-traffic, each followed by a replay
        (see below).
@@ -390,9 +399,9 @@ What is not covered
 * No case has a commit in the cycle before ``smp_period``.
 * The saturation of the end-record counts (255 detections, 15 periods) is not
   reached.
-* In CI only the ``offsets`` case has more than four repetitions (R = 32, in
-  short groups), so repetition indices above 31 and the 40 ms gap are only
-  reached in the long run.
+* In CI only the ``offsets`` case (R = 32, in short groups) and the
+  ``coherence`` case (R = 8) have more than four repetitions, so repetition
+  indices above 31 and the 40 ms gap are only reached in the long run.
 * ``scan_en`` and the scan chains are left to the scan shift simulation.
   ``test_mode`` is used only for the one direct reset.
 * The bench compares reports, not internal values. A fault that changes

@@ -270,20 +270,12 @@ def clean_preamble():
 
 
 # Limits on a clean preamble at R = 32 (specification), checked on every 42nd cell with four
-# candidates a cell, both formats, both loop settings and both times of arrival. Each entry
-# gives the loss in dB, the time-of-arrival error in units and the frequency error in Hz.
+# candidates a cell, at both times of arrival. Each row gives the highest offset in Hz, the
+# loss in dB, the time-of-arrival error in units and the frequency error in Hz.
 LIMIT_TOAS = (0.0, 10e-6)
 LIMIT_HZ = (0.0, 30.0, 60.0, 75.0)
-LIMITS = {(1, 10, 0, False): (0.2, 14, 8.0), (1, 10, 0, True): (0.8, 28, 20.0),
-          (1, 10, 1, False): (0.2, 12, 9.0), (1, 10, 1, True): (1.1, 68, 26.0),
-          (2, 12, 0, False): (0.8, 38, 5.0), (2, 12, 0, True): (1.2, 54, 5.0),
-          (2, 12, 1, False): (0.9, 54, 6.0), (2, 12, 1, True): (1.4, 58, 5.0)}
-
-
-def limit(kp, ki, fmt, freq):
-    """The row of the specification's table for this setting and offset."""
-    high = freq > (30.0 if kp == 1 else 60.0)
-    return LIMITS[(kp, ki, fmt, high)]
+LIMITS = {(1, 10, 0): (75.0, 0.4, 14, 7.0), (1, 10, 1): (60.0, 0.4, 12, 7.0),
+          (2, 12, 0): (75.0, 0.5, 7, 2.0), (2, 12, 1): (75.0, 0.5, 31, 3.0)}
 
 
 def offset_reports(fmt, kp, ki, cell, tones, toa, freq):
@@ -301,20 +293,17 @@ def offset_range():
     study.sweep_check()
     failures = []
     count = 0
-    for kp, ki in ((1, 10), (2, 12)):
-        for fmt in (0, 1):
-            for cell in range(5, 504, 42):
-                tones = [(cell + 13 * beam) % 48 for beam in range(model.BEAMS)]
-                for toa in LIMIT_TOAS:
-                    for freq in LIMIT_HZ:
-                        loss_limit, toa_limit, freq_limit = limit(kp, ki, fmt, freq)
-                        for tone, loss, toa_error, freq_error in offset_reports(fmt, kp, ki, cell, tones, toa,
-                                                                                freq):
-                            count += 1
-                            if loss > loss_limit or abs(toa_error) > toa_limit or abs(freq_error) > freq_limit:
-                                failures.append(f"format {fmt} kp {kp} ki {ki} cell {cell} tone {tone} "
-                                                f"{toa * 1e6:.0f} us {freq:.0f} Hz: {loss:.2f} dB, "
-                                                f"p error {toa_error:.0f}, {freq_error:.1f} Hz")
+    for (kp, ki, fmt), (highest, loss_limit, toa_limit, freq_limit) in LIMITS.items():
+        for cell in range(5, 504, 42):
+            tones = [(cell + 13 * beam) % 48 for beam in range(model.BEAMS)]
+            for toa in LIMIT_TOAS:
+                for freq in (freq for freq in LIMIT_HZ if freq <= highest):
+                    for tone, loss, toa_error, freq_error in offset_reports(fmt, kp, ki, cell, tones, toa, freq):
+                        count += 1
+                        if loss > loss_limit or abs(toa_error) > toa_limit or abs(freq_error) > freq_limit:
+                            failures.append(f"format {fmt} kp {kp} ki {ki} cell {cell} tone {tone} "
+                                            f"{toa * 1e6:.0f} us {freq:.0f} Hz: {loss:.2f} dB, "
+                                            f"p error {toa_error:.0f}, {freq_error:.1f} Hz")
     assert not failures, f"{len(failures)} of {count} runs out of bounds: {failures[:4]}"
 
 

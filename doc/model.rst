@@ -24,13 +24,14 @@ the report queue:
   accumulators
 * the tracker in drain order: phase prediction, timing rotation,
   de-rotation, ``norm12``, the phase error from the CORDIC ``angle``, the loop
-  update, the coherent sums and the timing estimate at each repetition end
+  and timing update, the coherent sums and the timing acquisition at the ends
+  of repetitions 0 and 1
 * the detector and the report queue, with drops, end records and merging
 
 The pieces are module-level functions (``angle``, ``norm12``, ``lane_twiddle``,
 ``lane_table``, ``derotation_table``, ``gold_sequence``, ``hop_sequence``,
 ``hop_offsets``, ``subcarrier``, ``drain_order``, ``correlate``,
-``timing_estimate``, ``detector_metric``) and two classes, ``Tracker`` for
+``timing_estimate``, ``timing_step``, ``detector_metric``) and two classes, ``Tracker`` for
 the drain of one group and ``Block`` for the word stream. Unit benches can
 import them directly.
 
@@ -268,7 +269,7 @@ the file assumes.
 Self-checks
 -----------
 
-``python3 model/test_model.py`` runs 26 checks and exits non-zero if any of
+``python3 model/test_model.py`` runs 27 checks and exits non-zero if any of
 them fails or crashes. They cover the twiddle and arctangent tables, the
 accuracy of ``angle`` (within 0.7 LSB from magnitudes of 2^14, 1.5 LSB from
 2^11) and the 28-bit width of its registers, the bounds of ``norm12``, the
@@ -276,11 +277,15 @@ Gold sequence against a separate shift-register form, the hop pattern (every
 band's 12 candidates on its 12 subcarriers in every group, the 1- and 6-tone
 steps), the drain order, the correlator against its scalar definition
 including saturation, full-scale coherent sums at R = 1 and R = 128, the
-detector's saturation, a clean preamble, clean preambles on 48 cells at
-offsets up to 75 Hz (format 0) and 60 Hz (format 1), within 2.5 dB of a
-coherent sum and 144 units of their time of arrival, the report queue, the
-configuration rules, the overrun rule, stepping B's own checks, and the
-reproduction of every committed case.
+detector's saturation, a clean preamble, clean preambles on 12 cells with
+four candidates each against every row of the specification's limits on a
+clean preamble (loss, time-of-arrival and frequency error at 0 and 10 us),
+short periods of 2 to 8 repetitions at 45 and 75 Hz within 40 units of the
+time of arrival, the report queue, the configuration rules, the overrun
+rule, stepping B's own checks, and the reproduction of every committed case.
+The check of clean preambles fails on the model of commit e8f3a2c (270 of
+1,440 runs) and the check of short periods on those of commits 008a248 (58
+runs) and e8f3a2c (2 runs).
 
 The table check compares each twiddle with its conjugate, half-turn and
 quarter-turn partners. It is run once on a table with one corrupted value and

@@ -511,59 +511,31 @@ model/study.py limits`` over all 504 cells and 48 candidates, rounded up.
    * - release 1.0
      - 1/10
      - 0
-     - 0 and 30 Hz
-     - 0.2 dB
+     - 0 to 75 Hz
+     - 0.4 dB
      - 14 units (0.9 us)
-     - 8 Hz
-   * - release 1.0
-     - 1/10
-     - 0
-     - 60 and 75 Hz
-     - 0.8 dB
-     - 28 units (1.8 us)
-     - 20 Hz
+     - 7 Hz
    * - release 1.0
      - 1/10
      - 1
-     - 0 and 30 Hz
-     - 0.2 dB
+     - 0 to 60 Hz
+     - 0.4 dB
      - 12 units (0.8 us)
-     - 9 Hz
-   * - release 1.0
-     - 1/10
-     - 1
-     - 60 and 75 Hz
-     - 1.1 dB
-     - 68 units (4.4 us)
-     - 26 Hz
+     - 7 Hz
    * - release 1.0
      - 2/12
      - 0
-     - 0 to 60 Hz
-     - 0.8 dB
-     - 38 units (2.5 us)
-     - 5 Hz
-   * - release 1.0
-     - 2/12
-     - 0
-     - 75 Hz
-     - 1.2 dB
-     - 54 units (3.5 us)
-     - 5 Hz
+     - 0 to 75 Hz
+     - 0.5 dB
+     - 7 units (0.5 us)
+     - 2 Hz
    * - release 1.0
      - 2/12
      - 1
-     - 0 to 60 Hz
-     - 0.9 dB
-     - 54 units (3.5 us)
-     - 6 Hz
-   * - release 1.0
-     - 2/12
-     - 1
-     - 75 Hz
-     - 1.4 dB
-     - 58 units (3.8 us)
-     - 5 Hz
+     - 0 to 75 Hz
+     - 0.5 dB
+     - 31 units (2.0 us)
+     - 3 Hz
    * - stepping B
      - 1/10
      - 0 and 1
@@ -572,16 +544,17 @@ model/study.py limits`` over all 504 cells and 48 candidates, rounded up.
      - 4 units (0.3 us)
      - not stated
 
-The figures of release 1.0 are from the model of commit 008a248 (552 s for
-the default run and 729 s for ``--loop 2 12``, both ``--stepping a`` with ten
-worker processes), and those of stepping B from the model of commit 75313ee,
-whose stepping B is that of commit 449ea7d. Most of the loss at 60 and 75 Hz
-is the offset's own turn within a group (0.26 to 0.50 dB on average over the
-cells), which tracking cannot remove. With ``kp = 1`` the loop's ``nu`` moves
-by up to a quarter of each phase error, so the frequency it reports scatters
-more than with ``kp = 2``. Beyond 75 Hz the first loop update of repetition 1
-sees four group spacings of the offset, close to half a turn, and the
-repetitions no longer add. Stepping B's half weight of its first two
+The figures of release 1.0 are from the model of commit 48e7515 (897 s for
+the default run and 937 s for ``--loop 2 12``, both ``--stepping a`` with six
+worker processes beside a layout run), and those of stepping B from the
+model of commit 75313ee, whose stepping B is that of commit 449ea7d. Most of
+the loss at 60 and 75 Hz is the offset's own turn within a group (0.22 to
+0.40 dB on average over the cells), which tracking cannot remove. In format 1
+with ``kp = 1`` four group spacings of 75 Hz are close to half a turn, and
+the second estimate of the acquisition can take another six-fold step
+(design review, case 33), so that setting is limited to 60 Hz. Beyond the
+range the first loop update of repetition 1 sees close to half a turn, and
+the repetitions no longer add. Stepping B's half weight of its first two
 repetitions accounts for 0.28 dB of its loss.
 
 Operating range at R = 128

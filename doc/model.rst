@@ -284,7 +284,7 @@ short periods of 2 to 8 repetitions at 45 and 75 Hz within 40 units of the
 time of arrival, the report queue, the configuration rules, the overrun
 rule, stepping B's own checks, and the reproduction of every committed case.
 The check of clean preambles fails on the model of commit e8f3a2c (270 of
-1,440 runs) and the check of short periods on those of commits 008a248 (58
+1,824 runs) and the check of short periods on those of commits 008a248 (58
 runs) and e8f3a2c (2 runs).
 
 The table check compares each twiddle with its conjugate, half-turn and

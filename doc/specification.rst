@@ -536,6 +536,20 @@ model/study.py limits`` over all 504 cells and 48 candidates, rounded up.
      - 0.5 dB
      - 31 units (2.0 us)
      - 3 Hz
+   * - release 1.0
+     - 3/15
+     - 0
+     - 0 to 30 Hz
+     - 0.7 dB
+     - 55 units (3.6 us)
+     - 3 Hz
+   * - release 1.0
+     - 3/15
+     - 1
+     - 0 to 30 Hz
+     - 0.7 dB
+     - 39 units (2.5 us)
+     - 3 Hz
    * - stepping B
      - 1/10
      - 0 and 1
@@ -544,15 +558,18 @@ model/study.py limits`` over all 504 cells and 48 candidates, rounded up.
      - 4 units (0.3 us)
      - not stated
 
-The figures of release 1.0 are from the model of commit 48e7515 (897 s for
-the default run and 937 s for ``--loop 2 12``, both ``--stepping a`` with six
-worker processes beside a layout run), and those of stepping B from the
+The figures of release 1.0 are from the model of commit 48e7515 (897, 937
+and 875 s for the default run, ``--loop 2 12`` and ``--loop 3 15``, all
+``--stepping a`` with six worker processes beside a layout run), and those of stepping B from the
 model of commit 75313ee, whose stepping B is that of commit 449ea7d. Most of
 the loss at 60 and 75 Hz is the offset's own turn within a group (0.22 to
 0.40 dB on average over the cells), which tracking cannot remove. In format 1
 with ``kp = 1`` four group spacings of 75 Hz are close to half a turn, and
 the second estimate of the acquisition can take another six-fold step
-(design review, case 33), so that setting is limited to 60 Hz. Beyond the
+(design review, case 33), so that setting is limited to 60 Hz. With
+``kp = 3`` and ``ki = 15``, the setting of the operating range below, the
+loop learns the offset over many repetitions, so at R = 32 every candidate
+loses about 1.7 dB at 60 Hz and format 1 is not held at 75 Hz. Beyond the
 range the first loop update of repetition 1 sees close to half a turn, and
 the repetitions no longer add. Stepping B's half weight of its first two
 repetitions accounts for 0.28 dB of its loss.

@@ -164,6 +164,37 @@ eco: finish
 		if grep -q '^eco-hold: nothing within the margins' $(FLOW_REPORTS)/eco_hold_round$$round.txt; then break; fi; \
 	done
 	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory eco-setup
+
+# ---- setup ECO on the finished database ------------------------------------
+# Sign-off's extraction reads the routed setup slack about 0.3 ns below the flow's own. Where
+# sign-off's timing of the finished database misses setup at 7.2338 ns, one round of the 144 MHz
+# ECO's recipe (eco/round.tcl) at that period, with sign-off's parasitics of the database, repairs
+# it, and its result is finished again as the fill stage. Its new cells are named eco138_*.
+SETUP_SIGNOFF = $(FLOW_WORK)/setup_signoff
+
+.PHONY: eco-setup
+
+eco-setup: $(FLOW_RESULTS)/6_final.gds
+	rm -rf $(SETUP_SIGNOFF)
+	signoff run signoff/kranji_npd.toml -j $(SIGNOFF_JOBS) -D flow_work=$(FLOW_WORK) --only slack \
+		--out $(SETUP_SIGNOFF)/round0 || test $$? -eq 1
+	test -d $(SETUP_SIGNOFF)/round0/parasitics
+	$(PYTHON) eco/slack_table.py $(SETUP_SIGNOFF)/round0 || true
+	if $(PYTHON) -c 'import json,sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["slack"]["status"] != "pass")' \
+		$(SETUP_SIGNOFF)/round0/report.json; then echo "eco-setup: setup met, nothing to repair"; exit 0; fi; \
+	SIGNOFF_MODE=func KRANJI_PERIOD_NS=7.2338 ECO_ROUND=1 ECO_NAME_PREFIX=eco138 \
+	ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT=$(FLOW_RESULTS)/eco_setup.odb \
+	ECO_SPEF_DIR=$(abspath $(SETUP_SIGNOFF))/round0/parasitics ECO_REPORTS=$(FLOW_REPORTS) \
+	ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.02 ECO_BUFFER_PERCENT=1 \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/eco/round.tcl RUN_LOG_NAME_STEM=eco_setup > /dev/null && \
+	$(PYTHON) flow/check_flow_log.py $(FLOW_LOGS)/eco_setup.log && \
+	$(PYTHON) eco/check_round.py $(FLOW_LOGS)/eco_setup.log 1 --congestion $(FLOW_REPORTS)/round1_congestion.rpt && \
+	cp $(FLOW_RESULTS)/eco_setup.odb $(FLOW_RESULTS)/6_1_fill.odb && \
+	cp $(FLOW_RESULTS)/eco_setup.sdc $(FLOW_RESULTS)/6_1_fill.sdc && \
+	cp $(FLOW_RESULTS)/eco_setup.sdc $(FLOW_RESULTS)/6_final.sdc && \
+	$(ORFS) do-6_report && \
+	$(ORFS) do-gds
 
 # ---- finishing --------------------------------------------------------------
 finish: $(FLOW_RESULTS)/6_final.gds

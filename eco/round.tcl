@@ -4,6 +4,7 @@ read_db $::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
+set prefix [expr {[info exists ::env(ECO_NAME_PREFIX)] ? $::env(ECO_NAME_PREFIX) : "eco144"}]
 
 # NAMES
 # The tree builder escaped the slashes in the names of its buffers and nets under kept modules,
@@ -133,8 +134,8 @@ foreach {kind pin} [limit_violators] {
     if {$kind eq "capacitance"} {
         set place [lmap value [[sta::sta_to_db_inst $inst] getLocation] { ord::dbu_to_microns $value }]
         insert_buffer -net [get_nets -of_objects $driver] -buffer_cell sg13g2_buf_4 -location $place \
-            -buffer_name eco144_cap_$buffer_index -net_name eco144_cap_net_$buffer_index
-        puts "ROUND $round LIMIT capacitance $name gets buffer eco144_cap_$buffer_index"
+            -buffer_name ${prefix}_cap_$buffer_index -net_name ${prefix}_cap_net_$buffer_index
+        puts "ROUND $round LIMIT capacitance $name gets buffer ${prefix}_cap_$buffer_index"
         incr buffer_index
         continue
     }

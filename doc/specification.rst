@@ -1060,9 +1060,14 @@ about 0.07 dB where the estimate is right from the start, and at R = 128 it
 gains where the estimate converges late (0.6 dB at -3 dB in format 0, see
 Operating range of stepping B).
 
-Everything else of the tracker (prediction, de-rotation, phase error, loop
-update, detector hand-off) is as above. The estimate from the coherent sums of
-all four hop positions is not used.
+The prediction, de-rotation, phase error, loop update and detector hand-off
+are those of the frozen release 1.0 tracker, without its timing loop: the
+state word is ``{phi[11:0], nu[11:0], tau[7:0]}``, ``phi_pred = (phi + ((nu
+dt + 128) >> 8)) mod 4096``, ``theta = -(k - k0(h)) tau 16``, ``phi' =
+(phi_pred + (e >> kp)) mod 4096`` and ``nu' = sat12(nu + ((256 e) >> ki))``,
+and ``tau`` changes only at repetition ends, from the estimate above. The
+detector receives ``p`` as the time of arrival. The estimate from the coherent
+sums of all four hop positions is not used.
 
 Special cases
 ~~~~~~~~~~~~~
@@ -1263,129 +1268,129 @@ Format 0:
      - 14.5
      - 7.9 (6.0 to 10.1)
      - 14.5
-     - 4.9
+     - 3.6
      - 3.0 / 41.8
-     - 43.6 / 124.7
+     - 49.3 / 123.6
    * - -9
      - 8.5
      - 16.7
      - 8.2 (6.7 to 10.1)
      - 12.6
-     - 1.4
+     - 8.2
      - 1.6 / 5.8
-     - 66.7 / 139.8
+     - 47.4 / 100.0
    * - -8
      - 9.9
      - 17.6
      - 7.7 (6.2 to 9.9)
      - 11.2
-     - 4.4
+     - 10.4
      - 1.4 / 4.2
-     - 64.1 / 118.8
+     - 47.4 / 116.9
    * - -7
      - 14.3
      - 18.4
      - 4.2 (3.5 to 5.0)
      - 6.8
-     - 5.2
+     - 11.9
      - 1.1 / 2.9
-     - 35.7 / 100.3
+     - 37.2 / 119.2
    * - -6
      - 16.0
      - 19.3
      - 3.3 (2.6 to 4.1)
      - 5.1
-     - 8.3
+     - 12.8
      - 0.8 / 2.3
-     - 43.5 / 83.5
+     - 35.3 / 102.9
    * - -5
      - 18.4
      - 19.9
      - 1.5 (1.2 to 1.9)
      - 2.7
-     - 10.9
+     - 13.9
      - 0.8 / 1.9
-     - 27.2 / 103.7
+     - 35.9 / 104.1
    * - -4
      - 19.1
      - 20.2
      - 1.1 (0.9 to 1.4)
      - 2.0
-     - 12.5
+     - 15.4
      - 0.7 / 1.6
-     - 19.9 / 86.7
+     - 29.7 / 91.3
    * - -3
      - 19.8
      - 20.3
      - 0.6 (0.4 to 0.7)
      - 1.3
-     - 14.1
+     - 15.8
      - 0.5 / 1.3
-     - 16.5 / 96.1
+     - 20.7 / 91.2
    * - -2
      - 20.1
      - 20.5
      - 0.4 (0.3 to 0.5)
      - 1.0
-     - 15.8
+     - 16.6
      - 0.5 / 1.1
-     - 9.9 / 80.6
+     - 22.5 / 87.2
    * - -1
      - 20.3
      - 20.5
      - 0.2 (0.2 to 0.3)
      - 0.8
-     - 16.8
+     - 17.7
      - 0.5 / 1.0
-     - 5.3 / 53.2
+     - 1.6 / 65.6
    * - +0
      - 20.5
      - 20.7
      - 0.2 (0.1 to 0.2)
      - 0.6
-     - 17.6
+     - 18.5
      - 0.4 / 0.9
-     - 5.4 / 47.3
+     - 0.9 / 51.8
    * - +2
      - 20.6
      - 20.7
      - 0.1 (0.0 to 0.2)
      - 0.4
-     - 18.9
+     - 19.7
      - 0.3 / 0.7
-     - 4.9 / 39.4
+     - 0.9 / 45.4
    * - +4
      - 20.8
      - 20.8
      - 0.1 (0.0 to 0.1)
      - 0.3
-     - 19.9
+     - 20.2
      - 0.3 / 0.5
-     - 3.1 / 7.5
+     - 0.7 / 21.2
    * - +6
      - 20.8
      - 20.8
      - 0.0 (-0.0 to 0.1)
      - 0.3
-     - 20.4
+     - 20.6
      - 0.2 / 0.4
-     - 2.5 / 4.9
+     - 0.7 / 0.9
    * - +8
      - 20.8
      - 20.9
      - 0.1 (0.0 to 0.1)
      - 0.3
-     - 20.5
+     - 20.7
      - 0.1 / 0.3
-     - 2.1 / 3.6
+     - 0.4 / 0.9
    * - +10
      - 20.8
      - 20.9
      - 0.0 (-0.0 to 0.1)
      - 0.2
-     - 20.7
+     - 20.9
      - 0.1 / 0.3
-     - 1.2 / 2.5
+     - 0.4 / 0.7
 
 Format 1:
 
@@ -1406,144 +1411,148 @@ Format 1:
      - 15.3
      - 9.5 (7.6 to 12.7)
      - 15.3
-     - -6.0
+     - 6.1
      - 3.7 / 43.2
-     - 58.8 / 111.0
+     - 41.7 / 113.3
    * - -9
      - 9.1
      - 16.4
      - 7.3 (5.7 to 9.7)
      - 12.0
-     - 6.3
+     - 6.5
      - 2.7 / 43.2
-     - 53.3 / 108.8
+     - 38.8 / 106.7
    * - -8
      - 11.7
      - 17.6
      - 5.9 (4.8 to 7.2)
      - 9.3
-     - 7.2
+     - 9.0
      - 1.7 / 5.5
-     - 52.2 / 131.4
+     - 39.2 / 97.1
    * - -7
      - 14.5
      - 18.8
      - 4.3 (3.5 to 5.3)
      - 6.6
-     - 9.8
+     - 10.0
      - 1.4 / 3.3
-     - 45.3 / 101.4
+     - 40.0 / 102.7
    * - -6
      - 16.1
      - 19.4
      - 3.4 (2.7 to 4.1)
      - 5.0
-     - 10.3
+     - 13.2
      - 1.2 / 2.9
-     - 46.2 / 108.3
+     - 45.2 / 112.1
    * - -5
      - 18.3
      - 19.8
      - 1.4 (1.1 to 1.8)
      - 2.7
-     - 11.9
+     - 14.2
      - 1.0 / 2.0
-     - 37.3 / 110.7
+     - 44.1 / 105.7
    * - -4
      - 18.9
      - 20.1
      - 1.2 (0.9 to 1.5)
      - 2.2
-     - 14.2
+     - 15.3
      - 0.8 / 1.5
-     - 19.2 / 94.7
+     - 39.7 / 115.9
    * - -3
      - 19.6
      - 20.3
      - 0.8 (0.6 to 1.0)
      - 1.5
-     - 15.4
+     - 16.4
      - 0.7 / 1.3
-     - 19.0 / 83.1
+     - 20.4 / 92.6
    * - -2
      - 19.9
      - 20.5
      - 0.6 (0.3 to 0.8)
      - 1.2
-     - 15.8
+     - 17.3
      - 0.6 / 1.0
-     - 12.7 / 71.0
+     - 12.6 / 88.3
    * - -1
      - 20.3
      - 20.6
      - 0.3 (0.1 to 0.4)
      - 0.8
-     - 17.5
+     - 18.2
      - 0.5 / 0.9
-     - 6.2 / 83.9
+     - 1.2 / 50.8
    * - +0
      - 20.4
      - 20.6
      - 0.2 (0.1 to 0.4)
      - 0.7
-     - 17.6
+     - 18.7
      - 0.4 / 0.8
-     - 6.4 / 75.5
+     - 0.9 / 88.5
    * - +2
      - 20.7
      - 20.7
      - 0.0 (-0.0 to 0.1)
      - 0.4
-     - 18.6
+     - 19.4
      - 0.3 / 0.6
-     - 5.1 / 32.7
+     - 0.9 / 73.0
    * - +4
      - 20.8
      - 20.8
      - 0.0 (-0.0 to 0.1)
      - 0.3
-     - 19.8
+     - 20.2
      - 0.2 / 0.4
-     - 3.5 / 9.9
+     - 0.7 / 45.2
    * - +6
      - 20.8
      - 20.8
      - 0.0 (-0.0 to 0.1)
      - 0.3
-     - 20.3
+     - 20.6
      - 0.1 / 0.4
-     - 2.5 / 5.8
+     - 0.7 / 1.4
    * - +8
      - 20.8
      - 20.8
      - 0.0 (-0.0 to 0.1)
      - 0.3
-     - 20.7
+     - 20.9
      - 0.1 / 0.3
-     - 1.9 / 3.8
+     - 0.4 / 0.9
    * - +10
      - 20.8
      - 20.9
      - 0.0 (-0.0 to 0.1)
      - 0.2
-     - 20.8
+     - 20.9
      - 0.1 / 0.2
-     - 1.3 / 3.2
+     - 0.4 / 0.7
 
 In both formats stepping B is within 3 dB of the gain with true timing at
 -5 dB (1.5 dB short in format 0, 1.4 dB in format 1) and within 1 dB from
--3 dB upward, and no point from -5 to +10 dB falls below the released
-tracker. Against the ideal coherent gain it is within 3 dB from -5 dB and
-within 1 dB from -2 dB (format 0) and -1 dB (format 1), where the released
-design needs +1.0 and +6.0 dB (format 0) and +0.5 and +4.5 dB (format 1).
+-3 dB upward. Against the ideal coherent gain it is within 3 dB from -5 dB and
+within 1 dB from -2 dB (format 0) and -1 dB (format 1), well below the
+released design's thresholds (Operating range at R = 128). From -5 to +7 dB
+in format 0 and -5 to +6 dB in format 1 it is at or above the released
+tracker, but at +9 and +10 dB in format 0 and +7 to +10 dB in format 1 it is
+up to 0.1 dB below it, because the released tracker's timing loop now brings
+it to within 0.2 dB of ideal there, where stepping B's weight of its first
+repetitions costs about 0.07 dB.
 Below -6 dB the final time-of-arrival error is still small in most trials,
 while the gain falls well behind the ideal loop. That points to the
 repetitions added before the estimate converged, which the weight of the
 first sixteenth only partly removes.
 
 The figures come from ``python3 model/study.py stepping-b --trials 50 --jobs 3``
-on the model of commit 75313ee, whose stepping B is that of commit 449ea7d,
-which ran for 1,933 s with three worker processes beside other jobs.
+on the model of commit 48e7515, whose stepping B is that of commit 449ea7d,
+which ran for 1,755 s with three worker processes beside a layout run.
 
 The weight of the first repetitions was chosen with the same study, run with
 the weight changed in the model. With no weight, the shortfall at -3 dB was

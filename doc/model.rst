@@ -310,8 +310,8 @@ word-level path but skips the word sequencing. A check confirms that both
 paths give the same reports. The studies place the preamble on beam 1,
 candidate 17, use noise of 4,000 per component and cell 77, and run the
 candidates of that beam only. Loop shifts are ``kp = 3`` and ``ki = 15`` unless
-stated. The figures below are from the model at the commit that adds this
-section, with the hop offsets of TS 36.211, unless a subsection names another.
+stated. The figures below are from the model of commit 48e7515, with the hop
+offsets of TS 36.211, unless a paragraph names another commit.
 
 The ``offset`` and ``limits`` studies sweep cells and candidates instead. They
 place one clean preamble on each beam, so that four candidates share a period,
@@ -322,10 +322,12 @@ and through ``run_period`` and stop unless the reports are equal.
 Repetitions
 ~~~~~~~~~~~
 
-``python3 model/study.py repetitions --trials 8 --snr 6`` (model of commit
-75313ee, 30 s) runs periods of 1 to 128 repetitions at a group SNR of +6 dB per antenna, with a time of arrival of
-6 us (92 units), a 20 Hz offset and a 10 Hz/s drift. The gain is the rise of
-the preamble's metric above the mean noise metric, relative to the input SNR.
+``python3 model/study.py repetitions`` runs periods of 1 to 128 repetitions
+at a group SNR of +6 dB per antenna (``--snr``), with a time of arrival of
+6 us (92 units), a 20 Hz offset and a 10 Hz/s drift, over four trials
+(``--trials``). The gain is the rise of the preamble's metric above the mean
+noise metric, relative to the input SNR. The run took 11 s beside a layout
+run.
 
 .. list-table::
    :header-rows: 1
@@ -338,54 +340,55 @@ the preamble's metric above the mean noise metric, relative to the input SNR.
      - format 1 rms error of ``p``
    * - 1
      - 0.0
-     - 0.2
-     - 0.0
+     - 0.6
+     - 0.5
      - 46
-     - 259
+     - 89
    * - 8
      - 9.0
-     - 6.9
-     - 7.1
-     - 65
-     - 526
+     - 8.4
+     - 7.6
+     - 28
+     - 19
    * - 32
      - 15.1
-     - 14.4
-     - 13.7
-     - 48
-     - 81
+     - 14.5
+     - 13.5
+     - 15
+     - 354
    * - 64
      - 18.1
-     - 16.9
-     - 17.3
-     - 81
-     - 67
+     - 16.5
+     - 18.0
+     - 290
+     - 11
    * - 128
      - 21.1
-     - 20.6
-     - 20.2
-     - 52
-     - 74
+     - 19.3
+     - 20.9
+     - 336
+     - 7
 
 The gain keeps rising from R = 64 to R = 128 in both formats, so the prediction
-``nu dt`` bridges the 40 ms gap. The shortfall at small R comes from the loop,
-which has learnt only part of the offset after a few repetitions, and from
-timing estimates that still miss by a step of the six-fold ambiguity in some
-trials. With eight trials a point, the rms errors spread widely: a single
-trial off by one step of the ambiguity (683 units) gives the 526 of format 1
-at R = 8.
+``nu dt`` bridges the 40 ms gap. At small R the loop has learnt only part of
+the offset (a mean ``nu`` of 66 against 89 at R = 8 in format 0). Three rows
+carry an rms error of 290 to 354 units. In each of them a single trial of the
+four ends about one step of the six-fold ambiguity (683 units) away. The
+timing loop does not return from such a step (specification, Loop update),
+and these rows fall 1.6 to 1.8 dB short of ideal. Every R has its
+own seeds, so the failing trial differs from row to row.
 
 Frequency offset
 ~~~~~~~~~~~~~~~~
 
-``python3 model/study.py offset --jobs 3`` runs clean preambles (amplitude
+``python3 model/study.py offset --jobs 6`` runs clean preambles (amplitude
 2,000, no noise) at R = 32 and compares the metric of each candidate with
 that of an ideal coherent sum of the same preamble. It covers every 21st cell
 (0 to 483, 24 cells) with all 48 candidates, so 1,152 pairs per point, in both
-formats, at times of arrival of 0 and 10 us and at offsets from 0 to 90 Hz in
-steps of 15 Hz. The figures are from the model of commit 75313ee, in which the
-frequency term of the timing estimate is applied in repetitions 0 to 3. The
-run took 480 s with three worker processes.
+formats, with loop shifts of 1/10, 2/12 and 3/15, at times of arrival of 0
+and 10 us and at offsets from 0 to 90 Hz in steps of 15 Hz. Besides the loss
+it prints the largest errors of the reported time of arrival and of ``nu``
+(in Hz). The run took 230 s with six worker processes beside a layout run.
 
 The first table gives the largest loss over the 1,152 pairs with ``kp = 1``
 and ``ki = 10``, and in parentheses the number of pairs that lose more than
@@ -401,66 +404,51 @@ and ``ki = 10``, and in parentheses the number of pairs that lose more than
      - format 1, 10 us (dB)
    * - 0
      - 0.01
-     - 0.02
      - 0.01
-     - 0.03
+     - 0.01
+     - 0.01
    * - 15
-     - 0.03
-     - 0.50
-     - 0.03
-     - 1.28 (4)
+     - 0.05
+     - 0.05
+     - 0.06
+     - 0.05
    * - 30
-     - 0.07
-     - 1.25 (8)
-     - 0.08
-     - 2.00 (12)
+     - 0.10
+     - 0.10
+     - 0.12
+     - 0.11
    * - 45
-     - 0.13
-     - 2.48 (12)
-     - 0.62
-     - 2.96 (21)
+     - 0.16
+     - 0.16
+     - 0.20
+     - 0.19
    * - 60
-     - 0.65
-     - 1.80 (10)
-     - 1.40 (8)
-     - 2.02 (32)
+     - 0.25
+     - 0.27
+     - 0.32
+     - 0.32
    * - 75
-     - 1.20 (8)
-     - 1.91 (32)
-     - 19.6 (988)
-     - 20.4 (973)
+     - 0.37
+     - 0.37
+     - 15.77 (1,152)
+     - 19.63 (1,152)
    * - 90
-     - 18.5 (1,152)
-     - 19.5 (948)
-     - 20.6 (1,148)
-     - 22.4 (1,148)
+     - 24.11 (1,152)
+     - 22.12 (1,152)
+     - 22.10 (1,152)
+     - 23.53 (1,152)
 
-Up to 60 Hz the mean loss stays below 0.4 dB in every column. At a time of
-arrival of 0 the largest error of ``p`` is 50 units (3.3 us) at 60 Hz and 76
-units at 75 Hz in format 0, and 83 units at 60 Hz in format 1. The range of
-coherent addition with these shifts therefore ends between 75 and 90 Hz in
-format 0, as before, and between 60 and 75 Hz in format 1, whose groups are
-1.6 ms apart instead of 1.4 ms. Within it the worst pair of the grid loses
-1.2 dB (format 0 at 75 Hz) and 1.4 dB (format 1 at 60 Hz). At 90 Hz the
-repetitions no longer add on almost any pair.
-
-A time of arrival of 10 us (``p`` = 153.6) costs more. Up to 32 pairs lose
-more than 1 dB from 30 Hz in format 0 and from 15 Hz in format 1, the worst
-2.96 dB, with errors of ``p`` up to 135 units (8.8 us). The largest losses and
-errors at 10 us come from cells 63, 84 and 105 of this grid.
-
-``python3 model/study.py limits --jobs 3`` repeats the measurement with
-``kp = 1`` and ``ki = 10`` on all 504 cells (24,192 pairs per point) at 0, 30,
-60 and 75 Hz, and for stepping B at 0, 50, 100 and 150 Hz. It took 3,955 s
-with three worker processes on the model of commit 75313ee. The grid above
-misses the worst pairs. At a time of arrival of 0, release 1.0 loses at most
-1.21 dB at 60 Hz and 2.26 dB at 75 Hz in format 0 (8 and 144 pairs over 1 dB,
-``p`` off by up to 130 units), and 2.36 dB at 60 Hz in format 1 (157 pairs,
-131 units). At 10 us it loses up to 3.1 dB in format 0 and 3.7 dB in format 1
-within these ranges, with errors of ``p`` up to 176 and 193 units (11.5 and
-12.6 us). Stepping B keeps every pair of both formats within 0.91 dB up to
-150 Hz, of which 0.28 dB is the half weight of its first two repetitions, and
-``p`` within 3.6 units.
+No pair loses more than 0.37 dB up to 75 Hz in format 0 or 0.32 dB up to 60 Hz
+in format 1, and a time of arrival of 10 us costs at most 0.02 dB more than
+one of 0. The mean loss is nearly as large as the largest (0.33 dB at 75 Hz),
+since most of it is the offset's own turn within a group. Over these ranges
+the reported time of arrival is within 8 units at 0 us and 10.4 units (0.7 us)
+at 10 us, and ``nu`` within 5.6 Hz. In format 1 at 75 Hz every pair loses more
+than 1 dB and the time of arrival is up to 772 units off. There four group
+spacings are close to half a turn, and the acquisition at the end of
+repetition 1 takes another six-fold step (design review, case 33). At 90 Hz
+the repetitions no longer add in either format, and ``nu`` ends at the far
+limit of its range (558.8 Hz off).
 
 The other loop shifts give, at a time of arrival of 0:
 
@@ -473,72 +461,86 @@ The other loop shifts give, at a time of arrival of 0:
      - 3/15, format 0 (dB)
      - 3/15, format 1 (dB)
    * - 15
-     - 0.03
-     - 0.03
-     - 0.22
-     - 0.23
+     - 0.04
+     - 0.04
+     - 0.26
+     - 0.27
    * - 30
-     - 0.07
-     - 0.08
+     - 0.09
+     - 0.09
      - 0.62
      - 0.65
    * - 45
-     - 0.14
      - 0.15
-     - 1.19 (1,152)
-     - 2.42 (1,152)
+     - 0.18
+     - 1.14 (1,152)
+     - 1.20 (1,152)
    * - 60
-     - 0.40
-     - 0.42
-     - 6.54 (1,152)
-     - 12.7 (1,152)
+     - 0.26
+     - 0.29
+     - 1.73 (1,152)
+     - 1.81 (1,152)
    * - 75
-     - 0.39
-     - 1.02 (8)
-     - 22.9 (1,152)
-     - 25.5 (1,152)
+     - 0.37
+     - 0.45
+     - 3.68 (1,152)
+     - 22.08 (1,152)
    * - 90
-     - 19.5 (1,152)
-     - 23.2 (1,152)
-     - 26.4 (1,152)
-     - 23.3 (1,152)
+     - 22.62 (1,152)
+     - 24.64 (1,152)
+     - 23.51 (1,152)
+     - 25.05 (1,152)
 
-With ``kp = 2`` and ``ki = 12`` every pair stays within 0.42 dB up to 60 Hz in
-both formats, and at 10 us within 0.86 dB. The slower loop of ``kp = 3`` and
-``ki = 15``, which the other studies use, is coherent only to about 30 Hz, and
-from 45 Hz every pair loses more than 1 dB. The groups of repetition 0 are
-summed without a frequency correction, because ``nu`` is 0 until the first
-update, so the loop must learn the offset within the first repetitions. The
-tracked range of ``nu`` (about 469 Hz) is therefore far wider than the range
-of coherent addition.
+With ``kp = 2`` and ``ki = 12`` every pair stays within 0.46 dB up to 75 Hz
+in both formats and at both times of arrival, with the time of arrival within
+6.4 units and ``nu`` within 1.4 Hz. The slower loop of ``kp = 3`` and
+``ki = 15``, which the other studies use, stays within 0.66 dB only up to
+30 Hz. From 45 Hz every pair loses more than 1 dB, and in format 1 at 75 Hz
+the time of arrival is lost as well (up to 874.4 units). The groups of
+repetition 0 are summed without a frequency correction, because ``nu`` is 0
+until the first update, so the loop must learn the offset within the first
+repetitions. The tracked range of ``nu`` (about 469 Hz) is therefore far
+wider than the range of coherent addition.
 
-The same sweep in format 0 on the model of commit 4b1efa4, whose estimate
-still held the frequency term, gave with ``kp = 1`` and ``ki = 10`` at a time
-of arrival of 0 a worst loss of 2.23 dB at 15 Hz and 11.0 dB at 30 Hz, with
-184 of 1,152 pairs over 1 dB and errors of ``p`` up to 1,928 units.
+``python3 model/study.py limits --stepping a --loop KP KI --jobs 6`` repeats
+the measurement on all 504 cells (24,192 pairs per point) at 0, 30, 60 and
+75 Hz. With six worker processes beside a layout run the runs took 897 s
+(1/10), 937 s (2/12) and 875 s (3/15), and the specification (Limits on a
+clean preamble) gives their maxima, rounded up. The whole sweep finds worse
+pairs than the grid above. With ``kp = 1`` and ``ki = 10`` the largest loss
+is 0.40 dB (format 0, 75 Hz, 10 us) and the largest time-of-arrival error
+13.6 units (format 0, 10 us). With ``kp = 2`` and ``ki = 12`` they are
+0.50 dB and 30.4 units (format 1, 75 Hz, 10 us, against 5.6 units on the
+grid). Format 1 with ``kp = 1`` fails on
+every pair at 75 Hz here too, and with ``kp = 3`` and ``ki = 15`` every pair
+of both formats loses more than 1 dB at 60 Hz. Stepping B's figures come from
+``python3 model/study.py limits --jobs 3`` on the model of commit 75313ee,
+whose stepping B is that of commit 449ea7d (3,955 s with three worker
+processes for both steppings). It keeps every pair of both formats within
+0.91 dB up to 150 Hz, of which 0.28 dB is the half weight of its first two
+repetitions, and ``p`` within 3.6 units.
 
 Full scale
 ~~~~~~~~~~
 
-``python3 model/study.py fullscale`` drives both antennas of one beam with a
-clipped full-scale preamble (rails at +32,767 and -32,768) and no noise. In
-both formats the largest group value is 5,902,897 at R = 1 and 6,252,510 at
-R = 128, and the largest coherent sum 2,950,008 and 3,066,735, against the
-limit of 4,194,304 (``2^22``). No saturation acts and nothing wraps, and the
-metric at R = 128 (298,379,656) is within 0.2 % of the one at R = 1. The
-correlator check gives a largest group value of 6,670,418 (``2^22.7``) over
-every subcarrier, so the 24-bit saturation of the accumulators is never
-reached from a 16-bit input.
+``python3 model/study.py fullscale`` (1 s beside a layout run) drives both
+antennas of one beam with a clipped full-scale preamble (rails at +32,767 and
+-32,768) and no noise. In both formats the largest group value is 5,902,897 at
+R = 1 and 6,252,510 at R = 128, and the largest coherent sum 2,950,008 and
+3,068,222, against the limit of 4,194,304 (``2^22``). No saturation acts and
+nothing wraps, and the metric at R = 128 (298,393,691) is within 0.2 % of the
+one at R = 1 (298,933,727). The correlator check gives a largest group value
+of 6,670,418 (``2^22.7``) over every subcarrier, so the 24-bit saturation of
+the accumulators is never reached from a 16-bit input.
 
 Lowest SNR
 ~~~~~~~~~~
 
-``python3 model/study.py lowsnr --trials 20`` (``--format 1`` for format 1)
-runs R = 128 with the gap at a group SNR of -5 dB per antenna and a time of
-arrival of 22 us. One study takes about 180 s, and the figures are from the
-model of commit 75313ee. Ideal coherent addition gives
-21.1 dB. "Top" counts the trials in which the preamble's metric is the
-largest of its beam.
+``python3 model/study.py lowsnr`` (``--format 1`` for format 1) runs R = 128
+with the gap at a group SNR of -5 dB per antenna, mostly with a time of
+arrival of 22 us, over 20 trials a row. The two formats took 120 and 122 s
+beside a layout run. Ideal coherent addition gives 21.1 dB. "Top" counts the
+trials in which the preamble's metric is the largest of its beam.
 
 .. list-table::
    :header-rows: 1
@@ -548,50 +550,224 @@ largest of its beam.
      - format 0 top
      - format 1 gain (dB)
      - format 1 top
-   * - -5 dB, 20 Hz with 10 Hz/s drift
-     - 8.5
-     - 6/20
-     - 11.4
-     - 6/20
-   * - -5 dB, 0 Hz
-     - 13.8
-     - 11/20
-     - 12.5
+   * - -5 dB, 22 us, 20 Hz with 10 Hz/s drift
+     - 12.2
+     - 8/20
+     - 9.7
+     - 8/20
+   * - -5 dB, 22 us, 0 Hz
+     - 15.0
      - 7/20
-   * - +10 dB, 20 Hz (control)
+     - 12.4
+     - 7/20
+   * - -5 dB, 0 us, 0 Hz
+     - 12.4
+     - 6/20
+     - 14.7
+     - 9/20
+   * - +10 dB, 22 us, 20 Hz (control)
      - 20.9
      - 20/20
-     - 20.7
+     - 20.9
      - 20/20
 
-The rms error of ``p`` stays between 550 and 1,400 units at every repetition
-end up to R = 128, which is the spread of a uniformly wrong estimate (683
-units is one step of the six-fold ambiguity). At +10 dB it stays near 20 to 42
-units. Other loop shifts do not help: at -5 dB and 20 Hz, ``kp``/``ki`` of
-1/10, 2/12, 2/14 and 4/15 give 4.7, 7.8, 8.4 and 11.7 dB in format 0 (10
-trials each).
+At -5 dB the rms error of the reported time of arrival lies between 826 and
+1,112 units at every repetition end up to R = 128, also with the preamble at
+0 us. That is the spread of a wrong estimate (683 units is one step of the
+six-fold ambiguity), and it hardly changes after repetition 1. At +10 dB it
+falls from 27 and 38 units after repetition 0 to 7 and 6 at the end, as the
+timing loop refines the acquisition. Other loop shifts do not reach coherent
+gain either. At -5 dB and 20 Hz, ``kp``/``ki`` of 1/10, 2/12, 2/14 and 4/15
+give 3.9, 9.4, 10.5 and 10.4 dB in format 0 and 5.8, 5.3, 5.8 and 13.0 dB in
+format 1 (10 trials each).
 
 Three variants of the tracker, which are not the specified design, locate the
-loss. With ``tau`` held at 0 and a time of arrival of 0, the gain at -5 dB and
-20 Hz is 19.6 dB in both formats, so the phase and frequency loop works at this
-SNR. With ``tau`` held at its true value of 21 at 22 us, the gain is 20.0 and
-19.6 dB. With ``tau`` held at 0 at 22 us, it falls to 5.6 and 4.4 dB, so the
-timing rotation is needed.
+loss. Each overwrites ``tau`` after every group, which also stops the timing
+loop. ``tau`` counts steps of 4 units of ``p``, so its true value at 22 us is
+85. With ``tau`` held at 0 and a time of arrival of 0, the gain at -5 dB and
+20 Hz is 19.8 dB (format 0) and 19.5 dB (format 1), so the phase and
+frequency loop works at this SNR. With ``tau`` held at 85 at 22 us, the gain
+is 20.0 and 19.8 dB. With ``tau`` held at 0 at 22 us, it falls to 4.6 and
+5.2 dB, so the timing rotation is needed.
 
-At -5 dB the specified design does not reach coherent gain. The timing
-estimate taken at the end of the first repetitions is noise, the rotation
-``theta`` it drives turns later repetitions by up to 11 steps of that error,
-and those repetitions add at wrong phases, so the sums from which the next
-estimates are taken never improve. The estimate needs a source that gains
-from repetitions without depending on ``tau``, such as hop-pair products
-summed over repetitions, or more signal before ``tau`` is applied.
+At -5 dB the specified design does not reach coherent gain. The acquisition
+reads the sums of one and two repetitions, whose hop differences are mostly
+noise at this SNR, so ``tau`` starts far from the arrival. The timing loop
+moves it by at most one step a group and corrects only small errors of the
+acquisition (specification, Loop update), so the later repetitions are
+turned by a wrong ``theta`` and add at wrong phases. The estimate needs a
+source that gains from repetitions without depending on ``tau``, such as the
+hop-pair products that stepping B sums over the repetitions.
 
 Operating range
 ~~~~~~~~~~~~~~~
 
-``python3 model/study.py range --trials 50 --jobs 4`` sweeps the group SNR
-per antenna from -5 to +10 dB at R = 128 with the same offset, drift and seeds
-as the study above, for both formats, and prints the gain, its loss against
-ideal and the lowest SNRs from which the loss stays within 1 dB and 3 dB. On
-the model of commit 75313ee it took 522 s with four worker processes. The thresholds are given in the
-specification (Timing estimate and gap, Operating range at R = 128).
+``python3 model/study.py range --trials 200 --jobs 8`` sweeps the group SNR
+per antenna from -5 to +10 dB in 1 dB steps at R = 128 with the gap, a time
+of arrival of 22 us, a 20 Hz offset and a 10 Hz/s drift, for both formats,
+and adds a half step below each threshold. It runs the frozen tracker of
+commit 0636bc3, which took ``tau`` from the sums at every repetition end and
+had no timing loop, on the same seeds. The loss is the ideal 21.1 dB minus
+the gain taken from the mean metric over the trials. A threshold is the
+lowest SNR of the sweep from which every higher point is within the bound.
+Every SNR point uses the same noise and phases, so the points are not
+independent. The run took 1,544 s with eight worker processes beside a
+layout run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SNR (dB)
+     - format 0 loss (dB)
+     - format 0 frozen (dB)
+     - format 1 loss (dB)
+     - format 1 frozen (dB)
+   * - -5
+     - 8.00
+     - 9.16
+     - 8.15
+     - 9.79
+   * - -4
+     - 6.14
+     - 7.99
+     - 6.64
+     - 6.95
+   * - -3
+     - 4.99
+     - 6.23
+     - 5.46
+     - 6.19
+   * - -2
+     - 4.45
+     - 4.94
+     - 4.24
+     - 4.85
+   * - -1
+     - 3.60
+     - 4.06
+     - 3.55
+     - 4.15
+   * - -0.5
+     - 3.17
+     - 3.14
+     - 3.18
+     - 3.84
+   * - 0
+     - 2.73
+     - 2.99
+     - 2.71
+     - 3.29
+   * - +1
+     - 2.01
+     - 2.38
+     - 2.16
+     - 2.64
+   * - +2
+     - 1.51
+     - 1.88
+     - 1.70
+     - 2.13
+   * - +3
+     - 1.16
+     - 1.37
+     - 1.32
+     - 1.42
+   * - +3.5
+     - 1.00
+     - 1.20
+     - 1.14
+     - 1.23
+   * - +4
+     - 0.84
+     - 1.06
+     - 0.98
+     - 1.14
+   * - +5
+     - 0.58
+     - 0.72
+     - 0.71
+     - 0.86
+   * - +6
+     - 0.42
+     - 0.57
+     - 0.51
+     - 0.67
+   * - +7
+     - 0.36
+     - 0.49
+     - 0.31
+     - 0.45
+   * - +8
+     - 0.28
+     - 0.38
+     - 0.27
+     - 0.40
+   * - +9
+     - 0.20
+     - 0.30
+     - 0.22
+     - 0.32
+   * - +10
+     - 0.20
+     - 0.30
+     - 0.24
+     - 0.29
+
+The thresholds, with in parentheses the 10th and 90th percentiles over 1,000
+bootstrap resamples of the trials, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - format
+     - within 1 dB
+     - within 3 dB
+     - frozen, within 1 dB
+     - frozen, within 3 dB
+   * - 0
+     - +3.5 dB (+3.0 to +4.0)
+     - 0.0 dB (-0.5 to +1.0)
+     - +5.0 dB
+     - 0.0 dB
+   * - 1
+     - +4.0 dB (+3.5 to +5.0)
+     - 0.0 dB (-0.5 to 0.0)
+     - +5.0 dB
+     - +1.0 dB
+
+Release 1.0 loses less than the frozen tracker at every point but -0.5 dB in
+format 0 (3.17 against 3.14 dB), and from +9 dB it is within 0.24 dB of
+ideal. Its rms error of the time of arrival, however, is above the frozen
+tracker's at most points from 0 to +7 dB (134 against 70 units in format 0
+at +6 dB, 155 against 70 in format 1 at +7 dB). A few trials take another
+six-fold step in the acquisition at the end of repetition 1 and keep it to
+the end of the period, as in design review, case 34. They raise the rms
+error far more than the mean loss, so the thresholds do not show them.
+
+With 50 trials a point (``range --trials 50 --jobs 6``, 898 s with six worker
+processes beside a layout run) the 1 dB thresholds were +3.0 dB (format 0) and
++3.5 dB (format 1) and the 3 dB thresholds 0.0 and -1.0 dB, against +5.0,
++4.0, -0.5 and +1.0 dB for the frozen tracker. That run put the loss above the
+frozen tracker's at four points of format 0 (-0.5, 0, +1 and +7 dB), of which
+only -0.5 dB remains with 200 trials.
+
+Stepping B
+~~~~~~~~~~
+
+``python3 model/study.py stepping-b --jobs 3`` runs release 1.0, stepping B
+and stepping B with its timing held at the true value on the same 50 trials a
+point, from -10 to +10 dB with the setting of the operating range above. On
+the model of commit 48e7515, whose stepping B is that of commit 449ea7d, it
+took 1,755 s with three worker processes beside a layout run. The
+specification (Operating range of stepping B) gives its table.
+
+In both formats stepping B is within 3 dB of the gain with true timing from
+-5 dB (1.5 dB short in format 0, 1.4 dB in format 1) and within 1 dB from
+-3 dB. At -5 dB its median time-of-arrival error is 12 and 16 units, against
+552 and 678 units for release 1.0. Stepping B is at or above release 1.0 from
+-5 to +8 dB in format 0 and from -5 to +6 dB in format 1. At +9 and +10 dB in
+format 0 and at +7 to +10 dB in format 1 it is below release 1.0, by at most
+0.1 dB. There release 1.0 comes within 0.2 dB of ideal, and stepping B pays
+for the half weight of its first eight repetitions. Outside that range it
+also falls below release 1.0 at -8 dB in format 0 (by 0.5 dB) and at -10 dB
+in format 1 (by 0.3 dB), where both are more than 10 dB short of ideal.

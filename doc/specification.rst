@@ -577,12 +577,14 @@ repetitions accounts for 0.28 dB of its loss.
 Operating range at R = 128
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At low SNR the timing estimate does not converge (design review, case 15),
-and the coherent gain at R = 128 falls short of the ideal 21.1 dB. The table
-gives the lowest group SNR per antenna from which the reference model reaches
-a gain within 1 dB and within 3 dB of ideal. The preamble arrives at 22 us
-with a 20 Hz offset and a 10 Hz/s drift, with ``kp = 3``, ``ki = 15``, noise of
-4,000 per component and cell 77, and the period includes the gap.
+At low SNR the acquisition often takes a wrong six-fold step, which the
+timing loop cannot undo (design review, cases 15 and 34), so the coherent
+gain at R = 128 falls short of the ideal 21.1 dB. The table gives the lowest
+group SNR per antenna from which the reference model reaches a gain within
+1 dB and within 3 dB of ideal, with the frozen tracker of commit 0636bc3 on
+the same seeds for comparison. The preamble arrives at 22 us with a 20 Hz
+offset and a 10 Hz/s drift, with ``kp = 3``, ``ki = 15``, noise of 4,000 per
+component and cell 77, and the period includes the gap.
 
 .. list-table::
    :header-rows: 1
@@ -590,34 +592,32 @@ with a 20 Hz offset and a 10 Hz/s drift, with ``kp = 3``, ``ki = 15``, noise of
    * - format
      - SNR within 1 dB
      - SNR within 3 dB
-     - trials
+     - frozen tracker, within 1 and 3 dB
    * - 0
-     - +6.0 dB (+4.0 to +6.0)
-     - +1.0 dB (0.0 to +2.0)
-     - 50 per SNR
+     - +3.5 dB (+3.0 to +4.0)
+     - 0.0 dB (-0.5 to +1.0)
+     - +5.0 and 0.0 dB
    * - 1
-     - +4.5 dB (+4.5 to +7.0)
-     - +0.5 dB (0.0 to +3.0)
-     - 50 per SNR
+     - +4.0 dB (+3.5 to +5.0)
+     - 0.0 dB (-0.5 to 0.0)
+     - +5.0 and +1.0 dB
 
-The figures come from ``python3 model/study.py range --trials 50 --jobs 4``
-on the model of commit 75313ee, which ran for 522 s with four worker
-processes. The sweep covers -5 to +10 dB in 1 dB steps and adds a half step
-below each threshold. A threshold is the lowest SNR of the sweep from which
-every higher point is within the bound, and the gain is taken from the mean
-metric over the trials. Every SNR point uses the same noise and phases, so
-the points are not independent. The ranges in parentheses are the 10th and
-90th percentiles of the threshold over 1,000 bootstrap resamples of the
-trials.
+The figures come from ``python3 model/study.py range --trials 200 --jobs 8``
+on the model of commit 48e7515, which ran for 1,544 s beside a layout run.
+The sweep covers -5 to +10 dB in 1 dB steps and adds a half step below each
+threshold. A threshold is the lowest SNR of the sweep from which every
+higher point is within the bound, and the gain is taken from the mean metric
+over the 200 trials. Every SNR point uses the same noise and phases, so the
+points are not independent. The ranges in parentheses are the 10th and 90th
+percentiles of the threshold over 1,000 bootstrap resamples of the trials.
 
-The 1 dB threshold is loosely defined, because the loss lies between 0.9 and
-1.5 dB from +3 to +5.5 dB in both formats. In that range a few trials end with
-a timing estimate far from the true value and a metric close to the noise,
-and they pull the mean down. The loss is 0.4 dB (format 0) and 0.3 dB
-(format 1) at +10 dB and grows to 10.2 dB and 9.1 dB at -5 dB. The hop
-offsets of this cell and candidate are small, so the frequency term of the
-estimate matters little on it, while the noise that ``r`` adds in the first
-four repetitions is paid on every cell.
+The loss is below the frozen tracker's at every point of the sweep but one:
+at -0.5 dB in format 0 it is 3.17 dB against 3.14 dB, well inside the spread
+of either (2.8 to 3.5 dB). It is 2.73 and 2.71 dB at 0 dB in formats 0 and 1
+(frozen tracker 2.99 and 3.29 dB), 0.2 dB at +10 dB, and 8.0 and 8.2 dB at
+-5 dB. A few trials end a six-fold step off and pull the mean metric down,
+and they are more frequent than with the frozen tracker between +4 and +6 dB
+(design review, case 34), which the mean gain does not show.
 
 Fixed-point summary
 -------------------
@@ -1539,7 +1539,7 @@ In both formats stepping B is within 3 dB of the gain with true timing at
 -5 dB (1.5 dB short in format 0, 1.4 dB in format 1) and within 1 dB from
 -3 dB upward. Against the ideal coherent gain it is within 3 dB from -5 dB and
 within 1 dB from -2 dB (format 0) and -1 dB (format 1), well below the
-released design's thresholds (Operating range at R = 128). From -5 to +7 dB
+released design's thresholds (Operating range at R = 128). From -5 to +8 dB
 in format 0 and -5 to +6 dB in format 1 it is at or above the released
 tracker, but at +9 and +10 dB in format 0 and +7 to +10 dB in format 1 it is
 up to 0.1 dB below it, because the released tracker's timing loop now brings

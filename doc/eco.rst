@@ -157,8 +157,8 @@ Make targets
 ``eco/eco144.mk`` is included by the top ``Makefile``. ``ECO_FROZEN_WORK``
 names the flow folder of the frozen database (default ``build/flow``),
 ``ECO_WORK`` the ECO's folder (default ``build/eco144``), and ``ECO_ROUNDS``
-the round whose database goes to GDS (default 1, which met the period with
-margin on the final databases of r09 and r14; the copy of r07 needed 2).
+the round whose database goes to GDS (default 1, which met the period on the
+final databases of r09, r14 and r15; the copy of r07 needed 2).
 
 .. list-table::
    :header-rows: 1
@@ -367,12 +367,12 @@ Rounds on the release database
 ------------------------------
 
 The development runs above worked on the copy of r07. The 144 MHz revision
-itself starts from the routed database that ``make signoff`` builds. Run r14
-built it from the RTL of commit 75313ee, whose tracker's timing estimate
-changed after the first freeze, on the frozen plan and with three rounds of
-the routed hold ECO. Sign-off read that database at -0.090 ns of setup on 2
-endpoints and +0.024 ns of hold at 6.9444 ns before any edit, and one round
-closed it.
+itself starts from the routed database that ``make signoff`` builds. Run r15
+built it from the RTL of commit 48e7515, whose tracker holds the timing loop
+that followed the first freeze, on the frozen plan, with two rounds of the
+routed hold ECO and one round of the setup ECO at 138.24 MHz (below).
+Sign-off read that database at -0.195 ns of setup on 6 endpoints and
++0.022 ns of hold at 6.9444 ns before any edit, and one round closed it.
 
 .. list-table::
    :header-rows: 1
@@ -385,30 +385,48 @@ closed it.
      - equivalence
      - DRC, LVS
    * - start
-     - r14
-     - -0.090 / -0.111
-     - +0.024
+     - r15
+     - -0.195 / -0.490
+     - +0.022
      - 0 / 0
      - not applicable
      - as the 138.24 MHz revision
    * - 1
-     - r14
-     - +0.108 / 0
-     - +0.024
-     - 3 / 3 of 80,547 (0.004%)
+     - r15
+     - +0.052 / 0
+     - +0.022
+     - 20 / 20 of 81,045 (0.02%)
      - pass
-     - DRC 0, LVS clean
+     - see run r15
 
 .. code-block:: text
 
-   touched 3 of 80547 (0.00%), budget 4.00% (3221 cells)
+   touched 20 of 81045 (0.02%), budget 4.00% (3241 cells)
    BUDGET PASS
 
 The round passed its own sign-off run, so no second round was started. On
-the database of the first freeze (runs r10 to r13) the same round touched 7
-of 80,022 cells and ended at +0.131 ns. No script or patch of those runs
-became unneeded: the round recipe finds its edits from the timing of the
-database it is given.
+the database of r14 the same round touched 3 of 80,547 cells and ended at
++0.108 ns, and on the database of the first freeze (runs r10 to r13) 7 of
+80,022 cells at +0.131 ns. No script or patch of those runs became unneeded:
+the round recipe finds its edits from the timing of the database it is given.
+
+Setup ECO at 138.24 MHz
+-----------------------
+
+The 138.24 MHz revision is closed on the routed database as well. Sign-off's
+extraction reads routed setup about 0.3 ns below the flow's own, and in run
+r15 the finished database missed setup by 0.151 ns on 5 endpoints
+(``u_tracker/busy`` to ``coh_write_id``, through a hold delay cell and a
+``sg13g2_nor2b_1`` driving 112 fF), where the flow's global route had read
++0.19 ns. ``make eco`` therefore ends with ``eco-setup``: sign-off times the
+finished database with ``--only slack`` in ``build/flow/setup_signoff``, and
+if setup misses, one round of ``eco/round.tcl`` at 7.2338 ns with those
+parasitics edits it, and ORFS's final report and GDS are written again from
+the round's database as the fill stage. The round's new cells are named
+``eco138_*``, so that the 144 MHz rounds on top cannot reuse a name. In r15
+the round touched 4 cells and rerouted 9 nets, with no DRC or antenna
+violation, and sign-off then passed setup at 7.2338 ns. A second
+``eco-setup`` on the repaired database finds setup met and changes nothing.
 
 What is open
 ------------

@@ -198,10 +198,12 @@ Runs
      - 3,245,666
      - 6.0
 
-The seconds are wall time of the simulation alone (``make sim-bench``), 26 in
-all for the ten runs before ``offsets`` on an idle machine and 31 for all
-eleven beside a layout run. In run r14 the sign-off bench check reported 34
-seconds of simulation for the eleven runs, against its limit of 40. Building the bench with
+The seconds are wall time of the simulation alone (``make sim-bench``) for
+the twelve runs beside a layout run and the model studies, 45 in all. In run
+r15 the sign-off bench check reported 47 seconds of simulation for the twelve
+runs (43 in the CI run on commit 8b91916), over its limit of 40, which it
+passes with a note because gatesim and mutants then run slowly. The
+``coherence`` case, with R = 8 in full groups, takes about 10 of them. Building the bench with
 Verilator takes about 12 seconds more.
 
 Figures

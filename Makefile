@@ -12,7 +12,7 @@ help:
 	@echo "flow:     synth cell-report floorplan place place-repair cts grt route finish slack clock-report"
 	@echo "checks:   flow-ci flow-ci-selftest check-floorplan check-floorplan-selftest early"
 	@echo "scan:     scan-sim scan-sim-selftest scan-netlist"
-	@echo "signoff:  release signoff signoff-run eco-hold"
+	@echo "signoff:  release signoff signoff-run eco eco-hold eco-setup"
 	@echo "eco144:   eco144 eco144-base eco144-round eco144-budget eco144-gds eco144-signoff eco144-selftest"
 	@echo "views:    views views-138 views-144 views-selftest"
 	@echo "bench:    sim-bench sim-xcheck sim-long model-check model-cases model-study tables-check"

@@ -431,7 +431,7 @@ violation, and sign-off then passed setup at 7.2338 ns. A second
 What is open
 ------------
 
-* The register skew of 0.64 ns at the slow corner is the frozen tree's. The
+* The register skew of 0.68 ns at the slow corner is the frozen tree's. The
   ECO does not touch the clock tree.
 * Coverage, mutants and ``design`` judge the RTL, which the ECO does not
   change. They are run again in every sign-off run of the configuration.

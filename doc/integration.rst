@@ -11,7 +11,7 @@ The views of a revision are built from its routed database and GDS with
 ``make views-138`` (138.24 MHz) or ``make views-144`` (the 144 MHz ECO), and
 ``make views`` builds both. They land in ``build/views/<revision>/`` and are
 never committed. ``make signoff`` builds them for both revisions. Unless
-another run is named, every figure below comes from the views of run r14,
+another run is named, every figure below comes from the views of run r15,
 and where the two revisions differ both figures are given.
 
 Views
@@ -175,9 +175,9 @@ show.
 Clock
 -----
 
-``clk`` feeds a tree of 3,045 buffers and dummy loads and 17 clock gates
+``clk`` feeds a tree of 3,011 buffers and dummy loads and 17 clock gates
 inside the block. The ECO changed no clock net, so both revisions have the
-same tree. The table gives the clock arrival at the 9,722 registers, as the
+same tree. The table gives the clock arrival at the 9,806 registers, as the
 mean with the range in parentheses, and the tree paths that the models carry
 on ``clk``.
 
@@ -189,24 +189,24 @@ on ``clk``.
      - typ
      - fast
    * - ``make clock-report`` on the final databases, flow extraction
-     - 2.44 ns (2.14 to 2.78)
+     - 2.45 ns (2.18 to 2.86)
      -
-     - 1.13 ns (0.99 to 1.27)
+     - 1.13 ns (1.01 to 1.32)
    * - models, ``min_clock_tree_path`` to ``max_clock_tree_path``
-     - 1.61 to 2.81 ns
-     - 1.05 to 1.84 ns
-     - 0.72 to 1.26 ns
+     - 1.51 to 2.80 ns
+     - 0.98 to 1.81 ns
+     - 0.68 to 1.25 ns
 
 The port budgets hold only if the chip's registers at the west and east edges
 are clocked together with the block's register mean. The chip's tree must
 therefore reach ``clk`` earlier than those registers by the block's own
-insertion, 2.44 ns at the slow corner and 1.13 ns at the fast corner from an
+insertion, 2.45 ns at the slow corner and 1.13 ns at the fast corner from an
 ideal edge. The delay of the chip's last buffer is its own. The minimum tree
 path of the models is an SRAM clock pin, which is clocked ahead of the
-registers on purpose, by 0.49 to 0.76 ns at the slow corner (see Timing
-constraints, section SRAM clock advance). The register skew is 0.64 ns at the
-slow corner and 0.28 ns at the fast corner. The input capacitance of ``clk``
-is 0.141 pF at the slow corner, 0.131 pF at typical and 0.122 pF at the fast
+registers on purpose, by 0.48 to 0.85 ns at the slow corner (see Timing
+constraints, section SRAM clock advance). The register skew is 0.68 ns at the
+slow corner and 0.32 ns at the fast corner. The input capacitance of ``clk``
+is 0.157 pF at the slow corner, 0.145 pF at typical and 0.135 pF at the fast
 corner.
 
 Timing models
@@ -288,10 +288,10 @@ latch. The SRAMs are disabled while ``scan_en`` is high, and their contents
 are not on any chain.
 
 A trace of each revision's final netlist (``tests/scan/scan_chain.py``)
-finds all 9,722 scan flops on the chains, 1,216 on chains 0 and 1 and 1,215
-on chains 2 to 7, as the floorplan notes require (see Floorplan, section
+finds all 9,806 scan flops on the chains, 1,226 on chains 0 to 5 and 1,225
+on chains 6 and 7, as the floorplan notes require (see Floorplan, section
 Scan). ``make signoff`` simulated the shift through every chain of both
-netlists in run r14 (``make scan-sim``).
+netlists in run r15 (``make scan-sim``).
 
 Supplies
 --------
@@ -328,12 +328,12 @@ should get its own diode beside the pin.
 Known limits
 ------------
 
-* The timing estimate does not converge at low SNR (Design review, case 15).
-  The coherent gain at R = 128 is within 3 dB of ideal only from a group SNR
-  per antenna of +1.0 dB (format 0) and +0.5 dB (format 1), and within 1 dB
-  from +6.0 dB and +4.5 dB (see Kranji-NPD specification, section Operating
+* The timing estimate does not converge at low SNR (Design review, cases 15
+  and 34). The coherent gain at R = 128 is within 3 dB of ideal only from a
+  group SNR per antenna of 0.0 dB in both formats, and within 1 dB from
+  +3.5 dB (format 0) and +4.0 dB (format 1) (see Kranji-NPD specification, section Operating
   range at R = 128). Preambles below that range are detected with less gain.
-* The register skew of 0.64 ns at the slow corner is inside the block and
+* The register skew of 0.68 ns at the slow corner is inside the block and
   costs no setup or hold at sign-off, but the chip sees it as the spread of
   the clock-to-output and setup arcs in the models.
 * The 144 MHz revision is timed in sign-off with the same port budgets as the
@@ -360,10 +360,10 @@ finds a fault in the views. The check covers:
 
 The views are then read back in OpenROAD. The netlist links on the kit's
 views and takes each corner's parasitics, with no driver left without them
-except the 702 outputs that drive nothing (clock-tree dummy loads and delay
+except the 684 outputs that drive nothing (clock-tree dummy loads and delay
 buffers at the end of SRAM clock chains). The abstract and the three models
 load as a macro. Timed flat from the netlist, the parasitics and the
-constraints alone, each revision reads as sign-off read it in run r14:
+constraints alone, each revision reads as sign-off read it in run r15:
 
 .. list-table::
    :header-rows: 1
@@ -443,8 +443,9 @@ figures below come from the views of that run.
 The operating range of the two designs at R = 128 (22 us, 20 Hz, 10 Hz/s), as
 the gain falls short of the gain with the timing held at its true value. The
 figures of both columns come from the same 50 trials of one run of
-``python3 model/study.py stepping-b`` on the model of commit 75313ee
-(Kranji-NPD specification, section Operating range of stepping B).
+``python3 model/study.py stepping-b`` on the model of commit 48e7515, whose
+stepping B is that of commit 449ea7d (Kranji-NPD specification, section
+Operating range of stepping B).
 
 .. list-table::
    :header-rows: 1
@@ -453,22 +454,22 @@ figures of both columns come from the same 50 trials of one run of
      - release 1.0, format 0 / 1
      - stepping B, format 0 / 1
    * - -8 dB
-     - 13.2 / 10.4 dB short
+     - 7.2 / 8.6 dB short
      - 7.7 / 5.9 dB short
    * - -5 dB
-     - 9.0 / 7.9 dB short
+     - 6.0 / 5.6 dB short
      - 1.5 / 1.4 dB short
    * - -3 dB
-     - 6.2 / 4.9 dB short
+     - 4.5 / 3.9 dB short
      - 0.6 / 0.8 dB short
    * - 0 dB
-     - 3.1 / 3.0 dB short
+     - 2.2 / 1.9 dB short
      - 0.2 / 0.2 dB short
    * - +5 dB
-     - 0.7 / 0.6 dB short
+     - 0.4 / 0.4 dB short
      - 0.0 / 0.0 dB short
    * - +10 dB
-     - 0.2 / 0.1 dB short
+     - 0.0 / 0.0 dB short
      - 0.0 / 0.0 dB short
 
 A chip that uses stepping B sees the same reports, fields and back-pressure

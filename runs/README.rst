@@ -217,6 +217,21 @@ corner. Cells count the synthesized logic without ABC's buffers.
      - 63,188 cells, 65.1% routed; SIGNOFF PASS, PASS (3 of 80,547 cells touched); the first
        try missed hold by 10 ps after one hold round
 
+   * - r15
+     - release 1.0 from its timing loop: the flow from synthesis on the frozen
+       plan, one routed hold round, a first sign-off try that missed setup at
+       138.24 MHz, the new routed setup round, and full sign-off of both
+       revisions
+     - 48e7515
+     - +0.094; +0.052 at 6.9444 (144 MHz)
+     - 0
+     - +0.022; +0.022 (fast)
+     - 0 (global route)
+     - 0 (kit deck), LVS clean, @BOTH@
+     - 63,523 cells by sign-off's count; SIGNOFF PASS, @PASS144@ (20 of
+       81,045 cells touched); the first try missed setup by 0.151 ns on 5
+       endpoints
+
 Records:
 
 * ``r01_first_synthesis.rst``: cell count by unit and the lane count.
@@ -238,3 +253,4 @@ Records:
 * ``b05_rtl_check.rst``: why B's ``rtl`` check failed where 1.0's passes, the trials with the check's settings, and B's own report queue, which passes it.
 * ``r13_release.rst``: release 1.2 by ``make release``, all three revisions signed off, with the time and peak memory of every step.
 * ``r14_respin.rst``: release 1.0 laid out again from its mended timing estimate on the frozen plan, the hold ECO in rounds, and both revisions signed off.
+* ``r15_timing_loop.rst``: release 1.0 laid out again from its timing loop, the setup miss at 138.24 MHz and the routed setup round that closed it, and both revisions signed off.

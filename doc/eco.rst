@@ -397,7 +397,7 @@ Sign-off read that database at -0.195 ns of setup on 6 endpoints and
      - +0.022
      - 20 / 20 of 81,045 (0.02%)
      - pass
-     - see run r15
+     - DRC 0, LVS clean
 
 .. code-block:: text
 

@@ -306,9 +306,9 @@ every 84.48 um, with the first ``VSS`` strap at x = 48.08 um and the last
 TopMetal2 straps through TopVia2.
 
 The specification's limit is 3% static drop on each rail. Sign-off measured
-0.10% (1.18 mV) inside the block at 138.24 MHz and 0.10% (1.23 mV) at
-144 MHz on the workload, at 43.5 and 45.4 mW (run r14), with the grid fed at
-every TopMetal1 strap. That leaves 2.90% (about 34.8 mV at 1.2 V) of the supply for the chip's grid
+0.12% (1.44 mV) inside the block at 138.24 MHz and 0.12% (1.50 mV) at
+144 MHz on the workload, at 43.2 and 45.0 mW (run r15), with the grid fed at
+every TopMetal1 strap. That leaves 2.88% (about 34.6 mV at 1.2 V) of the supply for the chip's grid
 and package up to the straps.
 These figures rest on the kit's typical SRAM Liberty and are estimates.
 
@@ -372,26 +372,26 @@ constraints alone, each revision reads as sign-off read it in run r15:
      - setup, views / sign-off
      - hold, views / sign-off
    * - 138.24 MHz, ``func``, slow
-     - 0.199 / 0.199 ns
-     - 0.122 / 0.122 ns
+     - 0.094 / 0.094 ns
+     - 0.123 / 0.123 ns
    * - 138.24 MHz, ``func``, fast
-     - 2.367 / 2.374 ns
-     - 0.024 / 0.024 ns
+     - 2.448 / 2.423 ns
+     - 0.022 / 0.022 ns
    * - 138.24 MHz, ``scan_shift``, fast
-     - 29.088 / 29.095 ns
-     - 0.024 / 0.024 ns
+     - 28.587 / 28.561 ns
+     - 0.022 / 0.022 ns
    * - 144 MHz, ``func``, slow
-     - 0.108 / 0.108 ns
+     - 0.052 / 0.052 ns
      - 0.123 / 0.123 ns
    * - 144 MHz, ``func``, fast
-     - 2.073 / 2.084 ns
-     - 0.024 / 0.024 ns
+     - 2.140 / 2.133 ns
+     - 0.022 / 0.022 ns
    * - 144 MHz, ``scan_shift``, fast
-     - 29.083 / 29.095 ns
-     - 0.024 / 0.024 ns
+     - 28.568 / 28.561 ns
+     - 0.022 / 0.022 ns
 
 Slack at the slow corner and all hold slacks agree to the picosecond. Setup
-at the fast corner differs by up to 11 ps, on paths far from any limit.
+at the fast corner differs by up to 26 ps, on paths far from any limit.
 
 The typical corner and the slow corner in ``scan_shift`` were not timed flat.
 

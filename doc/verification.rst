@@ -363,7 +363,9 @@ Mutants
 -------
 
 The sign-off draw of 50 mutants on the frozen RTL (commit 0636bc3) is caught
-29 of 30 over all modules and 19 of 20 in control logic. Three lost resets were
+29 of 30 over all modules and 19 of 20 in control logic, and the draw of run
+r15 on the RTL of commit 48e7515 gives the same counts and the same two
+survivors. Three lost resets were
 set aside by the command's rule without proof (a change seen only at a RAM's
 idle pins, in unused reads, in the order of words or in scan mode), and one
 mutant was proved equivalent. Two survive, and both look

@@ -227,10 +227,10 @@ corner. Cells count the synthesized logic without ABC's buffers.
      - 0
      - +0.022; +0.022 (fast)
      - 0 (global route)
-     - 0 (kit deck), LVS clean, @BOTH@
-     - 63,523 cells by sign-off's count; SIGNOFF PASS, @PASS144@ (20 of
+     - 0 (kit deck), LVS clean, both
+     - 63,523 cells by sign-off's count; SIGNOFF PASS, PASS (20 of
        81,045 cells touched); the first try missed setup by 0.151 ns on 5
-       endpoints
+       endpoints; second try 126.7 min, machine peak 42.3 GB
 
 Records:
 

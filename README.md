@@ -60,10 +60,10 @@ commit.
 
 | target | limit | `kranji_npd`, 138.24 MHz (r15) | `kranji_npd_eco144`, 144 MHz (r15) | `kranji_npd_b`, 144 MHz (r13, 005871d) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, both modes, three corners, with the exact die and core area goals | sign-off of the round 1 database running at this commit; the round itself passed sign-off's timing, equivalence, frozen, placement, routing, antenna and grid checks | SIGNOFF PASS, 28 checks, under the limits of that time; the power goal of 40.6 mW added since is open (45.13 mW), so B is not signed off under the present limits, which were not run |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, both modes, three corners, with the exact die and core area goals | SIGNOFF PASS, 30 checks, every goal | SIGNOFF PASS, 28 checks, under the limits of that time; the power goal of 40.6 mW added since is open (45.13 mW), so B is not signed off under the present limits, which were not run |
 | setup, `func`, slow, max RC | slack 0 | +0.094 ns at 7.2338 ns | +0.052 ns at 6.9444 ns | +0.137 ns |
 | hold, all modes and corners | slack 0 | +0.022 ns (fast) | +0.022 ns (fast) | +0.022 ns (fast) |
-| clock slew at typical | 150 ps | 71 ps | not yet read ps | 67 ps |
+| clock slew at typical | 150 ps | 71 ps | 71 ps | 67 ps |
 | slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over |
 | ECO budget | 4% of the cells, no flop | the routed setup round at 138.24 MHz touched 4 cells | 20 of 81,045 cells touched (0.02%), no flop | not an ECO revision |
 | equivalence, comparison with the RTL, frozen logic, pins, outline | | both pass | both pass, and `frozen` | both pass; 44 of 31,369 compare points (memory write data) rest on the random runs |
@@ -74,15 +74,15 @@ commit.
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | passes | 29 of 30, 19 of 20 |
 | size | planned about 63,000 (1.0) and 68,000 (B) logic cells; ceiling 64,000 and 136,000 | 63,523 logic cells by sign-off's count (63,561 in the project's count) | same netlist | 62,002 logic cells by sign-off's count (62,049 in the project's count) |
 | outline | frozen die and core, 2:1, 52% at sizing | die 2,479.20 x 1,254.96 um and core 2,459.04 x 1,232.28 um as frozen; pins, macro places and grid equal to `flow/plan` | unchanged, held to `flow/plan` | core 2,704.32 x 1,353.24 um, 51.3% at sizing (b01), 61.6% routed |
-| scan | 8 chains within one flop, shift at 25 MHz | 1,226 to 1,225 flops, `make scan-sim` passes on the routed netlist | not yet run | 8 chains of 1,163 to 1,164 flops, shift passes on the final netlist |
+| scan | 8 chains within one flop, shift at 25 MHz | 1,226 to 1,225 flops, `make scan-sim` passes on the routed netlist | passes on the ECO netlist | 8 chains of 1,163 to 1,164 flops, shift passes on the final netlist |
 | four-state reset check | no control output unknown after reset | passes (405 cycles) | same RTL | passes (405 cycles) |
-| floorplan and chain check | settings and placement held to the floorplan targets and the frozen plan | passes, placed and routed, frozen plan included | not yet run | passes, placed and routed (no frozen plan) |
-| clock tree, slow corner | | insertion 2.45 ns, register skew 0.68 ns slow and 0.32 ns fast (`make clock-report`) | not yet run | insertion 2.86 ns, register skew 0.59 ns slow and 0.34 ns fast, routed |
-| SRAM clock advance, slow corner | 0.30 to 1.00 ns | 0.48 to 0.85 ns | not yet run | 0.56 to 0.83 ns |
-| static IR drop | 3% per rail | 0.12% (1.44 mV) | not yet read | 0.13% (1.55 mV), estimate |
-| power on the workload | | 43.2 mW | not yet read | 45.1 mW, estimate; goal of 40.6 mW open |
-| DRC, LVS | kit decks, no waiver | 0 DRC, LVS clean | LVS clean; DRC running | 0 DRC, LVS clean |
-| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode | running | not yet run | 16 views, 0 findings |
+| floorplan and chain check | settings and placement held to the floorplan targets and the frozen plan | passes, placed and routed, frozen plan included | passes, routed, frozen plan included | passes, placed and routed (no frozen plan) |
+| clock tree, slow corner | | insertion 2.45 ns, register skew 0.68 ns slow and 0.32 ns fast (`make clock-report`) | unchanged (register skew 0.68 ns slow, 0.32 ns fast) | insertion 2.86 ns, register skew 0.59 ns slow and 0.34 ns fast, routed |
+| SRAM clock advance, slow corner | 0.30 to 1.00 ns | 0.48 to 0.85 ns | 0.48 to 0.85 ns | 0.56 to 0.83 ns |
+| static IR drop | 3% per rail | 0.12% (1.44 mV) | 0.12% (1.50 mV) | 0.13% (1.55 mV), estimate |
+| power on the workload | | 43.2 mW | 45.0 mW | 45.1 mW, estimate; goal of 40.6 mW open |
+| DRC, LVS | kit decks, no waiver | 0 DRC, LVS clean | 0 DRC, LVS clean | 0 DRC, LVS clean |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode | 16 views built and checked, 0 findings | 16 views, 0 findings | 16 views, 0 findings |
 | clean preamble on every cell and candidate, R = 32 | specification, Limits on a clean preamble | with `kp` 2, `ki` 12 within 0.5 dB, 7 units (0.5 us) and 2 Hz up to 75 Hz in format 0 and 0.5 dB, 31 units and 3 Hz in format 1; with `kp` 1, `ki` 10 within 0.4 dB, 14 units and 7 Hz (format 0 to 75 Hz, format 1 to 60 Hz); model of 48e7515 | same RTL | within 1.0 dB and 0.3 us up to 150 Hz, model of 75313ee (B as at 449ea7d) |
 | coherent gain at R = 128, -5 dB | within 3 dB of true timing | 6.0 dB (format 0) and 5.6 dB (format 1) short, model of 48e7515 | same RTL | 1.5 dB short (format 0), 1.4 dB (format 1), model of 75313ee, whose stepping B is that of 449ea7d |
 | coherent gain at R = 128, -3 dB and up | within 1 dB of true timing | within 1 dB of ideal from +3.5 dB (format 0) and +4.0 dB (format 1), frozen tracker +5.0 dB in both, 200 trials, model of 48e7515 | same RTL | within 1 dB from -3 dB in both formats |
@@ -100,7 +100,7 @@ Closed:
 * RTL of every unit at full size (`rtl/`): release 1.0 frozen at commit 0636bc3 and changed in its tracker's timing estimate at commits 719c041 and 75313ee and again at 008a248 and 48e7515; stepping B frozen at commit 449ea7d with its report queue changed at commit cf03ac5; with the self-checking testbenches (`tb/`).
 * Release 1.0 adds a clean preamble coherently and tracks it on every cell and candidate at 0 and 10 us: cell 28, candidate 17 at 10 us and 30 Hz (R = 32, `kp` 1, `ki` 10) comes out 0.08 dB short with a time of arrival of 148 units (153.6 sent) and a frequency of 134 units (131 sent), where it was 1.35 dB, 247 and -38. The operating range at R = 128 is at or above the frozen tracker's on the same 200 seeds at every point but one (below). The 128-repetition RTL run passes on the RTL of 48e7515 (`make sim-long`, 104.6 million cycles, latency 889).
 * The frozen plan of release 1.0 (outline, macro places, keep-outs, pin shapes and grid) is committed in `flow/plan`, the flow reads it instead of deriving it from each synthesis, and the floorplan check holds the placed and routed design to it; its self-test shows it failing on a 1% smaller outline, a moved macro, a moved pin and a moved strap.
-* Run r15: release 1.0 laid out again from the RTL of 48e7515 and the 138.24 MHz revision signed off, with its own checks passing (scan shift through all eight chains, four-state reset check, floorplan and chain check with the frozen plan, clock report with the SRAM advance band). The sign-off of the 144 MHz revision, whose one ECO round touched 20 of 81,045 cells, was still running at this commit.
+* Run r15: release 1.0 laid out again from the RTL of 48e7515 and both revisions signed off from one `make signoff`, with every own check passing (scan shift through all eight chains, four-state reset check, floorplan and chain check with the frozen plan, clock report with the SRAM advance band, routed slack and the hand-off views). The 144 MHz revision took one ECO round that touched 20 of 81,045 cells and passed the same checks, its budget and its views, in the same `make signoff` (126.7 minutes, machine peak 42.3 GB).
 * Stepping B at 144 MHz (run r13): built from commit cf03ac5 with the routed hold and setup ECOs, setup +0.137 ns and hold +0.022 ns, 0 DRC and LVS clean, and sign-off's comparison with the RTL passing.
 * The hand-off views of all three revisions (`make views`, `make b-views`), each corner's timing view written in a session of its own, described in `doc/integration.rst`.
 * The flow (`flow/`): timing-driven placement with the chains stitched after it, the clock tree with the SRAM clock advance and the far-register buffers, B's regional clock tree (`doc/floorplan.rst`, Clock tree of stepping B), and the routed ECOs: the hold ECO of release 1.0 in rounds and, since run r15, a routed setup round at 138.24 MHz with sign-off's parasitics (`make eco-setup`). The ECO scripts are in `eco/` (`doc/eco.rst`); no ECO script or patch became unneeded with the new layout.

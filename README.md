@@ -146,4 +146,4 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make b-signoff` | stepping B from this checkout to GDS with the routed hold and setup ECOs, then its sign-off, the queue proof, scan shift, four-state reset check, floorplan and chain check, clock report, routed slack and views |
 | `make sim-bench-b`, `make sim-xcheck-b`, `make sim-long-b` | B's bench outside sign-off, its four-state reset check, and its 128-repetition run at -5 dB |
 
-`build/` holds every result and is rebuilt from the committed files. `make ci` (`.ci/run`) exited 0 in 38 minutes (2,306 s) on a clean clone of commit def7d6a with eight threads and an empty HOME, alone on the machine; later commits change the README only.
+`build/` holds every result and is rebuilt from the committed files. `make ci` (`.ci/run`) ran to its end without a failure in 40 minutes (2,421 s) on a clean clone of commit 1812a29 with eight threads and an empty HOME, niced beside the sign-off run of r15; later commits change documents and run records only.

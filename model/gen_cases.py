@@ -422,6 +422,25 @@ def coherence():
     return stimulus, ues
 
 
+# A trial of the operating-range study at +6 dB and R = 8 (seed of trial 178), in which acquisition
+# takes the wrong six-fold branch and the estimate of a later repetition takes tau back. The
+# configuration words come before the first sample time, so the noise equals the study's.
+BRANCH_TRIAL = 178
+BRANCH_SNR = 6.0
+BRANCH_NOISE = 4000.0
+BRANCH_TOA = 40             # 2.6 us
+
+
+def branch():
+    config = model.Config(format=0, log2r=3, cell=77, kp=3, ki=15, threshold=8000)
+    rng = np.random.default_rng(3000 + BRANCH_TRIAL)
+    stimulus = Stimulus(seed=4000 + BRANCH_TRIAL, spacing=SHORT_SPACING, noise=BRANCH_NOISE, noise_streams=(2, 3))
+    stimulus.configure(config)
+    ues = [Preamble(1, 17, group_snr_amplitude(BRANCH_SNR, BRANCH_NOISE), us(22.0), 20.0, 10.0, phases(rng))]
+    stimulus.period(config, ues)
+    return stimulus, ues
+
+
 # INTENT CHECKS
 
 def detections(reports):
@@ -471,7 +490,7 @@ def check_coherence(name, reports, ues):
 def check(name, reports, ues, block):
     end_metrics = ends(reports)
     if name in ('workload', 'format1', 'reset', 'fullscale', 'tones', 'finalgroup', 'offsets', 'coherence',
-                'long'):
+                'branch', 'long'):
         check_ues_found(name, reports, ues, exact=name != 'workload')
         expect(end_metrics == [0x10000 | len(detections(reports))], f"{name}: end record")
         if name == 'workload':
@@ -500,6 +519,8 @@ def check(name, reports, ues, block):
         check_offsets(name, reports, ues)
     if name == 'coherence':
         check_coherence(name, reports, ues)
+    if name == 'branch':
+        check_toa(name, reports, ues, BRANCH_TOA)
 
 
 # INTENT CHECKS OF STEPPING B
@@ -640,11 +661,13 @@ BUILDERS = {
     'reset': reset,
     'offsets': offsets,
     'coherence': coherence,
+    'branch': branch,
 }
 
 
-# The offset and coherence cases are written for the released estimate only.
-BUILDERS_B = dict({name: builder for name, builder in BUILDERS.items() if name not in ('offsets', 'coherence')},
+# The offset, coherence and branch cases are written for the released tracker only.
+BUILDERS_B = dict({name: builder for name, builder in BUILDERS.items()
+                   if name not in ('offsets', 'coherence', 'branch')},
                   hops=hops, offsets32=offsets32, fullscale1=fullscale1, fullscale128=fullscale128,
                   close=close)
 

@@ -20,6 +20,7 @@ TRACKER_PIPELINE = 128
 DETECTOR_PIPELINE = 64
 DRAIN_BUDGET = 768 + TRACKER_PIPELINE
 ACQUISITION_REPETITIONS = 2
+BRANCH_DISTANCE = 341      # half of 4096 / 6
 
 
 class ModelError(Exception):
@@ -418,9 +419,11 @@ class Tracker:
                     old = sums[4 * a + hop]
                     sums[4 * a + hop] = (sat(old[0] + v[0], 24), sat(old[1] + v[1], 24))
 
-            # acquisition at the ends of repetitions 0 and 1
-            if repetition < ACQUISITION_REPETITIONS and hop == 3:
-                tau_new = wrap10((timing_estimate(sums, first) + 2) >> 2)
+            # acquisition, and later a jump to another six-fold branch
+            if hop == 3:
+                estimate = timing_estimate(sums, first)
+                if repetition < ACQUISITION_REPETITIONS or abs(wrap12(estimate - 4 * tau_new)) > BRANCH_DISTANCE:
+                    tau_new = wrap10((estimate + 2) >> 2)
             self.state[beam][tone] = (((phi_new + 2) >> 2) % 1024, nu_new, tau_new)
 
             if final:

@@ -34,10 +34,11 @@ def freq_units(freq):
 class Stimulus:
     """Builds the word stream of a case on a timeline of sample times."""
 
-    def __init__(self, seed, spacing=60, noise=0.0, first_idle=16):
+    def __init__(self, seed, spacing=60, noise=0.0, first_idle=16, noise_streams=None):
         self.seed = seed
         self.spacing = spacing
         self.noise = noise
+        self.noise_streams = noise_streams
         self.first_idle = first_idle
         self.length = 0
         self.flags = {}
@@ -122,6 +123,9 @@ class Stimulus:
             rng = np.random.default_rng(self.seed)
             shape = (model.STREAMS, self.length)
             noise = rng.normal(0.0, self.noise, shape) + 1j * rng.normal(0.0, self.noise, shape)
+            if self.noise_streams is not None:
+                quiet = [stream for stream in range(model.STREAMS) if stream not in self.noise_streams]
+                noise[quiet] = 0.0
             x += noise[streams]
         for stream, first, stop, k, anchor, preamble, antenna in self.segments:
             if stream not in row:

@@ -1466,7 +1466,9 @@ module npd_tracker (
   // carry their magnitudes, so the last stages only compare.
   // The hop 0 to 1 angle leads the full one-tone angle by the frequency term r. The chosen
   // trial gets floor((r + 3) / 6), formed as floor((r + 2049) / 6) - 341 to stay unsigned.
-  // Only the estimates of repetitions 0 and 1 are used, while the sums hold one or two groups.
+  // The estimates of repetitions 0 and 1 set tau. A later estimate replaces tau only when it lies
+  // more than half a six-fold step (341 units) from the loop's value, so that a wrong branch
+  // taken at acquisition is left once the sums favour another one.
   logic [11:0]        up_turn;
   logic [11:0]        freq_term;
   logic [12:0]        freq_biased;
@@ -1582,9 +1584,15 @@ module npd_tracker (
   logic [95:0]        coh_data;
   logic signed [12:0] arrival_round;
   logic signed [9:0]  tau_next;
+  logic [11:0]        branch_distance;
+  logic               branch_far;
+  logic               tau_load;
 
-  assign arrival_round = 13'(arrival) + 13'sd2;
-  assign tau_next      = arrival_round[11:2];
+  assign arrival_round   = 13'(arrival) + 13'sd2;
+  assign tau_next        = arrival_round[11:2];
+  assign branch_distance = 12'(arrival) - {tau_tracked, 2'b00};
+  assign branch_far      = (branch_distance > 12'd341) && (branch_distance < 12'd3755);
+  assign tau_load        = hop3 && (acquire || branch_far);
 
   always_ff @(posedge clk_slot[1] or negedge rst_n) begin
     if (!rst_n) begin
@@ -1592,7 +1600,7 @@ module npd_tracker (
       state_wdata <= '0;
     end else begin
       coh_data    <= sums_new_t22;
-      state_wdata <= {phi_new[1][11:2], nu_new[1], (acquire && hop3) ? tau_next : tau_tracked};
+      state_wdata <= {phi_new[1][11:2], nu_new[1], tau_load ? tau_next : tau_tracked};
     end
   end
 

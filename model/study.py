@@ -317,6 +317,7 @@ def study_offset(jobs, cell_step, formats):
 
 RANGE_TOA = 22e-6
 RANGE_BOUNDS = (1.0, 3.0)
+RANGE_FAILED = 300          # units of p; one six-fold step is 683
 
 
 def estimate_before(sums, first):
@@ -404,6 +405,11 @@ def range_losses(outcome, sample=slice(None)):
     return {snr: range_loss(rows[sample, 0], rows[sample, 1], snr) for snr, rows in outcome.items()}
 
 
+def range_failed(rows):
+    error = (rows[:, 2] - toa_units(RANGE_TOA) + 2048) % 4096 - 2048
+    return np.abs(error) >= RANGE_FAILED
+
+
 def range_threshold(losses, bound):
     """Lowest SNR from which every higher point of the sweep is within the bound, or None."""
     found = None
@@ -467,6 +473,23 @@ def study_range(trials, jobs, formats, points=None):
             worse = [snr for snr in sorted(outcome) if point_losses[snr] > frozen_losses[snr]]
             print(f"  points where the loss is above the frozen tracker's: "
                   f"{', '.join(f'{snr:+.1f}' for snr in worse) if worse else 'none'}")
+
+            # Paired sign test on the trials that end a step off with one tracker only
+            print(f"  trials ending {RANGE_FAILED} units or more off")
+            print("  SNR dB  failed  frozen failed  only now  only frozen  sign test")
+            more = []
+            for snr in sorted(outcome):
+                failed = range_failed(outcome[snr])
+                frozen_failed = range_failed(frozen[snr])
+                only_now = int(np.sum(failed & ~frozen_failed))
+                only_frozen = int(np.sum(frozen_failed & ~failed))
+                worse_fails = only_now - only_frozen > 2 * math.sqrt(only_now + only_frozen)
+                if worse_fails:
+                    more.append(snr)
+                print(f"  {snr:+6.1f} {int(failed.sum()):7d} {int(frozen_failed.sum()):14d} {only_now:9d} "
+                      f"{only_frozen:12d}  {'more failures' if worse_fails else 'pass'}")
+            print(f"  points with more failures than the frozen tracker: "
+                  f"{', '.join(f'{snr:+.1f}' for snr in more) if more else 'none'}")
             for bound in RANGE_BOUNDS:
                 snr = range_threshold(point_losses, bound)
                 low, high = np.percentile(resampled[bound], (10, 90), method="nearest")

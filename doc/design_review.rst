@@ -7,7 +7,7 @@ plan and the requirements added two cases (15 and 16), a reading of the
 plan of stepping B added cases 17 to 22, two readings of the first change of
 release 1.0's timing estimate added cases 23 to 28, and two readings of its
 second change, the timing loop (specification, Tracker, Loop update and
-Timing acquisition), added cases 30 to 35. The table keeps each fault, its
+Timing acquisition), added cases 29 to 35. The table keeps each fault, its
 severity, the fix taken into the specification, and the test or run that
 covers it.
 

@@ -78,7 +78,7 @@ Ports
    * - ``rpt_toa``
      - out
      - 12
-     - time of arrival, signed, 65.1 ns a unit (1/4096 turn of a 3.75 kHz step); a detection's bits 1:0 are zero
+     - time of arrival, signed, 65.1 ns a unit (1/4096 turn of a 3.75 kHz step); in release 1.0 a detection's bits 1:0 are zero
    * - ``rpt_freq``
      - out
      - 12

@@ -1244,8 +1244,8 @@ Each point runs the same 50 trials three times: with the released tracker,
 with stepping B, and with stepping B whose ``tau`` is held at its true value
 (21), which is the ideal loop against which the shortfall is measured. The
 ideal coherent gain at R = 128 is 21.1 dB, and the loss is taken against it.
-The time-of-arrival error is that of the reported ``p`` of the preamble's
-candidate, as the median and 90th percentile over the trials. The range in
+The time-of-arrival error is that of the reported time of arrival of the
+preamble's candidate, as the median and 90th percentile over the trials. The range in
 parentheses is the 10th to 90th percentile of the shortfall over 1,000
 bootstrap resamples of the trials.
 

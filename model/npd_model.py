@@ -21,6 +21,7 @@ DETECTOR_PIPELINE = 64
 DRAIN_BUDGET = 768 + TRACKER_PIPELINE
 ACQUISITION_REPETITIONS = 2
 BRANCH_DISTANCE = 341      # half of 4096 / 6
+BRANCH_REPETITION = 8
 
 
 class ModelError(Exception):
@@ -422,7 +423,8 @@ class Tracker:
             # acquisition, and later a jump to another six-fold branch
             if hop == 3:
                 estimate = timing_estimate(sums, first)
-                if repetition < ACQUISITION_REPETITIONS or abs(wrap12(estimate - 4 * tau_new)) > BRANCH_DISTANCE:
+                far = abs(wrap12(estimate - 4 * tau_new)) > BRANCH_DISTANCE
+                if repetition < ACQUISITION_REPETITIONS or (repetition >= BRANCH_REPETITION and far):
                     tau_new = wrap10((estimate + 2) >> 2)
             self.state[beam][tone] = (((phi_new + 2) >> 2) % 1024, nu_new, tau_new)
 

@@ -1466,9 +1466,10 @@ module npd_tracker (
   // carry their magnitudes, so the last stages only compare.
   // The hop 0 to 1 angle leads the full one-tone angle by the frequency term r. The chosen
   // trial gets floor((r + 3) / 6), formed as floor((r + 2049) / 6) - 341 to stay unsigned.
-  // The estimates of repetitions 0 and 1 set tau. A later estimate replaces tau only when it lies
-  // more than half a six-fold step (341 units) from the loop's value, so that a wrong branch
-  // taken at acquisition is left once the sums favour another one.
+  // The estimates of repetitions 0 and 1 set tau. From repetition 8 on, an estimate replaces tau
+  // only when it lies more than half a six-fold step (341 units) from the loop's value, so that a
+  // wrong branch taken at acquisition is left once the sums favour another one. Earlier, while
+  // the loop still pulls in the offset, the estimate itself is often a branch off.
   logic [11:0]        up_turn;
   logic [11:0]        freq_term;
   logic [12:0]        freq_biased;
@@ -1586,13 +1587,15 @@ module npd_tracker (
   logic signed [9:0]  tau_next;
   logic [11:0]        branch_distance;
   logic               branch_far;
+  logic               branch_open;
   logic               tau_load;
 
   assign arrival_round   = 13'(arrival) + 13'sd2;
   assign tau_next        = arrival_round[11:2];
   assign branch_distance = 12'(arrival) - {tau_tracked, 2'b00};
   assign branch_far      = (branch_distance > 12'd341) && (branch_distance < 12'd3755);
-  assign tau_load        = hop3 && (acquire || branch_far);
+  assign branch_open     = (cfg_rep[6:3] != '0);
+  assign tau_load        = hop3 && (acquire || (branch_open && branch_far));
 
   always_ff @(posedge clk_slot[1] or negedge rst_n) begin
     if (!rst_n) begin

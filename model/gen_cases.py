@@ -422,22 +422,25 @@ def coherence():
     return stimulus, ues
 
 
-# A trial of the operating-range study at +6 dB and R = 8 (seed of trial 178), in which acquisition
-# takes the wrong six-fold branch and the estimate of a later repetition takes tau back. The
-# configuration words come before the first sample time, so the noise equals the study's.
-BRANCH_TRIAL = 178
-BRANCH_SNR = 6.0
+# The preamble of the operating-range study (22 us, 20 Hz, 10 Hz/s, kp 3, ki 15) at +3 dB and R = 32,
+# in groups of 26 samples with the offset and drift scaled to the shorter spacing, with the noise
+# seed (4235) and phases of its trial 235. Acquisition takes a wrong six-fold branch, and the
+# estimate of a repetition after the eighth takes tau back.
+BRANCH_TRIAL = 235
+BRANCH_SNR = 3.0
 BRANCH_NOISE = 4000.0
 BRANCH_TOA = 40             # 2.6 us
 
 
 def branch():
-    config = model.Config(format=0, log2r=3, cell=77, kp=3, ki=15, threshold=8000)
+    config = model.Config(format=0, log2r=5, cell=77, kp=3, ki=15, threshold=200)
     rng = np.random.default_rng(3000 + BRANCH_TRIAL)
     stimulus = Stimulus(seed=4000 + BRANCH_TRIAL, spacing=SHORT_SPACING, noise=BRANCH_NOISE, noise_streams=(2, 3))
     stimulus.configure(config)
-    ues = [Preamble(1, 17, group_snr_amplitude(BRANCH_SNR, BRANCH_NOISE), us(22.0), 20.0, 10.0, phases(rng))]
-    stimulus.period(config, ues)
+    amplitude = group_snr_amplitude(BRANCH_SNR, BRANCH_NOISE) * math.sqrt(model.SYMBOL_SAMPLES / OFFSET_SAMPLES)
+    ues = [Preamble(1, 17, amplitude, us(22.0), 20.0 * OFFSET_SCALE, 10.0 * OFFSET_SCALE ** 2, phases(rng))]
+    short_period(stimulus, config, ues, OFFSET_SAMPLES)
+    stimulus.idle(4)
     return stimulus, ues
 
 

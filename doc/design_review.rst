@@ -7,7 +7,9 @@ plan and the requirements added two cases (15 and 16), a reading of the
 plan of stepping B added cases 17 to 22, two readings of the first change of
 release 1.0's timing estimate added cases 23 to 28, and two readings of its
 second change, the timing loop (specification, Tracker, Loop update and
-Timing acquisition), added cases 29 to 35. The table keeps each fault, its
+Timing acquisition), added cases 29 to 35. Readings of its third change,
+the branch rule of the timing acquisition, added cases 36 to 39. The table
+keeps each fault, its
 severity, the fix taken into the specification, and the test or run that
 covers it.
 
@@ -369,12 +371,15 @@ covers it.
        0 in the sums. The same happens at 70 Hz, and with ``kp = 0`` at
        45 Hz.
      - blocking
-     - None in this RTL. The limits keep format 1 with ``kp = 1`` to 60 Hz,
-       as for the frozen tracker, and give no row for ``kp = 0``, with which
-       the frozen tracker fails the same case. Keeping the six-fold step of
-       repetition 0 at repetition 1 mends both (0.64 dB, 4 units), but the
-       operating range at 0 dB then falls below the frozen tracker's (format
-       1: 3.63 against 3.29 dB, 200 trials), so the case is left open.
+     - None. The limits keep format 1 with ``kp = 1`` to 60 Hz, as for the
+       frozen tracker, and give no row for ``kp = 0``, with which the frozen
+       tracker fails the same case. The branch rule (case 34) does not mend
+       it, because the wrong step of repetition 1 has already thrown the
+       phase loop off by repetition 8 (model of 9aeab19, R = 16, 75 Hz:
+       10.4 dB and ``p = -1572``). Keeping the step of repetition 0 at
+       repetition 1 mends the case but fails more periods of the range study
+       than the branch rule alone (format 1, +5 dB, 400 trials: 23 against
+       17), so the case is left open.
      - model check of clean preambles (format 1 with ``kp = 1`` to 60 Hz)
    * - 34
      - R = 128, 22 us, 20 Hz, 10 Hz/s, ``kp = 3``, ``ki = 15``, format 0 at
@@ -384,10 +389,14 @@ covers it.
        Over 40 trials a point such failures (error above 300 units) number
        6 against 4 at +4 dB in format 0, and 7 against 2 in format 1.
      - serious
-     - None, for the reason of case 33. The mean gain of the range study is
-       above the frozen tracker's at these points, so its thresholds do not
-       show the failures, and the README lists them.
-     - model study ``range`` (the ``top`` column)
+     - From repetition 8 on, an estimate more than half a six-fold step
+       (341 units) from the loop's ``tau`` replaces it (specification,
+       Timing acquisition). Trial 12 now ends at 352 units with a metric of
+       33,570 (model of 9aeab19), and the range study counts the periods
+       that end 300 units or more off for both trackers, with a paired sign
+       test at each point.
+     - model study ``range`` (failure table); bench case ``branch`` (fails
+       on the RTL of b8afedc)
    * - 35
      - With ``kp = 1`` the one-step loop returns from an acquisition 40 units
        off but not from one 80 units off (format 0, cell 77, 10 us, 20 Hz:
@@ -396,3 +405,45 @@ covers it.
      - minor
      - The specification states the pull-in range of the timing loop.
      - none
+   * - 36
+     - The branch rule taken from repetition 2 (commit 3035340), range study
+       in format 1 at +8 dB over trials 0 to 1,999: 8 periods end 300 units
+       or more off with the rule only and 1 with the frozen tracker only,
+       more than twice the square root of their sum. With 400 trials a point
+       the test passes, so the study's own run does not show it.
+     - serious
+     - The rule acts from repetition 8 on (commit 9aeab19). Over the same
+       2,000 trials the counts are given in the model description
+       (Operating range).
+     - model study ``range`` with ``--points 8 --format 1 --trials 2000``
+   * - 37
+     - The branch rule taken from repetition 2, format 1 at +9 dB, trial 181:
+       repetition 1 sets ``tau`` 14 units off, but the estimate of
+       repetition 2 is 709 units off while the loop still pulls in the
+       20 Hz offset (``nu`` at -18 Hz), so ``tau`` leaves the true branch and
+       jumps some 40 more times. The period ends at 1,036 units with a metric
+       of 1,993 and ``nu`` at -85.6 Hz, where the frozen tracker ends at 332
+       and 144,798. At 0 dB about half of the periods jumped five times or
+       more.
+     - moderate
+     - As case 36. With the rule from repetition 8 the trial ends at 344
+       units with a metric of 137,090, and trial 12 of case 34 at 352 with
+       33,570 (4,722 with the rule from repetition 2).
+     - model study ``range``
+   * - 38
+     - The first ``branch`` bench case claimed the noise of a trial of the
+       range study, but at R = 8 its noise draw differs from that of the
+       trial's R = 128 period. Only the seed and the phases were shared.
+     - minor
+     - The case now states the seed and the phases that it takes. It runs
+       R = 32 in short groups, since a period of R = 8 ends before the rule
+       can act.
+     - none
+   * - 39
+     - Limits table, release 1.0 with ``kp = 1``, ``ki = 10``, format 0:
+       cell 120, candidate 28, 10 us, 75 Hz loses 0.402 dB against the
+       stated 0.4 dB, in the model before and after the change.
+     - minor
+     - The table takes the figures of the limits study on the model of
+       9aeab19, rounded up to the next 0.1 dB.
+     - model study ``limits``

@@ -24,8 +24,8 @@ the report queue:
   accumulators
 * the tracker in drain order: phase prediction, timing rotation,
   de-rotation, ``norm12``, the phase error from the CORDIC ``angle``, the loop
-  and timing update, the coherent sums and the timing acquisition at the ends
-  of repetitions 0 and 1
+  and timing update, the coherent sums, the timing acquisition at the ends
+  of repetitions 0 and 1 and the branch rule from repetition 8 on
 * the detector and the report queue, with drops, end records and merging
 
 The pieces are module-level functions (``angle``, ``norm12``, ``lane_twiddle``,

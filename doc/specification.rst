@@ -218,8 +218,8 @@ For ``r >= 1``:
 * ``tau' = wrap10(tau + clamp(g, -1, 1))``
 
 In repetition 0, ``phi1 = phi_pred``, ``nu' = nu`` and ``tau' = tau``. At the
-ends of repetitions 0 and 1 the acquisition below sets ``tau'`` instead. The phase is kept to 10 bits, ``phi' = ((phi1 + 2) >> 2)
-mod 1024``. ``kp`` and ``ki`` are the configured shifts. ``nu`` is in units of
+end of a repetition the acquisition below can set ``tau'`` instead. The phase
+is kept to 10 bits, ``phi' = ((phi1 + 2) >> 2) mod 1024``. ``kp`` and ``ki`` are the configured shifts. ``nu`` is in units of
 ``2^-20`` turns per sample (0.2289 Hz), so its range is about +-469 Hz.
 ``wrap10`` keeps the low 10 bits as a signed value.
 
@@ -239,8 +239,8 @@ because while a slow phase loop pulls in a large offset the phase errors
 stay near a quarter turn for many repetitions and larger steps would walk
 ``tau`` away from the arrival. The loop therefore corrects only small
 errors of the acquisition. It returns from about 40 units (2.6 us) with
-``kp = 1`` and from about 80 units with ``kp = 2``, and an acquisition off
-by a six-fold step (683 units) stays off.
+``kp = 1`` and from about 80 units with ``kp = 2``. A six-fold step
+(683 units) is left only by a later estimate (Timing acquisition).
 
 Coherent sums
 ~~~~~~~~~~~~~
@@ -253,8 +253,8 @@ only on out-of-range input.
 Timing acquisition
 ~~~~~~~~~~~~~~~~~~
 
-At the ends of repetitions 0 and 1 (``r <= 1``, ``h = 3``) the tracker sets the
-timing estimate from the sums of all four hop positions, after this group's
+At the end of every repetition (``h = 3``) the tracker forms a timing
+estimate ``p`` from the sums of all four hop positions, after this group's
 update (``S'(a, 3)`` for hop 3, the stored sums for hops 0 to 2):
 
 * All 16 components pass through one ``norm12``, giving ``N(a, h)``.
@@ -271,7 +271,11 @@ update (``S'(a, 3)`` for hop 3, the stored sums for hops 0 to 2):
   ``p(t) = floor((q + 4096 t) / 6)``. The candidate whose ``wrap12(p(t) - p1)``
   has the smallest magnitude is taken (the lowest ``t`` on a tie), and
   ``p = wrap12(p(t) + floor((r + 3) / 6))``.
-* ``tau' = wrap10((p + 2) >> 2)``.
+* In repetitions 0 and 1, ``tau' = wrap10((p + 2) >> 2)``.
+* From repetition 8 on, ``tau' = wrap10((p + 2) >> 2)`` only where
+  ``|wrap12(p - 4 tau_l)| > 341``, ``tau_l`` being the loop's ``tau'`` of this
+  group (Loop update), and ``tau' = tau_l`` otherwise.
+* In repetitions 2 to 7, ``tau' = tau_l``.
 
 ``p`` is the phase that the time of arrival turns on one subcarrier step, in
 1/4096 of a turn, so one unit is 65.1 ns and the range is +-133 us. ``tau``
@@ -286,8 +290,15 @@ is below a quarter turn. In repetition 0 the sums are single groups, so the
 halves match on a clean preamble. ``r`` is the term that ``D6`` holds. Its
 sixth is added after the six-fold choice, so that its noise cannot change
 that choice. The second estimate, from two repetitions, halves the noise of
-the first at low SNR. Later estimates are not used, because by then the sums
-mostly repeat ``tau`` (Loop update).
+the first at low SNR. At low and moderate SNR the acquisition sometimes
+takes a wrong six-fold branch, from which a loop of single steps cannot
+return. From repetition 8 on, the estimate is therefore taken where it lies
+more than half a step (341 of 683 units) from the loop's value, and within
+that distance the loop's finer value is kept. The rule waits for
+repetition 8 because, while the loop still pulls in the offset, the sums
+hold groups of both branches and the estimate is often a branch off itself.
+Taken from repetition 2, it moved ``tau`` off the true branch at several
+repetition ends in a row (design review, cases 36 and 37).
 
 The state word written back is ``{phi', nu', tau'}``.
 
@@ -854,12 +865,13 @@ The flow reads them from the committed plan in ``flow/plan``, which
 ``flow/floorplan.py`` writes from the frozen core size, and no longer from a
 synthesis.
 
-Two changes of the tracker's timing estimate followed the freeze, each with
-its own review: the frequency term taken out of the six-tone difference
-(commits 719c041 and 75313ee, design review cases 23 to 28), and then the
-acquisition at the ends of repetitions 0 and 1 with the timing loop that
-tracks ``tau`` after it (commits 008a248 and 48e7515, cases 29 to 35). The
-design was laid out again from the RTL of 48e7515 on the frozen plan.
+Three changes of the tracker's timing estimate followed the freeze, each
+with its own review: the frequency term taken out of the six-tone difference
+(commits 719c041 and 75313ee, design review cases 23 to 28), the acquisition
+at the ends of repetitions 0 and 1 with the timing loop that tracks ``tau``
+after it (commits 008a248 and 48e7515, cases 29 to 35), and the branch rule
+from repetition 8 on (commits 3035340 and 9aeab19, cases 36 to 39). The
+design was laid out again from the RTL of 9aeab19 on the frozen plan.
 
 .. list-table::
    :header-rows: 1

@@ -117,30 +117,30 @@ Runs
      - throughput and latency goals, repetition indices up to 3, design
        review cases 1, 2 and 11
      - 3,104,502
-     - 5.4
+     - 6.4
    * - ``format1``
      - One period in format 1 (64-sample prefix), two of its five preambles
        at 100 and 150 us, so ``p`` is near +1,500 and (wrapped) -1,750.
      - format 1 timing of the ingest, large ``p`` in the ambiguity
        resolution
      - 744,390
-     - 1.4
+     - 1.8
    * - ``nodetect``
      - Noise only, so the list is the end record alone.
      - threshold, end record without detections
      - 652,230
-     - 1.2
+     - 1.3
    * - ``fullscale``
      - Inputs at full scale, accumulators above ``2^22``.
      - saturation, design review case 7
      - 652,230
-     - 1.2
+     - 1.0
    * - ``tones``
      - One noiseless full-scale tone on each stream, on subcarriers at the
        lane and band edges (0, 11, 12, 23, 24, 35, 36, 47).
      - lane twiddles and ``m`` over 320 samples, design review case 3
      - 652,230
-     - 1.3
+     - 1.1
    * - ``config``
      - Seven periods. A ``smp_period`` before any commit, groups ended early
        by ``smp_group``, words staged and committed twice during a period, a
@@ -152,14 +152,14 @@ Runs
      - configuration rules, the early close, overrun flag, ``nu``
        saturation, both entries of the ingest's request hold, design review
        case 9
-     - 1,659,170
-     - 3.0
+     - 1,659,172
+     - 3.4
    * - ``finalgroup``
      - One period whose final group is ended by ``smp_group`` after 96
        samples.
      - the final group ended early by ``smp_group``
      - 222,630
-     - 0.4
+     - 0.5
    * - ``backpressure``
      - ``rpt_ready`` low from reset until 2,000 cycles after the last word of
        two periods, then high. The list holds 16 detections and one merged end
@@ -168,14 +168,14 @@ Runs
        cycles.
      - queue reserve, drop count and merge, report hold, design review case 6
      - 1,296,390
-     - 2.6
+     - 3.3
    * - ``offsets``
      - No noise, R = 32 in short groups, four preambles of cell 5 at the
        equivalents of 0, 30, -30 and 50 Hz (candidate 46 at 30 Hz among them).
      - the frequency term of the timing estimate, design review cases 23
        and 24
      - 1,628,854
-     - 3.4
+     - 3.1
    * - ``coherence``
      - No noise, R = 8 in full groups, cell 28, ``kp = 1``, ``ki = 10``,
        candidates 17, 29, 46 and 3 at 10 us and 30 Hz. Each report must be
@@ -184,22 +184,34 @@ Runs
      - the timing loop, design review case 29; the RTL of e8f3a2c reports
        ``0x0c2`` for ``0x090`` and fails
      - 4,823,734
-     - 10.6
+     - 8.4
+   * - ``branch``
+     - Noise on beam 1 only, R = 32 in groups of 26 samples, cell 77,
+       ``kp = 3``, ``ki = 15``, candidate 17 at 22 us with 160 Hz and
+       640 Hz/s (20 Hz and 10 Hz/s scaled to the shorter spacing), +3 dB per
+       antenna, with the noise seed and phases of trial 235 of the
+       operating-range study. The report must be within 40 units (2.6 us) of
+       the time of arrival.
+     - the branch rule of the timing acquisition, design review cases 34
+       and 38; the RTL of b8afedc reports ``0xa48`` for ``0x13c`` and fails
+     - 1,627,062
+     - 3.3
    * - ``reset`` (traffic)
      - Random traffic, then resets in mid-traffic, each followed by a replay
        (see below).
      - reset from any state, access in the first cycle after reset
      - 1,489,786
-     - 3.0
+     - 2.9
    * - ``reset`` (transfer)
      - Resets around report transfers and one in test mode, each followed by
        a replay (see below).
      - design review cases 8 and 16
-     - 3,245,666
-     - 6.0
+     - 3,245,674
+     - 6.1
 
-The seconds are wall time of the simulation alone (``make sim-bench``) for
-the twelve runs beside a layout run and the model studies, 45 in all. In run
+The seconds are wall time of the simulation alone (``make sim-bench`` on the
+RTL of 9aeab19) for the thirteen runs beside a layout run and the model
+studies, 42.5 in all. In run
 r15 the sign-off bench check reported 47 seconds of simulation for the twelve
 runs (43 in the CI run on commit 8b91916), over its limit of 40, which it
 passes with a note because gatesim and mutants then run slowly. The
@@ -308,9 +320,9 @@ Long run
 The long case is one period of 128 repetitions in format 0, one word every 72
 cycles, with time and frequency offsets on all four beams, so the gap handling
 and the loop over many repetitions are checked against the model. It is
-104.6 million cycles and takes a little over three minutes, which keeps it
-outside CI. On the frozen RTL it passes with the same figures as the
-workload run (drain 790, tone update 56 and latency 889 cycles).
+104.6 million cycles and takes about four minutes, which keeps it outside
+CI. On the RTL of 9aeab19 it passes with the same figures as the workload run
+(drain 790, tone update 56 and latency 889 cycles).
 
 Scan shift simulation
 ---------------------
@@ -404,7 +416,7 @@ What is not covered
 * The saturation of the end-record counts (255 detections, 15 periods) is not
   reached.
 * In CI only the ``offsets`` case (R = 32, in short groups) and the
-  ``coherence`` case (R = 8) have more than four repetitions, so repetition
+  ``coherence`` and ``branch`` cases (R = 8) have more than four repetitions, so repetition
   indices above 31 and the 40 ms gap are only reached in the long run.
 * ``scan_en`` and the scan chains are left to the scan shift simulation.
   ``test_mode`` is used only for the one direct reset.

@@ -8,7 +8,7 @@ plan of stepping B added cases 17 to 22, two readings of the first change of
 release 1.0's timing estimate added cases 23 to 28, and two readings of its
 second change, the timing loop (specification, Tracker, Loop update and
 Timing acquisition), added cases 29 to 35. Readings of its third change,
-the branch rule of the timing acquisition, added cases 36 to 39. The table
+the branch rule of the timing acquisition, added cases 36 to 40. The table
 keeps each fault, its
 severity, the fix taken into the specification, and the test or run that
 covers it.
@@ -413,8 +413,8 @@ covers it.
        the test passes, so the study's own run does not show it.
      - serious
      - The rule acts from repetition 8 on (commit 9aeab19). Over the same
-       2,000 trials the counts are given in the model description
-       (Operating range).
+       2,000 trials 3 periods then fail with the rule only and 4 with the
+       frozen tracker only (4 and 5 in all, 0.25 against 0.38 dB).
      - model study ``range`` with ``--points 8 --format 1 --trials 2000``
    * - 37
      - The branch rule taken from repetition 2, format 1 at +9 dB, trial 181:
@@ -447,3 +447,15 @@ covers it.
      - The table takes the figures of the limits study on the model of
        9aeab19, rounded up to the next 0.1 dB.
      - model study ``limits``
+   * - 40
+     - Format 1 at +8 dB, trial 1,549 of the range study, with the rule from
+       repetition 8 (model of 9aeab19): ``tau`` is 142 units off at
+       repetition 8, and the
+       estimate there, 617 units off, is taken. The period ends 686 units
+       off with a metric of 2,802, where the tracker without the rule ends
+       6 units off (99,351). Over the 2,000 trials this is the only period
+       that the rule breaks, against 9 that it mends.
+     - minor
+     - None. The sign test against the frozen tracker passes at this point
+       (case 36).
+     - model study ``range``

@@ -415,8 +415,8 @@ What is not covered
 * No case has a commit in the cycle before ``smp_period``.
 * The saturation of the end-record counts (255 detections, 15 periods) is not
   reached.
-* In CI only the ``offsets`` case (R = 32, in short groups) and the
-  ``coherence`` and ``branch`` cases (R = 8) have more than four repetitions, so repetition
+* In CI only the ``offsets`` and ``branch`` cases (R = 32, in short groups)
+  and the ``coherence`` case (R = 8) have more than four repetitions, so repetition
   indices above 31 and the 40 ms gap are only reached in the long run.
 * ``scan_en`` and the scan chains are left to the scan shift simulation.
   ``test_mode`` is used only for the one direct reset.

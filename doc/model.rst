@@ -602,7 +602,7 @@ hop-pair products that stepping B sums over the repetitions.
 Operating range
 ~~~~~~~~~~~~~~~
 
-``python3 model/study.py range --trials 200 --jobs 8`` sweeps the group SNR
+``python3 model/study.py range --trials 400 --jobs 7`` sweeps the group SNR
 per antenna from -5 to +10 dB in 1 dB steps at R = 128 with the gap, a time
 of arrival of 22 us, a 20 Hz offset and a 10 Hz/s drift, for both formats,
 and adds a half step below each threshold. It runs the frozen tracker of
@@ -611,8 +611,12 @@ had no timing loop, on the same seeds. The loss is the ideal 21.1 dB minus
 the gain taken from the mean metric over the trials. A threshold is the
 lowest SNR of the sweep from which every higher point is within the bound.
 Every SNR point uses the same noise and phases, so the points are not
-independent. The run took 1,544 s with eight worker processes beside a
-layout run.
+independent. For each point the study also counts the periods that end
+300 units or more off with each tracker, and those that fail with one
+tracker only, and marks a point where the second count of the specified
+tracker exceeds the frozen tracker's by more than twice the square root of
+their sum. On the model of commit 9aeab19 the run took 3,795 s with seven
+worker processes beside a layout run.
 
 .. list-table::
    :header-rows: 1
@@ -623,95 +627,95 @@ layout run.
      - format 1 loss (dB)
      - format 1 frozen (dB)
    * - -5
-     - 8.00
-     - 9.16
-     - 8.15
-     - 9.79
+     - 7.98
+     - 9.22
+     - 8.63
+     - 10.67
    * - -4
-     - 6.14
-     - 7.99
-     - 6.64
-     - 6.95
+     - 6.94
+     - 8.18
+     - 7.01
+     - 7.59
    * - -3
-     - 4.99
-     - 6.23
-     - 5.46
-     - 6.19
+     - 5.25
+     - 6.11
+     - 5.56
+     - 6.34
    * - -2
-     - 4.45
-     - 4.94
+     - 4.30
+     - 4.93
      - 4.24
-     - 4.85
+     - 5.28
    * - -1
-     - 3.60
-     - 4.06
-     - 3.55
-     - 4.15
+     - 3.19
+     - 3.89
+     - 3.34
+     - 4.14
    * - -0.5
-     - 3.17
-     - 3.14
-     - 3.18
-     - 3.84
+     - 2.61
+     - 3.21
+     - 2.95
+     - 3.80
    * - 0
-     - 2.73
-     - 2.99
-     - 2.71
-     - 3.29
-   * - +1
-     - 2.01
-     - 2.38
      - 2.16
-     - 2.64
-   * - +2
-     - 1.51
+     - 3.04
+     - 2.48
+     - 3.48
+   * - +1
+     - 1.55
+     - 2.24
      - 1.88
-     - 1.70
-     - 2.13
+     - 2.77
+   * - +2
+     - 1.27
+     - 1.79
+     - 1.29
+     - 2.03
+   * - +2.5
+     - 0.99
+     - 1.54
+     - 1.13
+     - 1.72
    * - +3
-     - 1.16
-     - 1.37
-     - 1.32
-     - 1.42
-   * - +3.5
-     - 1.00
-     - 1.20
-     - 1.14
-     - 1.23
+     - 0.89
+     - 1.27
+     - 0.99
+     - 1.45
    * - +4
-     - 0.84
-     - 1.06
-     - 0.98
-     - 1.14
+     - 0.63
+     - 0.97
+     - 0.74
+     - 1.07
    * - +5
-     - 0.58
-     - 0.72
-     - 0.71
-     - 0.86
-   * - +6
-     - 0.42
-     - 0.57
-     - 0.51
+     - 0.46
      - 0.67
+     - 0.55
+     - 0.81
+   * - +6
+     - 0.39
+     - 0.55
+     - 0.42
+     - 0.64
    * - +7
-     - 0.36
-     - 0.49
-     - 0.31
+     - 0.29
+     - 0.43
+     - 0.29
      - 0.45
    * - +8
-     - 0.28
-     - 0.38
      - 0.27
-     - 0.40
+     - 0.37
+     - 0.26
+     - 0.39
    * - +9
-     - 0.20
-     - 0.30
      - 0.22
      - 0.32
+     - 0.23
+     - 0.33
    * - +10
-     - 0.20
-     - 0.30
-     - 0.24
-     - 0.29
+     - 0.22
+     - 0.28
+     - 0.21
+     - 0.28
 
 The thresholds, with in parentheses the 10th and 90th percentiles over 1,000
 bootstrap resamples of the trials, are:
@@ -725,31 +729,33 @@ bootstrap resamples of the trials, are:
      - frozen, within 1 dB
      - frozen, within 3 dB
    * - 0
-     - +3.5 dB (+3.0 to +4.0)
-     - 0.0 dB (-0.5 to +1.0)
-     - +5.0 dB
-     - 0.0 dB
+     - +2.5 dB (+2.5 to +3.0)
+     - -0.5 dB (-1.0 to -0.5)
+     - +4.0 dB
+     - +1.0 dB
    * - 1
-     - +4.0 dB (+3.5 to +5.0)
-     - 0.0 dB (-0.5 to 0.0)
+     - +3.0 dB (+3.0 to +4.0)
+     - -0.5 dB (-0.5 to 0.0)
      - +5.0 dB
      - +1.0 dB
 
-Release 1.0 loses less than the frozen tracker at every point but -0.5 dB in
-format 0 (3.17 against 3.14 dB), and from +9 dB it is within 0.24 dB of
-ideal. Its rms error of the time of arrival, however, is above the frozen
-tracker's at most points from 0 to +7 dB (134 against 70 units in format 0
-at +6 dB, 155 against 70 in format 1 at +7 dB). A few trials take another
-six-fold step in the acquisition at the end of repetition 1 and keep it to
-the end of the period, as in design review, case 34. They raise the rms
-error far more than the mean loss, so the thresholds do not show them.
+Release 1.0 loses less than the frozen tracker at every point, and no point
+fails the sign test. The specification (Operating range at R = 128) gives
+the failure counts from 0 dB up. The rms error of the reported time of
+arrival is below the frozen tracker's at most points. It is above it at -5,
++2 and +6 dB in format 0 (111 against 79 units at +6 dB) and at -4, +4, +5
+and +6 dB in format 1 (183 against 120 units at +6 dB), where a few periods
+that end a step or more off weigh heavily. From +7 dB it is at most 68 units
+in format 0 and 12 units in format 1.
 
-With 50 trials a point (``range --trials 50 --jobs 6``, 898 s with six worker
-processes beside a layout run) the 1 dB thresholds were +3.0 dB (format 0) and
-+3.5 dB (format 1) and the 3 dB thresholds 0.0 and -1.0 dB, against +5.0,
-+4.0, -0.5 and +1.0 dB for the frozen tracker. That run put the loss above the
-frozen tracker's at four points of format 0 (-0.5, 0, +1 and +7 dB), of which
-only -0.5 dB remains with 200 trials.
+The branch rule acts from repetition 8 on because, taken from repetition 2
+(commit 3035340), it moved ``tau`` off the true branch while the loop still
+pulled in the offset. That version passed the sign test at every point with
+400 trials, but ``python3 model/study.py range --points 8 --format 1
+--trials 2000`` showed 8 periods failing with it only against 1 with the
+frozen tracker only (design review, case 36). With the rule from repetition
+8 the same run (model of 9aeab19, 1,978 s with two worker processes) gives 3
+against 4, and a loss of 0.25 dB against 0.38 dB.
 
 Stepping B
 ~~~~~~~~~~

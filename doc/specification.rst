@@ -588,14 +588,14 @@ repetitions accounts for 0.28 dB of its loss.
 Operating range at R = 128
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At low SNR the acquisition often takes a wrong six-fold step, which the
-timing loop cannot undo (design review, cases 15 and 34), so the coherent
-gain at R = 128 falls short of the ideal 21.1 dB. The table gives the lowest
-group SNR per antenna from which the reference model reaches a gain within
-1 dB and within 3 dB of ideal, with the frozen tracker of commit 0636bc3 on
-the same seeds for comparison. The preamble arrives at 22 us with a 20 Hz
-offset and a 10 Hz/s drift, with ``kp = 3``, ``ki = 15``, noise of 4,000 per
-component and cell 77, and the period includes the gap.
+At low SNR the acquisition often takes a wrong six-fold step, and the branch
+rule returns only part of those periods (design review, cases 15 and 34), so
+the coherent gain at R = 128 falls short of the ideal 21.1 dB. The table
+gives the lowest group SNR per antenna from which the reference model reaches
+a gain within 1 dB and within 3 dB of ideal, with the frozen tracker of
+commit 0636bc3 on the same seeds for comparison. The preamble arrives at
+22 us with a 20 Hz offset and a 10 Hz/s drift, with ``kp = 3``, ``ki = 15``,
+noise of 4,000 per component and cell 77, and the period includes the gap.
 
 .. list-table::
    :header-rows: 1
@@ -605,30 +605,70 @@ component and cell 77, and the period includes the gap.
      - SNR within 3 dB
      - frozen tracker, within 1 and 3 dB
    * - 0
-     - +3.5 dB (+3.0 to +4.0)
-     - 0.0 dB (-0.5 to +1.0)
-     - +5.0 and 0.0 dB
+     - +2.5 dB (+2.5 to +3.0)
+     - -0.5 dB (-1.0 to -0.5)
+     - +4.0 and +1.0 dB
    * - 1
-     - +4.0 dB (+3.5 to +5.0)
-     - 0.0 dB (-0.5 to 0.0)
+     - +3.0 dB (+3.0 to +4.0)
+     - -0.5 dB (-0.5 to 0.0)
      - +5.0 and +1.0 dB
 
-The figures come from ``python3 model/study.py range --trials 200 --jobs 8``
-on the model of commit 48e7515, which ran for 1,544 s beside a layout run.
+A period fails when its reported time of arrival ends 300 units or more off
+(one six-fold step is 683 units). At every point from 0 dB upward, the
+periods that fail only with the specified tracker must not exceed those that
+fail only with the frozen tracker by more than twice the square root of
+their sum, with at least 400 trials a point. The counts, specified tracker
+against frozen tracker, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SNR (dB)
+     - 0
+     - +1
+     - +2
+     - +3
+     - +4
+     - +5
+     - +6
+     - +7
+     - +8 and up
+   * - format 0
+     - 76 / 90
+     - 53 / 71
+     - 44 / 51
+     - 28 / 29
+     - 14 / 21
+     - 10 / 12
+     - 6 / 5
+     - 3 / 5
+     - at most 2 / 3
+   * - format 1
+     - 87 / 99
+     - 75 / 86
+     - 42 / 63
+     - 31 / 43
+     - 26 / 26
+     - 18 / 18
+     - 9 / 10
+     - 0 / 2
+     - 0 / at most 1
+
+The figures come from ``python3 model/study.py range --trials 400 --jobs 7``
+on the model of commit 9aeab19, which ran for 3,795 s beside a layout run.
 The sweep covers -5 to +10 dB in 1 dB steps and adds a half step below each
 threshold. A threshold is the lowest SNR of the sweep from which every
 higher point is within the bound, and the gain is taken from the mean metric
-over the 200 trials. Every SNR point uses the same noise and phases, so the
+over the 400 trials. Every SNR point uses the same noise and phases, so the
 points are not independent. The ranges in parentheses are the 10th and 90th
 percentiles of the threshold over 1,000 bootstrap resamples of the trials.
 
-The loss is below the frozen tracker's at every point of the sweep but one:
-at -0.5 dB in format 0 it is 3.17 dB against 3.14 dB, well inside the spread
-of either (2.8 to 3.5 dB). It is 2.73 and 2.71 dB at 0 dB in formats 0 and 1
-(frozen tracker 2.99 and 3.29 dB), 0.2 dB at +10 dB, and 8.0 and 8.2 dB at
--5 dB. A few trials end a six-fold step off and pull the mean metric down,
-and they are more frequent than with the frozen tracker between +4 and +6 dB
-(design review, case 34), which the mean gain does not show.
+The loss is below the frozen tracker's at every point of the sweep, and the
+sign test passes at every point from -5 to +10 dB. The loss is 2.16 and
+2.48 dB at 0 dB in formats 0 and 1 (frozen tracker 3.04 and 3.48 dB), 0.2 dB
+at +10 dB, and 8.0 and 8.6 dB at -5 dB. Over 2,000 trials of format 1 at
++8 dB, 4 periods fail against 5 with the frozen tracker (3 and 4 with one
+tracker only).
 
 Fixed-point summary
 -------------------

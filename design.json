@@ -51,7 +51,6 @@
       "+test=backpressure",
       "+test=offsets",
       "+test=coherence",
-      "+test=branch",
       "+test=reset +mode=traffic +seed=3",
       "+test=reset +mode=transfer"
     ]

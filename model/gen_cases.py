@@ -406,6 +406,7 @@ def offsets():
            Preamble(3, 34, OFFSET_AMPLITUDE, us(5.0), 50.0 * OFFSET_SCALE, 0.0, (0.3, 1.0))]
     short_period(stimulus, config, ues, OFFSET_SAMPLES)
     stimulus.idle(4)
+    ues.append(branch_period(stimulus))
     return stimulus, ues
 
 
@@ -422,26 +423,29 @@ def coherence():
     return stimulus, ues
 
 
-# The preamble of the operating-range study (22 us, 20 Hz, 10 Hz/s, kp 3, ki 15) at +3 dB and R = 32,
-# in groups of 26 samples with the offset and drift scaled to the shorter spacing, with the noise
-# seed (4235) and phases of its trial 235. Acquisition takes a wrong six-fold branch, and the
-# estimate of a repetition after the eighth takes tau back.
+# The second period of the offsets case is the preamble of the operating-range study (22 us,
+# 20 Hz, 10 Hz/s, kp 3, ki 15) at +3 dB and R = 32 in the same short groups, with the offset and
+# drift scaled to the shorter spacing, and the noise seed (4235) and phases of its trial 235.
+# Acquisition takes a wrong six-fold branch there, and the estimate of a repetition after the
+# eighth takes tau back. Its noise is drawn as a case of that period alone would draw it.
 BRANCH_TRIAL = 235
 BRANCH_SNR = 3.0
 BRANCH_NOISE = 4000.0
 BRANCH_TOA = 40             # 2.6 us
 
 
-def branch():
+def branch_period(stimulus):
     config = model.Config(format=0, log2r=5, cell=77, kp=3, ki=15, threshold=200)
     rng = np.random.default_rng(3000 + BRANCH_TRIAL)
-    stimulus = Stimulus(seed=4000 + BRANCH_TRIAL, spacing=SHORT_SPACING, noise=BRANCH_NOISE, noise_streams=(2, 3))
-    stimulus.configure(config)
+    stimulus.configure(config, at=stimulus.length - 4)
+    start = stimulus.length
     amplitude = group_snr_amplitude(BRANCH_SNR, BRANCH_NOISE) * math.sqrt(model.SYMBOL_SAMPLES / OFFSET_SAMPLES)
-    ues = [Preamble(1, 17, amplitude, us(22.0), 20.0 * OFFSET_SCALE, 10.0 * OFFSET_SCALE ** 2, phases(rng))]
-    short_period(stimulus, config, ues, OFFSET_SAMPLES)
+    ue = Preamble(1, 17, amplitude, us(22.0), 20.0 * OFFSET_SCALE, 10.0 * OFFSET_SCALE ** 2, phases(rng),
+                  origin=start)
+    short_period(stimulus, config, [ue], OFFSET_SAMPLES)
     stimulus.idle(4)
-    return stimulus, ues
+    stimulus.noise_window(start, stimulus.length, 4000 + BRANCH_TRIAL, BRANCH_NOISE, (2, 3))
+    return ue
 
 
 # INTENT CHECKS
@@ -493,9 +497,10 @@ def check_coherence(name, reports, ues):
 def check(name, reports, ues, block):
     end_metrics = ends(reports)
     if name in ('workload', 'format1', 'reset', 'fullscale', 'tones', 'finalgroup', 'offsets', 'coherence',
-                'branch', 'long'):
+                'long'):
         check_ues_found(name, reports, ues, exact=name != 'workload')
-        expect(end_metrics == [0x10000 | len(detections(reports))], f"{name}: end record")
+        counts = [4, 1] if name == 'offsets' else [len(detections(reports))]
+        expect(end_metrics == [0x10000 | count for count in counts], f"{name}: end record")
         if name == 'workload':
             expect(len(detections(reports)) <= len(ues) + 2, f"{name}: too many noise detections")
     elif name == 'nodetect':
@@ -519,11 +524,10 @@ def check(name, reports, ues, block):
         largest = max(abs(part) for words in block.accumulators for word in words for part in word)
         expect(largest > 1 << 22, f"{name}: accumulators not near full scale ({largest})")
     if name == 'offsets':
-        check_offsets(name, reports, ues)
+        check_offsets(name, reports, ues[:4])
+        check_toa(name, reports, ues[4:], BRANCH_TOA)
     if name == 'coherence':
         check_coherence(name, reports, ues)
-    if name == 'branch':
-        check_toa(name, reports, ues, BRANCH_TOA)
 
 
 # INTENT CHECKS OF STEPPING B
@@ -664,13 +668,11 @@ BUILDERS = {
     'reset': reset,
     'offsets': offsets,
     'coherence': coherence,
-    'branch': branch,
 }
 
 
-# The offset, coherence and branch cases are written for the released tracker only.
-BUILDERS_B = dict({name: builder for name, builder in BUILDERS.items()
-                   if name not in ('offsets', 'coherence', 'branch')},
+# The offset and coherence cases are written for the released tracker only.
+BUILDERS_B = dict({name: builder for name, builder in BUILDERS.items() if name not in ('offsets', 'coherence')},
                   hops=hops, offsets32=offsets32, fullscale1=fullscale1, fullscale128=fullscale128,
                   close=close)
 

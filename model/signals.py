@@ -21,6 +21,7 @@ class Preamble:
     drift: float = 0.0               # Hz per second
     phase: tuple = (0.0, 0.0)        # antenna 0 and 1, radians
     antennas: tuple = (0, 1)
+    origin: int = 0                  # sample time at which offset and drift start
 
 
 def toa_units(toa):
@@ -39,6 +40,7 @@ class Stimulus:
         self.spacing = spacing
         self.noise = noise
         self.noise_streams = noise_streams
+        self.windows = []
         self.first_idle = first_idle
         self.length = 0
         self.flags = {}
@@ -59,6 +61,10 @@ class Stimulus:
         for index, payload in model.config_payloads(config):
             self.word(index, payload, at)
         self.commit(at)
+
+    def noise_window(self, start, stop, seed, noise, streams):
+        """Noise on some streams from start to stop only, drawn as a case of that length would draw it."""
+        self.windows.append((start, stop, seed, noise, streams))
 
     # TIMELINE
 
@@ -127,11 +133,18 @@ class Stimulus:
                 quiet = [stream for stream in range(model.STREAMS) if stream not in self.noise_streams]
                 noise[quiet] = 0.0
             x += noise[streams]
+        for start, stop, seed, sigma, window_streams in self.windows:
+            rng = np.random.default_rng(seed)
+            shape = (model.STREAMS, stop - start)
+            noise = rng.normal(0.0, sigma, shape) + 1j * rng.normal(0.0, sigma, shape)
+            for stream in window_streams:
+                if stream in row:
+                    x[row[stream], start:stop] += noise[stream]
         for stream, first, stop, k, anchor, preamble, antenna in self.segments:
             if stream not in row:
                 continue
             t = np.arange(first, stop, dtype=np.float64)
-            seconds = (t - preamble.toa * SAMPLE_RATE) / SAMPLE_RATE
+            seconds = (t - preamble.origin - preamble.toa * SAMPLE_RATE) / SAMPLE_RATE
             cycles = (2 * k - 47) / 128 * (t - anchor)
             cycles += preamble.freq * seconds + 0.5 * preamble.drift * seconds ** 2
             x[row[stream], first:stop] += preamble.amplitude * np.exp(

@@ -516,7 +516,7 @@ def committed_cases():
             with open(os.path.join(directory, file_name)) as handle:
                 assert handle.readline().rstrip('\n') == gen_cases.HEADER, f"{name}/{file_name} header"
         words, end_idle = model.read_stimulus(os.path.join(directory, 'stimulus.txt'))
-        assert end_idle >= 2000 and len(words) <= (88000 if name == "coherence" else 44000), name
+        assert end_idle >= 2000 and len(words) <= (88000 if name in ("coherence", "offsets") else 44000), name
         expected = model.read_expected(os.path.join(directory, 'expected.txt'))
         reports, _ = model.run_words(words, gen_cases.ready_lows(name, words))
         assert reports == expected, f"case {name} does not reproduce"

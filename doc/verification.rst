@@ -117,7 +117,7 @@ Runs
      - throughput and latency goals, repetition indices up to 3, design
        review cases 1, 2 and 11
      - 3,104,502
-     - 6.4
+     - 8.1
    * - ``format1``
      - One period in format 1 (64-sample prefix), two of its five preambles
        at 100 and 150 us, so ``p`` is near +1,500 and (wrapped) -1,750.
@@ -129,18 +129,18 @@ Runs
      - Noise only, so the list is the end record alone.
      - threshold, end record without detections
      - 652,230
-     - 1.3
+     - 1.4
    * - ``fullscale``
      - Inputs at full scale, accumulators above ``2^22``.
      - saturation, design review case 7
      - 652,230
-     - 1.0
+     - 1.3
    * - ``tones``
      - One noiseless full-scale tone on each stream, on subcarriers at the
        lane and band edges (0, 11, 12, 23, 24, 35, 36, 47).
      - lane twiddles and ``m`` over 320 samples, design review case 3
      - 652,230
-     - 1.1
+     - 1.5
    * - ``config``
      - Seven periods. A ``smp_period`` before any commit, groups ended early
        by ``smp_group``, words staged and committed twice during a period, a
@@ -153,7 +153,7 @@ Runs
        saturation, both entries of the ingest's request hold, design review
        case 9
      - 1,659,172
-     - 3.4
+     - 3.9
    * - ``finalgroup``
      - One period whose final group is ended by ``smp_group`` after 96
        samples.
@@ -168,14 +168,22 @@ Runs
        cycles.
      - queue reserve, drop count and merge, report hold, design review case 6
      - 1,296,390
-     - 3.3
-   * - ``offsets``
-     - No noise, R = 32 in short groups, four preambles of cell 5 at the
-       equivalents of 0, 30, -30 and 50 Hz (candidate 46 at 30 Hz among them).
-     - the frequency term of the timing estimate, design review cases 23
-       and 24
-     - 1,628,854
      - 3.1
+   * - ``offsets``
+     - Two periods of R = 32 in groups of 26 samples. The first has no noise
+       and four preambles of cell 5 at the equivalents of 0, 30, -30 and
+       50 Hz (candidate 46 at 30 Hz among them), each within 0.5 dB of a
+       coherent sum. The second holds the preamble of the operating-range
+       study on beam 1 (cell 77, ``kp = 3``, ``ki = 15``, candidate 17 at
+       22 us with 20 Hz and 10 Hz/s scaled to the shorter spacing, +3 dB per
+       antenna, noise seed and phases of trial 235), whose report must be
+       within 40 units (2.6 us) of the time of arrival.
+     - the frequency term of the timing estimate, design review cases 23
+       and 24; the branch rule of the timing acquisition, cases 34 and 38
+       (the RTL of b8afedc reports ``0xa48`` for ``0x13c`` in the second
+       period and fails)
+     - 3,252,942
+     - 7.0
    * - ``coherence``
      - No noise, R = 8 in full groups, cell 28, ``kp = 1``, ``ki = 10``,
        candidates 17, 29, 46 and 3 at 10 us and 30 Hz. Each report must be
@@ -184,34 +192,23 @@ Runs
      - the timing loop, design review case 29; the RTL of e8f3a2c reports
        ``0x0c2`` for ``0x090`` and fails
      - 4,823,734
-     - 8.4
-   * - ``branch``
-     - Noise on beam 1 only, R = 32 in groups of 26 samples, cell 77,
-       ``kp = 3``, ``ki = 15``, candidate 17 at 22 us with 160 Hz and
-       640 Hz/s (20 Hz and 10 Hz/s scaled to the shorter spacing), +3 dB per
-       antenna, with the noise seed and phases of trial 235 of the
-       operating-range study. The report must be within 40 units (2.6 us) of
-       the time of arrival.
-     - the branch rule of the timing acquisition, design review cases 34
-       and 38; the RTL of b8afedc reports ``0xa48`` for ``0x13c`` and fails
-     - 1,627,062
-     - 3.3
+     - 9.4
    * - ``reset`` (traffic)
      - Random traffic, then resets in mid-traffic, each followed by a replay
        (see below).
      - reset from any state, access in the first cycle after reset
      - 1,489,786
-     - 2.9
+     - 3.3
    * - ``reset`` (transfer)
      - Resets around report transfers and one in test mode, each followed by
        a replay (see below).
      - design review cases 8 and 16
      - 3,245,674
-     - 6.1
+     - 6.2
 
 The seconds are wall time of the simulation alone (``make sim-bench`` on the
-RTL of 9aeab19) for the thirteen runs beside a layout run and the model
-studies, 42.5 in all. In run
+RTL of 9aeab19 with the cases of 8f00fb0) for the twelve runs beside a
+layout run and the model studies, 47.5 in all. In run
 r15 the sign-off bench check reported 47 seconds of simulation for the twelve
 runs (43 in the CI run on commit 8b91916), over its limit of 40, which it
 passes with a note because gatesim and mutants then run slowly. The
@@ -415,7 +412,7 @@ What is not covered
 * No case has a commit in the cycle before ``smp_period``.
 * The saturation of the end-record counts (255 detections, 15 periods) is not
   reached.
-* In CI only the ``offsets`` and ``branch`` cases (R = 32, in short groups)
+* In CI only the ``offsets`` case (two periods of R = 32, in short groups)
   and the ``coherence`` case (R = 8) have more than four repetitions, so repetition
   indices above 31 and the 40 ms gap are only reached in the long run.
 * ``scan_en`` and the scan chains are left to the scan shift simulation.

@@ -502,16 +502,16 @@ until the first update, so the loop must learn the offset within the first
 repetitions. The tracked range of ``nu`` (about 469 Hz) is therefore far
 wider than the range of coherent addition.
 
-``python3 model/study.py limits --stepping a --loop KP KI --jobs 6`` repeats
+``python3 model/study.py limits --stepping a --loop KP KI --jobs 7`` repeats
 the measurement on all 504 cells (24,192 pairs per point) at 0, 30, 60 and
-75 Hz. With six worker processes beside a layout run the runs took 897 s
-(1/10), 937 s (2/12) and 875 s (3/15), and the specification (Limits on a
-clean preamble) gives their maxima, rounded up. The whole sweep finds worse
-pairs than the grid above. With ``kp = 1`` and ``ki = 10`` the largest loss
-is 0.40 dB (format 0, 75 Hz, 10 us) and the largest time-of-arrival error
-13.6 units (format 0, 10 us). With ``kp = 2`` and ``ki = 12`` they are
-0.50 dB and 30.4 units (format 1, 75 Hz, 10 us, against 5.6 units on the
-grid). Format 1 with ``kp = 1`` fails on
+75 Hz. On the model of commit 9aeab19, with seven worker processes beside a
+layout run, the runs took 840 s (1/10), 890 s (2/12) and 979 s (3/15), and
+the specification (Limits on a clean preamble) gives their maxima, rounded
+up. The whole sweep finds worse pairs than the grid above. With ``kp = 1``
+and ``ki = 10`` the largest loss is 0.402 dB (format 0, 75 Hz, 10 us) and
+the largest time-of-arrival error 13.6 units (format 0, 10 us). With
+``kp = 2`` and ``ki = 12`` they are 0.501 dB and 30.4 units (format 1,
+75 Hz, 10 us, against 5.6 units on the grid). Format 1 with ``kp = 1`` fails on
 every pair at 75 Hz here too, and with ``kp = 3`` and ``ki = 15`` every pair
 of both formats loses more than 1 dB at 60 Hz. Stepping B's figures come from
 ``python3 model/study.py limits --jobs 3`` on the model of commit 75313ee,

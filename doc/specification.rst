@@ -523,7 +523,7 @@ model/study.py limits`` over all 504 cells and 48 candidates, rounded up.
      - 1/10
      - 0
      - 0 to 75 Hz
-     - 0.4 dB
+     - 0.5 dB
      - 14 units (0.9 us)
      - 7 Hz
    * - release 1.0
@@ -544,7 +544,7 @@ model/study.py limits`` over all 504 cells and 48 candidates, rounded up.
      - 2/12
      - 1
      - 0 to 75 Hz
-     - 0.5 dB
+     - 0.6 dB
      - 31 units (2.0 us)
      - 3 Hz
    * - release 1.0
@@ -569,9 +569,13 @@ model/study.py limits`` over all 504 cells and 48 candidates, rounded up.
      - 4 units (0.3 us)
      - not stated
 
-The figures of release 1.0 are from the model of commit 48e7515 (897, 937
-and 875 s for the default run, ``--loop 2 12`` and ``--loop 3 15``, all
-``--stepping a`` with six worker processes beside a layout run), and those of stepping B from the
+The figures of release 1.0 are from the model of commit 9aeab19 (840, 890
+and 979 s for the default run, ``--loop 2 12`` and ``--loop 3 15``, all
+``--stepping a`` with seven worker processes beside a layout run). The
+largest losses, 0.402 dB (``kp = 1``, format 0, cell 120, candidate 28,
+10 us, 75 Hz) and 0.501 dB (``kp = 2``, format 1, cell 148, candidate 8,
+10 us, 75 Hz), lie just above a tenth of a decibel, so those rows read 0.5
+and 0.6 dB (design review, case 39). The figures of stepping B are from the
 model of commit 75313ee, whose stepping B is that of commit 449ea7d. Most of
 the loss at 60 and 75 Hz is the offset's own turn within a group (0.22 to
 0.40 dB on average over the cells), which tracking cannot remove. In format 1

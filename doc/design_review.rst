@@ -442,10 +442,12 @@ covers it.
    * - 39
      - Limits table, release 1.0 with ``kp = 1``, ``ki = 10``, format 0:
        cell 120, candidate 28, 10 us, 75 Hz loses 0.402 dB against the
-       stated 0.4 dB, in the model before and after the change.
+       stated 0.4 dB, in the model before and after the change. The whole
+       sweep also finds 0.501 dB against 0.5 dB with ``kp = 2``, ``ki = 12``
+       in format 1 (cell 148, candidate 8).
      - minor
      - The table takes the figures of the limits study on the model of
-       9aeab19, rounded up to the next 0.1 dB.
+       9aeab19, rounded up to the next 0.1 dB (0.5 and 0.6 dB).
      - model study ``limits``
    * - 40
      - Format 1 at +8 dB, trial 1,549 of the range study, with the rule from

@@ -538,9 +538,10 @@ Lowest SNR
 
 ``python3 model/study.py lowsnr`` (``--format 1`` for format 1) runs R = 128
 with the gap at a group SNR of -5 dB per antenna, mostly with a time of
-arrival of 22 us, over 20 trials a row. The two formats took 120 and 122 s
-beside a layout run. Ideal coherent addition gives 21.1 dB. "Top" counts the
-trials in which the preamble's metric is the largest of its beam.
+arrival of 22 us, over 20 trials a row. On the model of commit 9aeab19 the
+two formats took 193 and 169 s beside a layout run. Ideal coherent addition
+gives 21.1 dB. "Top" counts the trials in which the preamble's metric is the
+largest of its beam.
 
 .. list-table::
    :header-rows: 1
@@ -551,35 +552,36 @@ trials in which the preamble's metric is the largest of its beam.
      - format 1 gain (dB)
      - format 1 top
    * - -5 dB, 22 us, 20 Hz with 10 Hz/s drift
-     - 12.2
-     - 8/20
-     - 9.7
-     - 8/20
-   * - -5 dB, 22 us, 0 Hz
-     - 15.0
+     - 13.8
      - 7/20
-     - 12.4
+     - 11.4
+     - 5/20
+   * - -5 dB, 22 us, 0 Hz
+     - 15.7
+     - 11/20
+     - 13.8
      - 7/20
    * - -5 dB, 0 us, 0 Hz
-     - 12.4
-     - 6/20
-     - 14.7
-     - 9/20
+     - 15.3
+     - 10/20
+     - 14.5
+     - 10/20
    * - +10 dB, 22 us, 20 Hz (control)
      - 20.9
      - 20/20
      - 20.9
      - 20/20
 
-At -5 dB the rms error of the reported time of arrival lies between 826 and
-1,112 units at every repetition end up to R = 128, also with the preamble at
+At -5 dB the rms error of the reported time of arrival lies between 626 and
+1,220 units at every repetition end up to R = 128, also with the preamble at
 0 us. That is the spread of a wrong estimate (683 units is one step of the
-six-fold ambiguity), and it hardly changes after repetition 1. At +10 dB it
-falls from 27 and 38 units after repetition 0 to 7 and 6 at the end, as the
-timing loop refines the acquisition. Other loop shifts do not reach coherent
-gain either. At -5 dB and 20 Hz, ``kp``/``ki`` of 1/10, 2/12, 2/14 and 4/15
-give 3.9, 9.4, 10.5 and 10.4 dB in format 0 and 5.8, 5.3, 5.8 and 13.0 dB in
-format 1 (10 trials each).
+six-fold ambiguity). The branch rule acts from repetition 8 on, but at this
+SNR the error stays as large after it. At +10 dB the error falls from 27 and 38 units after
+repetition 0 to 7 and 6 at the end, as the timing loop refines the
+acquisition. Other loop shifts do not reach coherent gain either. At -5 dB
+and 20 Hz, ``kp``/``ki`` of 1/10, 2/12, 2/14 and 4/15 give 4.3, 12.5, 13.2
+and 12.3 dB in format 0 and 1.8, 8.0, 10.6 and 1.1 dB in format 1 (10 trials
+each).
 
 Three variants of the tracker, which are not the specified design, locate the
 loss. Each overwrites ``tau`` after every group, which also stops the timing
@@ -588,16 +590,17 @@ loop. ``tau`` counts steps of 4 units of ``p``, so its true value at 22 us is
 20 Hz is 19.8 dB (format 0) and 19.5 dB (format 1), so the phase and
 frequency loop works at this SNR. With ``tau`` held at 85 at 22 us, the gain
 is 20.0 and 19.8 dB. With ``tau`` held at 0 at 22 us, it falls to 4.6 and
-5.2 dB, so the timing rotation is needed.
+5.3 dB, so the timing rotation is needed.
 
 At -5 dB the specified design does not reach coherent gain. The acquisition
 reads the sums of one and two repetitions, whose hop differences are mostly
 noise at this SNR, so ``tau`` starts far from the arrival. The timing loop
-moves it by at most one step a group and corrects only small errors of the
-acquisition (specification, Loop update), so the later repetitions are
-turned by a wrong ``theta`` and add at wrong phases. The estimate needs a
-source that gains from repetitions without depending on ``tau``, such as the
-hop-pair products that stepping B sums over the repetitions.
+corrects only small errors of the acquisition (specification, Loop update),
+and the later estimates of the branch rule are still mostly noise, so many
+repetitions are turned by a wrong ``theta`` and add at wrong phases. The
+estimate needs a source that gains from repetitions without depending on
+``tau``, such as the hop-pair products that stepping B sums over the
+repetitions.
 
 Operating range
 ~~~~~~~~~~~~~~~

@@ -763,20 +763,18 @@ against 4, and a loss of 0.25 dB against 0.38 dB.
 Stepping B
 ~~~~~~~~~~
 
-``python3 model/study.py stepping-b --jobs 3`` runs release 1.0, stepping B
+``python3 model/study.py stepping-b --jobs 7`` runs release 1.0, stepping B
 and stepping B with its timing held at the true value on the same 50 trials a
 point, from -10 to +10 dB with the setting of the operating range above. On
-the model of commit 48e7515, whose stepping B is that of commit 449ea7d, it
-took 1,755 s with three worker processes beside a layout run. The
+the model of commit 9aeab19, whose stepping B is that of commit 449ea7d, it
+took 941 s with seven worker processes beside a layout run. The
 specification (Operating range of stepping B) gives its table.
 
 In both formats stepping B is within 3 dB of the gain with true timing from
 -5 dB (1.5 dB short in format 0, 1.4 dB in format 1) and within 1 dB from
 -3 dB. At -5 dB its median time-of-arrival error is 12 and 16 units, against
-552 and 678 units for release 1.0. Stepping B is at or above release 1.0 from
--5 to +8 dB in format 0 and from -5 to +6 dB in format 1. At +9 and +10 dB in
-format 0 and at +7 to +10 dB in format 1 it is below release 1.0, by at most
-0.1 dB. There release 1.0 comes within 0.2 dB of ideal, and stepping B pays
-for the half weight of its first eight repetitions. Outside that range it
-also falls below release 1.0 at -8 dB in format 0 (by 0.5 dB) and at -10 dB
-in format 1 (by 0.3 dB), where both are more than 10 dB short of ideal.
+510 and 292 units for release 1.0. Stepping B is at or above release 1.0 at
+every point from -10 to +10 dB in format 0 and from -10 to +6 dB in format 1.
+At +7 to +10 dB in format 1 it is below release 1.0, by at most 0.1 dB. There
+release 1.0 comes within 0.2 dB of ideal, and stepping B pays for the half
+weight of its first eight repetitions.

@@ -1324,73 +1324,73 @@ Format 0:
      - 14.5
      - 7.9 (6.0 to 10.1)
      - 14.5
-     - 3.6
+     - -4.2
      - 3.0 / 41.8
-     - 49.3 / 123.6
+     - 63.5 / 124.4
    * - -9
      - 8.5
      - 16.7
      - 8.2 (6.7 to 10.1)
      - 12.6
-     - 8.2
+     - 0.7
      - 1.6 / 5.8
-     - 47.4 / 100.0
+     - 61.1 / 136.1
    * - -8
      - 9.9
      - 17.6
      - 7.7 (6.2 to 9.9)
      - 11.2
-     - 10.4
+     - 6.2
      - 1.4 / 4.2
-     - 47.4 / 116.9
+     - 48.0 / 102.0
    * - -7
      - 14.3
      - 18.4
      - 4.2 (3.5 to 5.0)
      - 6.8
-     - 11.9
+     - 10.5
      - 1.1 / 2.9
-     - 37.2 / 119.2
+     - 48.7 / 96.5
    * - -6
      - 16.0
      - 19.3
      - 3.3 (2.6 to 4.1)
      - 5.1
-     - 12.8
+     - 7.8
      - 0.8 / 2.3
-     - 35.3 / 102.9
+     - 38.7 / 98.8
    * - -5
      - 18.4
      - 19.9
      - 1.5 (1.2 to 1.9)
      - 2.7
-     - 13.9
+     - 13.3
      - 0.8 / 1.9
-     - 35.9 / 104.1
+     - 33.2 / 116.3
    * - -4
      - 19.1
      - 20.2
      - 1.1 (0.9 to 1.4)
      - 2.0
-     - 15.4
+     - 13.7
      - 0.7 / 1.6
-     - 29.7 / 91.3
+     - 21.7 / 74.7
    * - -3
      - 19.8
      - 20.3
      - 0.6 (0.4 to 0.7)
      - 1.3
-     - 15.8
+     - 15.9
      - 0.5 / 1.3
-     - 20.7 / 91.2
+     - 2.3 / 79.0
    * - -2
      - 20.1
      - 20.5
      - 0.4 (0.3 to 0.5)
      - 1.0
-     - 16.6
+     - 16.8
      - 0.5 / 1.1
-     - 22.5 / 87.2
+     - 1.3 / 59.0
    * - -1
      - 20.3
      - 20.5
@@ -1398,39 +1398,39 @@ Format 0:
      - 0.8
      - 17.7
      - 0.5 / 1.0
-     - 1.6 / 65.6
+     - 1.0 / 43.9
    * - +0
      - 20.5
      - 20.7
      - 0.2 (0.1 to 0.2)
      - 0.6
-     - 18.5
+     - 19.0
      - 0.4 / 0.9
-     - 0.9 / 51.8
+     - 0.9 / 42.3
    * - +2
      - 20.6
      - 20.7
      - 0.1 (0.0 to 0.2)
      - 0.4
-     - 19.7
+     - 19.9
      - 0.3 / 0.7
-     - 0.9 / 45.4
+     - 0.9 / 39.1
    * - +4
      - 20.8
      - 20.8
      - 0.1 (0.0 to 0.1)
      - 0.3
-     - 20.2
+     - 20.3
      - 0.3 / 0.5
-     - 0.7 / 21.2
+     - 0.7 / 2.3
    * - +6
      - 20.8
      - 20.8
      - 0.0 (-0.0 to 0.1)
      - 0.3
-     - 20.6
+     - 20.7
      - 0.2 / 0.4
-     - 0.7 / 0.9
+     - 0.5 / 0.9
    * - +8
      - 20.8
      - 20.9
@@ -1444,7 +1444,7 @@ Format 0:
      - 20.9
      - 0.0 (-0.0 to 0.1)
      - 0.2
-     - 20.9
+     - 20.8
      - 0.1 / 0.3
      - 0.4 / 0.7
 
@@ -1467,73 +1467,73 @@ Format 1:
      - 15.3
      - 9.5 (7.6 to 12.7)
      - 15.3
-     - 6.1
+     - 3.9
      - 3.7 / 43.2
-     - 41.7 / 113.3
+     - 57.6 / 112.1
    * - -9
      - 9.1
      - 16.4
      - 7.3 (5.7 to 9.7)
      - 12.0
-     - 6.5
+     - 3.9
      - 2.7 / 43.2
-     - 38.8 / 106.7
+     - 53.8 / 107.2
    * - -8
      - 11.7
      - 17.6
      - 5.9 (4.8 to 7.2)
      - 9.3
-     - 9.0
+     - 6.0
      - 1.7 / 5.5
-     - 39.2 / 97.1
+     - 46.9 / 98.0
    * - -7
      - 14.5
      - 18.8
      - 4.3 (3.5 to 5.3)
      - 6.6
-     - 10.0
+     - 9.8
      - 1.4 / 3.3
-     - 40.0 / 102.7
+     - 44.1 / 100.5
    * - -6
      - 16.1
      - 19.4
      - 3.4 (2.7 to 4.1)
      - 5.0
-     - 13.2
+     - 11.5
      - 1.2 / 2.9
-     - 45.2 / 112.1
+     - 38.7 / 90.6
    * - -5
      - 18.3
      - 19.8
      - 1.4 (1.1 to 1.8)
      - 2.7
-     - 14.2
+     - 14.1
      - 1.0 / 2.0
-     - 44.1 / 105.7
+     - 19.0 / 97.3
    * - -4
      - 18.9
      - 20.1
      - 1.2 (0.9 to 1.5)
      - 2.2
-     - 15.3
+     - 13.5
      - 0.8 / 1.5
-     - 39.7 / 115.9
+     - 34.9 / 124.3
    * - -3
      - 19.6
      - 20.3
      - 0.8 (0.6 to 1.0)
      - 1.5
-     - 16.4
+     - 15.6
      - 0.7 / 1.3
-     - 20.4 / 92.6
+     - 9.4 / 61.0
    * - -2
      - 19.9
      - 20.5
      - 0.6 (0.3 to 0.8)
      - 1.2
-     - 17.3
+     - 17.6
      - 0.6 / 1.0
-     - 12.6 / 88.3
+     - 1.2 / 69.4
    * - -1
      - 20.3
      - 20.6
@@ -1541,31 +1541,31 @@ Format 1:
      - 0.8
      - 18.2
      - 0.5 / 0.9
-     - 1.2 / 50.8
+     - 1.2 / 44.8
    * - +0
      - 20.4
      - 20.6
      - 0.2 (0.1 to 0.4)
      - 0.7
-     - 18.7
+     - 18.9
      - 0.4 / 0.8
-     - 0.9 / 88.5
+     - 0.9 / 45.1
    * - +2
      - 20.7
      - 20.7
      - 0.0 (-0.0 to 0.1)
      - 0.4
-     - 19.4
+     - 19.6
      - 0.3 / 0.6
-     - 0.9 / 73.0
+     - 0.9 / 22.0
    * - +4
      - 20.8
      - 20.8
      - 0.0 (-0.0 to 0.1)
      - 0.3
-     - 20.2
+     - 20.4
      - 0.2 / 0.4
-     - 0.7 / 45.2
+     - 0.7 / 1.4
    * - +6
      - 20.8
      - 20.8
@@ -1595,20 +1595,19 @@ In both formats stepping B is within 3 dB of the gain with true timing at
 -5 dB (1.5 dB short in format 0, 1.4 dB in format 1) and within 1 dB from
 -3 dB upward. Against the ideal coherent gain it is within 3 dB from -5 dB and
 within 1 dB from -2 dB (format 0) and -1 dB (format 1), well below the
-released design's thresholds (Operating range at R = 128). From -5 to +8 dB
-in format 0 and -5 to +6 dB in format 1 it is at or above the released
-tracker, but at +9 and +10 dB in format 0 and +7 to +10 dB in format 1 it is
-up to 0.1 dB below it, because the released tracker's timing loop now brings
-it to within 0.2 dB of ideal there, where stepping B's weight of its first
-repetitions costs about 0.07 dB.
+released design's thresholds (Operating range at R = 128). From -5 to
++10 dB in format 0 and -5 to +6 dB in format 1 it is at or above the
+released tracker, but at +7 to +10 dB in format 1 it is up to 0.1 dB below
+it, because the released tracker comes within 0.2 dB of ideal there, where
+stepping B's weight of its first repetitions costs about 0.07 dB.
 Below -6 dB the final time-of-arrival error is still small in most trials,
 while the gain falls well behind the ideal loop. That points to the
 repetitions added before the estimate converged, which the weight of the
 first sixteenth only partly removes.
 
-The figures come from ``python3 model/study.py stepping-b --trials 50 --jobs 3``
-on the model of commit 48e7515, whose stepping B is that of commit 449ea7d,
-which ran for 1,755 s with three worker processes beside a layout run.
+The figures come from ``python3 model/study.py stepping-b --trials 50 --jobs 7``
+on the model of commit 9aeab19, whose stepping B is that of commit 449ea7d,
+which ran for 941 s with seven worker processes beside a layout run.
 
 The weight of the first repetitions was chosen with the same study, run with
 the weight changed in the model. With no weight, the shortfall at -3 dB was

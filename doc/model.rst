@@ -326,8 +326,8 @@ Repetitions
 at a group SNR of +6 dB per antenna (``--snr``), with a time of arrival of
 6 us (92 units), a 20 Hz offset and a 10 Hz/s drift, over four trials
 (``--trials``). The gain is the rise of the preamble's metric above the mean
-noise metric, relative to the input SNR. The run took 11 s beside a layout
-run.
+noise metric, relative to the input SNR. On the model of commit 9aeab19 the
+run took 13 s beside a layout run.
 
 .. list-table::
    :header-rows: 1
@@ -352,31 +352,33 @@ run.
      - 19
    * - 32
      - 15.1
-     - 14.5
-     - 13.5
+     - 14.6
+     - 13.4
      - 15
-     - 354
+     - 518
    * - 64
      - 18.1
-     - 16.5
+     - 17.3
      - 18.0
-     - 290
+     - 14
      - 11
    * - 128
      - 21.1
-     - 19.3
+     - 20.2
      - 20.9
-     - 336
+     - 9
      - 7
 
 The gain keeps rising from R = 64 to R = 128 in both formats, so the prediction
 ``nu dt`` bridges the 40 ms gap. At small R the loop has learnt only part of
-the offset (a mean ``nu`` of 66 against 89 at R = 8 in format 0). Three rows
-carry an rms error of 290 to 354 units. In each of them a single trial of the
-four ends about one step of the six-fold ambiguity (683 units) away. The
-timing loop does not return from such a step (specification, Loop update),
-and these rows fall 1.6 to 1.8 dB short of ideal. Every R has its
-own seeds, so the failing trial differs from row to row.
+the offset (a mean ``nu`` of 66 against 89 at R = 8 in format 0). One row,
+format 1 at R = 32, carries an rms error of 518 units, because a single trial
+of the four ends about one step of the six-fold ambiguity (683 units) away,
+and it falls 1.7 dB short of ideal. The rows of format 0 at R = 64 and 128
+had such a trial on the model of 48e7515 and now end within 14 units, since
+the branch rule (specification, Timing acquisition) returns ``tau`` from a
+wrong step. Every R has its own seeds, so the failing trial differs from row
+to row.
 
 Frequency offset
 ~~~~~~~~~~~~~~~~
@@ -388,7 +390,8 @@ that of an ideal coherent sum of the same preamble. It covers every 21st cell
 formats, with loop shifts of 1/10, 2/12 and 3/15, at times of arrival of 0
 and 10 us and at offsets from 0 to 90 Hz in steps of 15 Hz. Besides the loss
 it prints the largest errors of the reported time of arrival and of ``nu``
-(in Hz). The run took 230 s with six worker processes beside a layout run.
+(in Hz). On the model of commit 9aeab19 the run took 236 s with seven worker
+processes beside a layout run.
 
 The first table gives the largest loss over the 1,152 pairs with ``kp = 1``
 and ``ki = 10``, and in parentheses the number of pairs that lose more than
@@ -430,13 +433,13 @@ and ``ki = 10``, and in parentheses the number of pairs that lose more than
    * - 75
      - 0.37
      - 0.37
-     - 15.77 (1,152)
-     - 19.63 (1,152)
+     - 18.29 (1,152)
+     - 19.78 (1,152)
    * - 90
-     - 24.11 (1,152)
-     - 22.12 (1,152)
-     - 22.10 (1,152)
-     - 23.53 (1,152)
+     - 23.81 (1,152)
+     - 21.07 (1,152)
+     - 19.06 (1,152)
+     - 19.61 (1,152)
 
 No pair loses more than 0.37 dB up to 75 Hz in format 0 or 0.32 dB up to 60 Hz
 in format 1, and a time of arrival of 10 us costs at most 0.02 dB more than
@@ -444,9 +447,10 @@ one of 0. The mean loss is nearly as large as the largest (0.33 dB at 75 Hz),
 since most of it is the offset's own turn within a group. Over these ranges
 the reported time of arrival is within 8 units at 0 us and 10.4 units (0.7 us)
 at 10 us, and ``nu`` within 5.6 Hz. In format 1 at 75 Hz every pair loses more
-than 1 dB and the time of arrival is up to 772 units off. There four group
+than 1 dB and the time of arrival is up to 2,198 units off. There four group
 spacings are close to half a turn, and the acquisition at the end of
-repetition 1 takes another six-fold step (design review, case 33). At 90 Hz
+repetition 1 takes another six-fold step, which the branch rule does not
+undo (design review, case 33). At 90 Hz
 the repetitions no longer add in either format, and ``nu`` ends at the far
 limit of its range (558.8 Hz off).
 
@@ -484,19 +488,19 @@ The other loop shifts give, at a time of arrival of 0:
      - 0.37
      - 0.45
      - 3.68 (1,152)
-     - 22.08 (1,152)
+     - 23.33 (1,152)
    * - 90
-     - 22.62 (1,152)
-     - 24.64 (1,152)
-     - 23.51 (1,152)
-     - 25.05 (1,152)
+     - 21.85 (1,152)
+     - 19.24 (1,152)
+     - 26.07 (1,152)
+     - 24.89 (1,152)
 
 With ``kp = 2`` and ``ki = 12`` every pair stays within 0.46 dB up to 75 Hz
 in both formats and at both times of arrival, with the time of arrival within
 6.4 units and ``nu`` within 1.4 Hz. The slower loop of ``kp = 3`` and
 ``ki = 15``, which the other studies use, stays within 0.66 dB only up to
 30 Hz. From 45 Hz every pair loses more than 1 dB, and in format 1 at 75 Hz
-the time of arrival is lost as well (up to 874.4 units). The groups of
+the time of arrival is lost as well (up to 2,189.6 units). The groups of
 repetition 0 are summed without a frequency correction, because ``nu`` is 0
 until the first update, so the loop must learn the offset within the first
 repetitions. The tracked range of ``nu`` (about 469 Hz) is therefore far

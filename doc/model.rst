@@ -375,9 +375,9 @@ the offset (a mean ``nu`` of 66 against 89 at R = 8 in format 0). One row,
 format 1 at R = 32, carries an rms error of 518 units, because a single trial
 of the four ends about one step of the six-fold ambiguity (683 units) away,
 and it falls 1.7 dB short of ideal. The rows of format 0 at R = 64 and 128
-had such a trial on the model of 48e7515 and now end within 14 units, since
-the branch rule (specification, Timing acquisition) returns ``tau`` from a
-wrong step. Every R has its own seeds, so the failing trial differs from row
+had such a trial on the model of 48e7515 and now end with rms errors of 14
+and 9 units, since the branch rule (specification, Timing acquisition)
+returns ``tau`` from a wrong step. Every R has its own seeds, so the failing trial differs from row
 to row.
 
 Frequency offset

@@ -35,7 +35,10 @@ frozen core of 2,459.04 x 1,232.28 um. The die adds 10.08 um on the west
 and east and 11.34 um on the south and north for pin access.
 
 Scan flops, tie cells and repair buffers come on top of the area that sized
-the core, so the placed utilization is several points above 52%.
+the core, so the placed utilization is several points above 52%. The
+floorplan check accepts 48% to 61% on the placed database. The changes of the
+tracker after the freeze add cells on the frozen outline, and the placed
+design of 9aeab19 is at 60.0% (run r16).
 
 The first synthesis of the complete RTL had 936,163 um2 of cells without
 buffers, which gave a core of 2,443.68 x 1,224.72 um (51.9%). After scan

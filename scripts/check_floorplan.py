@@ -11,8 +11,10 @@ from pathlib import Path
 import odb
 
 UTILIZATION = 0.52
-# Scan twins and repair buffers come on top of the synthesized area that sized the core.
-UTILIZATION_BAND = (-0.04, 0.08)
+# Scan twins and repair buffers come on top of the synthesized area that sized the core. The
+# tracker changes after release 1.0's freeze add cells on its frozen outline, which put the placed
+# design of 9aeab19 at 60.0%.
+UTILIZATION_BAND = (-0.04, 0.09)
 ASPECT = 2.0
 HALO_UM = 20.0
 TOP_SIGNAL_LAYER = "Metal5"

@@ -57,6 +57,11 @@ FAULTS = {
         $block setDieArea [odb::new_Rect 0 0 2472000 1251180]
         $block setCoreArea [odb::new_Rect 10080 11340 2461920 1239840]
         """, "die is 0 0 2472 1251.18 um, the frozen plan has 0 0 2479.2 1254.96 um"),
+    "crowded_core": ("""
+        set block [ord::get_db_block]
+        set core [$block getCoreArea]
+        $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] - 151200}]]
+        """, "is outside 48% to 61%"),
     "moved_macro": ("""
         set inst [[ord::get_db_block] findInst u_acc_ram1/u_mem]
         $inst setPlacementStatus PLACED

@@ -367,12 +367,13 @@ Rounds on the release database
 ------------------------------
 
 The development runs above worked on the copy of r07. The 144 MHz revision
-itself starts from the routed database that ``make signoff`` builds. Run r15
-built it from the RTL of commit 48e7515, whose tracker holds the timing loop
-that followed the first freeze, on the frozen plan, with two rounds of the
-routed hold ECO and one round of the setup ECO at 138.24 MHz (below).
-Sign-off read that database at -0.195 ns of setup on 6 endpoints and
-+0.022 ns of hold at 6.9444 ns before any edit, and one round closed it.
+itself starts from the routed database that ``make signoff`` builds. Run r16
+built it from the RTL of commit 9aeab19, whose tracker adds the branch rule
+of the timing acquisition, on the frozen plan. Neither the routed hold ECO
+nor the setup round at 138.24 MHz (below) found anything to repair on that
+database. Sign-off read it at -0.168 ns of setup on 10 endpoints (-0.819 ns
+in all) and +0.031 ns of hold at 6.9444 ns before any edit, and one round
+closed it.
 
 .. list-table::
    :header-rows: 1
@@ -385,30 +386,32 @@ Sign-off read that database at -0.195 ns of setup on 6 endpoints and
      - equivalence
      - DRC, LVS
    * - start
-     - r15
-     - -0.195 / -0.490
-     - +0.022
+     - r16
+     - -0.168 / -0.819
+     - +0.031
      - 0 / 0
      - not applicable
      - as the 138.24 MHz revision
    * - 1
-     - r15
-     - +0.052 / 0
-     - +0.022
-     - 20 / 20 of 81,045 (0.02%)
+     - r16
+     - +0.113 / 0
+     - +0.031
+     - 14 / 14 of 81,113 (0.02%)
      - pass
      - DRC 0, LVS clean
 
 .. code-block:: text
 
-   touched 20 of 81045 (0.02%), budget 4.00% (3241 cells)
+   round 1: cells 14, nets 25, drc 0, antennas 0
+   touched 14 of 81113 (0.02%), budget 4.00% (3244 cells)
    BUDGET PASS
 
 The round passed its own sign-off run, so no second round was started. On
-the database of r14 the same round touched 3 of 80,547 cells and ended at
-+0.108 ns, and on the database of the first freeze (runs r10 to r13) 7 of
-80,022 cells at +0.131 ns. No script or patch of those runs became unneeded:
-the round recipe finds its edits from the timing of the database it is given.
+the database of r15 the same round touched 20 of 81,045 cells and ended at
++0.052 ns, on that of r14 3 of 80,547 cells at +0.108 ns, and on the
+database of the first freeze (runs r10 to r13) 7 of 80,022 cells at
++0.131 ns. The round recipe finds its edits from the timing of the database
+it is given, so no script of those runs became unneeded.
 
 Setup ECO at 138.24 MHz
 -----------------------
@@ -425,8 +428,12 @@ parasitics edits it, and ORFS's final report and GDS are written again from
 the round's database as the fill stage. The round's new cells are named
 ``eco138_*``, so that the 144 MHz rounds on top cannot reuse a name. In r15
 the round touched 4 cells and rerouted 9 nets, with no DRC or antenna
-violation, and sign-off then passed setup at 7.2338 ns. A second
-``eco-setup`` on the repaired database finds setup met and changes nothing.
+violation, and sign-off then passed setup at 7.2338 ns. In r16 sign-off read
++0.122 ns at 7.2338 ns on the finished database, so the round made no edit.
+Its last edit was on the database of r15, built from the tree of commit
+1812a29. The routed hold ECO likewise found no pin within its margins in its
+first round of r16, and last edited the database of r15 (17 delay cells,
+then 1).
 
 What is open
 ------------

@@ -242,9 +242,11 @@ from the floorplan of the frozen plan with ``scripts/plan_frozen.py``, and is
 run only when the plan itself changes. ``make check-floorplan-selftest``
 first requires the unfaulted database to pass and then plants one fault at a
 time in a copy (a wrong routing layer, a moved pin, a mirrored macro, a plain
-flop, a broken chain, a cell in a keep-out, a die 1% smaller, ``u_acc_ram1``
-3.78 um lower, a pin moved by 2.1 um and a Metal5 supply stripe moved by 3.78 um) and
-requires each to be caught. ``make flow-ci`` runs the flow to global placement and fails on an
+flop, a broken chain, a cell in a keep-out, a die 1% smaller, a core 151.2 um
+lower, ``u_acc_ram1`` 3.78 um lower, a pin moved by 2.1 um and a Metal5 supply
+stripe moved by 3.78 um) and requires each to be caught. On the placed
+database of run r16 all twelve cases passed, the lower core with
+``utilization 68.4% is outside 48% to 61%``. ``make flow-ci`` runs the flow to global placement and fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply, in all three modes; ``make flow-ci-selftest`` shows
 each of these failing on a bad input from ``tests/cases/flow``.

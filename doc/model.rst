@@ -755,14 +755,12 @@ and +6 dB in format 1 (183 against 120 units at +6 dB), where a few periods
 that end a step or more off weigh heavily. From +7 dB it is at most 68 units
 in format 0 and 12 units in format 1.
 
-The branch rule acts from repetition 8 on because, taken from repetition 2
-(commit 3035340), it moved ``tau`` off the true branch while the loop still
-pulled in the offset. That version passed the sign test at every point with
-400 trials, but ``python3 model/study.py range --points 8 --format 1
---trials 2000`` showed 8 periods failing with it only against 1 with the
-frozen tracker only (design review, case 36). With the rule from repetition
-8 the same run (model of 9aeab19, 1,978 s with two worker processes) gives 3
-against 4, and a loss of 0.25 dB against 0.38 dB.
+``python3 model/study.py range --points 8 --format 1 --trials 2000`` (model
+of 9aeab19, 1,978 s with two worker processes) gives 3 periods failing with
+the specified tracker only and 4 with the frozen tracker only, and a loss of
+0.25 dB against 0.38 dB. With the branch rule taken from repetition 2 the
+same run gave 8 against 1, which is why the rule waits for repetition 8
+(design review, case 36).
 
 Stepping B
 ~~~~~~~~~~

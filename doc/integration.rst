@@ -11,7 +11,7 @@ The views of a revision are built from its routed database and GDS with
 ``make views-138`` (138.24 MHz) or ``make views-144`` (the 144 MHz ECO), and
 ``make views`` builds both. They land in ``build/views/<revision>/`` and are
 never committed. ``make signoff`` builds them for both revisions. Unless
-another run is named, every figure below comes from the views of run r15,
+another run is named, every figure below comes from the views of run r16,
 and where the two revisions differ both figures are given.
 
 Views
@@ -175,9 +175,9 @@ show.
 Clock
 -----
 
-``clk`` feeds a tree of 3,011 buffers and dummy loads and 17 clock gates
+``clk`` feeds a tree of 2,980 buffers and dummy loads and 17 clock gates
 inside the block. The ECO changed no clock net, so both revisions have the
-same tree. The table gives the clock arrival at the 9,806 registers, as the
+same tree. The table gives the clock arrival at the 9,807 registers, as the
 mean with the range in parentheses, and the tree paths that the models carry
 on ``clk``.
 
@@ -189,24 +189,24 @@ on ``clk``.
      - typ
      - fast
    * - ``make clock-report`` on the final databases, flow extraction
-     - 2.45 ns (2.18 to 2.86)
+     - 2.53 ns (2.27 to 2.82)
      -
-     - 1.13 ns (1.01 to 1.32)
+     - 1.17 ns (1.02 to 1.31)
    * - models, ``min_clock_tree_path`` to ``max_clock_tree_path``
-     - 1.51 to 2.80 ns
-     - 0.98 to 1.81 ns
-     - 0.68 to 1.25 ns
+     - 1.64 to 2.81 ns
+     - 1.08 to 1.83 ns
+     - 0.75 to 1.28 ns
 
 The port budgets hold only if the chip's registers at the west and east edges
 are clocked together with the block's register mean. The chip's tree must
 therefore reach ``clk`` earlier than those registers by the block's own
-insertion, 2.45 ns at the slow corner and 1.13 ns at the fast corner from an
+insertion, 2.53 ns at the slow corner and 1.17 ns at the fast corner from an
 ideal edge. The delay of the chip's last buffer is its own. The minimum tree
 path of the models is an SRAM clock pin, which is clocked ahead of the
-registers on purpose, by 0.48 to 0.85 ns at the slow corner (see Timing
-constraints, section SRAM clock advance). The register skew is 0.68 ns at the
-slow corner and 0.32 ns at the fast corner. The input capacitance of ``clk``
-is 0.157 pF at the slow corner, 0.145 pF at typical and 0.135 pF at the fast
+registers on purpose, by 0.52 to 0.83 ns at the slow corner (see Timing
+constraints, section SRAM clock advance). The register skew is 0.55 ns at the
+slow corner and 0.29 ns at the fast corner. The input capacitance of ``clk``
+is 0.143 pF at the slow corner, 0.133 pF at typical and 0.124 pF at the fast
 corner.
 
 Timing models
@@ -228,34 +228,34 @@ from a port.
      - fast
    * - ``smp_*``
      - setup / hold
-     - -1.93 to -0.65 / 1.47 to 2.04 ns
-     - -1.23 to -0.51 / 1.00 to 1.29 ns
-     - -0.88 to -0.45 / 0.74 to 0.91 ns
+     - -1.99 to -0.02 / 1.00 to 2.10 ns
+     - -1.27 to -0.14 / 0.70 to 1.34 ns
+     - -0.91 to -0.22 / 0.54 to 0.95 ns
    * - ``rpt_ready``
      - setup / hold
-     - 0.19 / 1.44 ns
-     - 0.02 / 0.96 ns
-     - -0.09 / 0.72 ns
+     - 0.15 / 1.31 ns
+     - 0.02 / 0.90 ns
+     - -0.10 / 0.68 ns
    * - ``scan_in*``
      - setup / hold
-     - -1.64 to -0.99 / 1.11 to 1.75 ns
-     - -1.06 to -0.68 / 0.74 to 1.12 ns
-     - -0.75 to -0.49 / 0.54 to 0.79 ns
+     - -1.57 to -0.77 / 0.93 to 1.74 ns
+     - -1.06 to -0.57 / 0.66 to 1.14 ns
+     - -0.76 to -0.43 / 0.49 to 0.82 ns
    * - ``rst_n``
      - setup
-     - -1.98 ns
-     - -1.29 ns
-     - -0.93 ns
+     - -1.94 ns
+     - -1.27 ns
+     - -0.92 ns
    * - ``rpt_*`` outputs
      - clock to output
-     - 3.63 to 4.10 ns
-     - 2.31 to 2.58 ns
-     - 1.60 to 1.76 ns
+     - 3.07 to 3.91 ns
+     - 1.96 to 2.47 ns
+     - 1.36 to 1.69 ns
    * - ``scan_out*``
      - clock to output
-     - 3.20 to 3.99 ns
-     - 2.05 to 2.49 ns
-     - 1.37 to 1.67 ns
+     - 3.09 to 4.27 ns
+     - 1.99 to 2.68 ns
+     - 1.38 to 1.79 ns
 
 The hold values near 2 ns at the slow corner are the block's insertion seen
 from the pin. They are met once the chip's tree leads the block as described
@@ -288,10 +288,10 @@ latch. The SRAMs are disabled while ``scan_en`` is high, and their contents
 are not on any chain.
 
 A trace of each revision's final netlist (``tests/scan/scan_chain.py``)
-finds all 9,806 scan flops on the chains, 1,226 on chains 0 to 5 and 1,225
-on chains 6 and 7, as the floorplan notes require (see Floorplan, section
+finds all 9,807 scan flops on the chains, 1,226 on chains 0 to 6 and 1,225
+on chain 7, as the floorplan notes require (see Floorplan, section
 Scan). ``make signoff`` simulated the shift through every chain of both
-netlists in run r15 (``make scan-sim``).
+netlists in run r16 (``make scan-sim``).
 
 Supplies
 --------
@@ -330,10 +330,10 @@ Known limits
 
 * The timing estimate does not converge at low SNR (Design review, cases 15
   and 34). The coherent gain at R = 128 is within 3 dB of ideal only from a
-  group SNR per antenna of 0.0 dB in both formats, and within 1 dB from
-  +3.5 dB (format 0) and +4.0 dB (format 1) (see Kranji-NPD specification, section Operating
+  group SNR per antenna of -0.5 dB in both formats, and within 1 dB from
+  +2.5 dB (format 0) and +3.0 dB (format 1) (see Kranji-NPD specification, section Operating
   range at R = 128). Preambles below that range are detected with less gain.
-* The register skew of 0.68 ns at the slow corner is inside the block and
+* The register skew of 0.55 ns at the slow corner is inside the block and
   costs no setup or hold at sign-off, but the chip sees it as the spread of
   the clock-to-output and setup arcs in the models.
 * The 144 MHz revision is timed in sign-off with the same port budgets as the
@@ -360,7 +360,7 @@ finds a fault in the views. The check covers:
 
 The views are then read back in OpenROAD. The netlist links on the kit's
 views and takes each corner's parasitics, with no driver left without them
-except the 684 outputs that drive nothing (clock-tree dummy loads and delay
+except the 690 outputs that drive nothing (clock-tree dummy loads and delay
 buffers at the end of SRAM clock chains). The abstract and the three models
 load as a macro. Timed flat from the netlist, the parasitics and the
 constraints alone, each revision reads as sign-off read it in run r15:
@@ -443,7 +443,7 @@ figures below come from the views of that run.
 The operating range of the two designs at R = 128 (22 us, 20 Hz, 10 Hz/s), as
 the gain falls short of the gain with the timing held at its true value. The
 figures of both columns come from the same 50 trials of one run of
-``python3 model/study.py stepping-b`` on the model of commit 48e7515, whose
+``python3 model/study.py stepping-b`` on the model of commit 9aeab19, whose
 stepping B is that of commit 449ea7d (Kranji-NPD specification, section
 Operating range of stepping B).
 
@@ -454,22 +454,22 @@ Operating range of stepping B).
      - release 1.0, format 0 / 1
      - stepping B, format 0 / 1
    * - -8 dB
-     - 7.2 / 8.6 dB short
+     - 11.4 / 11.6 dB short
      - 7.7 / 5.9 dB short
    * - -5 dB
-     - 6.0 / 5.6 dB short
+     - 6.6 / 5.7 dB short
      - 1.5 / 1.4 dB short
    * - -3 dB
-     - 4.5 / 3.9 dB short
+     - 4.4 / 4.7 dB short
      - 0.6 / 0.8 dB short
    * - 0 dB
-     - 2.2 / 1.9 dB short
+     - 1.7 / 1.7 dB short
      - 0.2 / 0.2 dB short
    * - +5 dB
-     - 0.4 / 0.4 dB short
+     - 0.4 / 0.2 dB short
      - 0.0 / 0.0 dB short
    * - +10 dB
-     - 0.0 / 0.0 dB short
+     - 0.1 / 0.0 dB short
      - 0.0 / 0.0 dB short
 
 A chip that uses stepping B sees the same reports, fields and back-pressure

@@ -209,8 +209,8 @@ Runs
 The seconds are wall time of the simulation alone (``make sim-bench`` on the
 RTL of 9aeab19 with the cases of 8f00fb0) for the twelve runs beside a
 layout run and the model studies, 47.5 in all. In run
-r15 the sign-off bench check reported 47 seconds of simulation for the twelve
-runs (43 in the CI run on commit 8b91916), over its limit of 40, which it
+r16 the sign-off bench check reported 47 seconds of simulation for the twelve
+runs (45 in the CI run on commit 1632d43), over its limit of 40, which it
 passes with a note because gatesim and mutants then run slowly. The
 ``coherence`` case, with R = 8 in full groups, takes about 10 of them. Building the bench with
 Verilator takes about 12 seconds more.
@@ -373,7 +373,7 @@ Mutants
 
 The sign-off draw of 50 mutants on the frozen RTL (commit 0636bc3) is caught
 29 of 30 over all modules and 19 of 20 in control logic, and the draw of run
-r15 on the RTL of commit 48e7515 gives the same counts and the same two
+r16 on the RTL of commit 9aeab19 gives the same counts and the same two
 survivors. Three lost resets were
 set aside by the command's rule without proof (a change seen only at a RAM's
 idle pins, in unused reads, in the order of words or in scan mode), and one

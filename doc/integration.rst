@@ -306,8 +306,8 @@ every 84.48 um, with the first ``VSS`` strap at x = 48.08 um and the last
 TopMetal2 straps through TopVia2.
 
 The specification's limit is 3% static drop on each rail. Sign-off measured
-0.12% (1.44 mV) inside the block at 138.24 MHz and 0.12% (1.50 mV) at
-144 MHz on the workload, at 43.2 and 45.0 mW (run r15), with the grid fed at
+0.11% (1.38 mV) inside the block at 138.24 MHz and 0.12% (1.44 mV) at
+144 MHz on the workload, at 43.7 and 45.6 mW (run r16), with the grid fed at
 every TopMetal1 strap. That leaves 2.88% (about 34.6 mV at 1.2 V) of the supply for the chip's grid
 and package up to the straps.
 These figures rest on the kit's typical SRAM Liberty and are estimates.
@@ -363,7 +363,7 @@ views and takes each corner's parasitics, with no driver left without them
 except the 690 outputs that drive nothing (clock-tree dummy loads and delay
 buffers at the end of SRAM clock chains). The abstract and the three models
 load as a macro. Timed flat from the netlist, the parasitics and the
-constraints alone, each revision reads as sign-off read it in run r15:
+constraints alone, each revision reads as sign-off read it in run r16:
 
 .. list-table::
    :header-rows: 1
@@ -372,26 +372,26 @@ constraints alone, each revision reads as sign-off read it in run r15:
      - setup, views / sign-off
      - hold, views / sign-off
    * - 138.24 MHz, ``func``, slow
-     - 0.094 / 0.094 ns
-     - 0.123 / 0.123 ns
+     - 0.122 / 0.122 ns
+     - 0.125 / 0.125 ns
    * - 138.24 MHz, ``func``, fast
-     - 2.448 / 2.423 ns
-     - 0.022 / 0.022 ns
+     - 2.364 / 2.355 ns
+     - 0.031 / 0.031 ns
    * - 138.24 MHz, ``scan_shift``, fast
-     - 28.587 / 28.561 ns
-     - 0.022 / 0.022 ns
+     - 28.986 / 28.977 ns
+     - 0.031 / 0.031 ns
    * - 144 MHz, ``func``, slow
-     - 0.052 / 0.052 ns
-     - 0.123 / 0.123 ns
+     - 0.113 / 0.113 ns
+     - 0.125 / 0.125 ns
    * - 144 MHz, ``func``, fast
-     - 2.140 / 2.133 ns
-     - 0.022 / 0.022 ns
+     - 2.060 / 2.066 ns
+     - 0.031 / 0.031 ns
    * - 144 MHz, ``scan_shift``, fast
-     - 28.568 / 28.561 ns
-     - 0.022 / 0.022 ns
+     - 28.971 / 28.977 ns
+     - 0.031 / 0.031 ns
 
 Slack at the slow corner and all hold slacks agree to the picosecond. Setup
-at the fast corner differs by up to 26 ps, on paths far from any limit.
+at the fast corner differs by up to 9 ps, on paths far from any limit.
 
 The typical corner and the slow corner in ``scan_shift`` were not timed flat.
 

@@ -232,6 +232,21 @@ corner. Cells count the synthesized logic without ABC's buffers.
        81,045 cells touched); the first try missed setup by 0.151 ns on 5
        endpoints; second try 126.7 min, machine peak 42.3 GB
 
+   * - r16
+     - release 1.0 with the branch rule of its timing acquisition: the flow
+       from synthesis on the frozen plan, no routed hold or setup edit at
+       138.24 MHz, a first sign-off try stopped on the bench's run count,
+       and full sign-off of both revisions
+     - 9aeab19
+     - +0.122; +0.113 at 6.9444 (144 MHz)
+     - 0
+     - +0.031; +0.031 (fast)
+     - 0 (global route)
+     - 0 (kit deck), LVS clean, both
+     - 63,750 cells by sign-off's count, 60.0% placed; SIGNOFF PASS, PASS
+       (14 of 81,113 cells touched); 129 min from the routed database,
+       machine peak 39.2 GB
+
 Records:
 
 * ``r01_first_synthesis.rst``: cell count by unit and the lane count.
@@ -254,3 +269,4 @@ Records:
 * ``r13_release.rst``: release 1.2 by ``make release``, all three revisions signed off, with the time and peak memory of every step.
 * ``r14_respin.rst``: release 1.0 laid out again from its mended timing estimate on the frozen plan, the hold ECO in rounds, and both revisions signed off.
 * ``r15_timing_loop.rst``: release 1.0 laid out again from its timing loop, the setup miss at 138.24 MHz and the routed setup round that closed it, and both revisions signed off.
+* ``r16_branch_rule.rst``: release 1.0 laid out again with the branch rule of its timing acquisition, the bench's run count, the placed utilization band, and both revisions signed off.

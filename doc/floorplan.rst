@@ -313,7 +313,7 @@ Clock tree of stepping B
 
 B's first tree (run b02) spread the register arrivals by 0.89 ns at the slow
 corner after the tree step and 0.83 ns routed, against 0.64 ns for release
-1.0 at the time (0.68 ns in run r15). The spread is set inside the branches, not between the trunk and the
+1.0 at the time (0.55 ns in run r16). The spread is set inside the branches, not between the trunk and the
 gates. The registers behind each of the tracker's five clock gates and the
 detector's gate lie over most of the core (up to 2,500 x 1,000 um), and the
 tree under one gate spread them by up to 0.72 ns. The ungated registers span
@@ -345,4 +345,4 @@ and the tracker use.
 
 Routed, the tree gives a register skew of 0.59 ns at slow and 0.34 ns at fast
 on B's present database (run r13), against 0.83 and 0.42 ns with the first
-tree (run b03) and 0.68 ns at slow for release 1.0 (run r15).
+tree (run b03) and 0.55 ns at slow for release 1.0 (run r16).

@@ -946,8 +946,8 @@ unchanged.
      - logic cells
      - flops
    * - ``u_tracker``
-     - 38,218
-     - 5,784
+     - 38,445
+     - 5,785
    * - ``u_report``
      - 6,332
      - 1,218
@@ -967,12 +967,12 @@ unchanged.
      - 16
      - 3
    * - total
-     - 63,561 (67,710 with ABC's buffers)
-     - 9,806
+     - 63,788 (67,939 with ABC's buffers)
+     - 9,807
 
 Logic cells exclude the buffers that ABC inserts, which the floorplan
 removes. The counts are those of ``scripts/cell_report.py`` on the synthesis
-of commit 48e7515 in run r15.
+of commit 9aeab19 in run r16.
 
 A later change of the RTL needs its own review against this specification
 and the design review table, must fit the frozen outline and pins, and takes

@@ -395,8 +395,8 @@ covers it.
        33,570 (model of 9aeab19), and the range study counts the periods
        that end 300 units or more off for both trackers, with a paired sign
        test at each point.
-     - model study ``range`` (failure table); bench case ``branch`` (fails
-       on the RTL of b8afedc)
+     - model study ``range`` (failure table); second period of the bench
+       case ``offsets`` (fails on the RTL of b8afedc)
    * - 35
      - With ``kp = 1`` the one-step loop returns from an acquisition 40 units
        off but not from one 80 units off (format 0, cell 77, 10 us, 20 Hz:
@@ -435,9 +435,10 @@ covers it.
        range study, but at R = 8 its noise draw differs from that of the
        trial's R = 128 period. Only the seed and the phases were shared.
      - minor
-     - The case now states the seed and the phases that it takes. It runs
+     - The period now states the seed and the phases that it takes, and
+       draws its noise as a case of that period alone would. It runs
        R = 32 in short groups, since a period of R = 8 ends before the rule
-       can act.
+       can act, as the second period of ``offsets``.
      - none
    * - 39
      - Limits table, release 1.0 with ``kp = 1``, ``ki = 10``, format 0:

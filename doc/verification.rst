@@ -94,7 +94,7 @@ flops for the east registers, as the interface description gives in its Reset
 section), or follows ``rst_n`` directly while ``test_mode`` is high.
 
 Every run has a watchdog of the case's cycles times the number of replays,
-plus 20,000 cycles, and each wait for a report gives up after 4,000 cycles.
+plus 20,000 cycles (62,000 more in the ``backpressure`` run), and each wait for a report gives up after 4,000 cycles.
 A run ends with ``BENCH PASS`` only when no check has failed. Otherwise each
 fault is printed as ``BENCH FAIL`` with its cycle, and the run stops after 20.
 
@@ -117,30 +117,30 @@ Runs
      - throughput and latency goals, repetition indices up to 3, design
        review cases 1, 2 and 11
      - 3,104,502
-     - 8.1
+     - 11.1
    * - ``format1``
      - One period in format 1 (64-sample prefix), two of its five preambles
        at 100 and 150 us, so ``p`` is near +1,500 and (wrapped) -1,750.
      - format 1 timing of the ingest, large ``p`` in the ambiguity
        resolution
      - 744,390
-     - 1.8
+     - 2.8
    * - ``nodetect``
      - Noise only, so the list is the end record alone.
      - threshold, end record without detections
      - 652,230
-     - 1.4
+     - 2.7
    * - ``fullscale``
      - Inputs at full scale, accumulators above ``2^22``.
      - saturation, design review case 7
      - 652,230
-     - 1.3
+     - 2.4
    * - ``tones``
      - One noiseless full-scale tone on each stream, on subcarriers at the
        lane and band edges (0, 11, 12, 23, 24, 35, 36, 47).
      - lane twiddles and ``m`` over 320 samples, design review case 3
      - 652,230
-     - 1.5
+     - 2.5
    * - ``config``
      - Seven periods. A ``smp_period`` before any commit, groups ended early
        by ``smp_group``, words staged and committed twice during a period, a
@@ -153,22 +153,26 @@ Runs
        saturation, both entries of the ingest's request hold, design review
        case 9
      - 1,659,172
-     - 3.9
+     - 5.8
    * - ``finalgroup``
      - One period whose final group is ended by ``smp_group`` after 96
        samples.
      - the final group ended early by ``smp_group``
      - 222,630
-     - 0.5
+     - 0.8
    * - ``backpressure``
      - ``rpt_ready`` low from reset until 2,000 cycles after the last word of
        two periods, then high. The list holds 16 detections and one merged end
        record (two periods, 66 detections dropped). The first report must
        have waited the whole time, and the 17 reports must then leave in 17
-       cycles.
-     - queue reserve, drop count and merge, report hold, design review case 6
-     - 1,296,390
-     - 3.1
+       cycles. Then 51 ``smp_period`` words 1,200 cycles apart, each closing
+       the period that the one before opened, with ``rpt_ready`` low except
+       for single cycles (see below). The bench expects 16 closed-early
+       records and 17 records of two merged periods.
+     - queue reserve, drop count and merge, report hold, merge into every
+       queue entry, design review case 6
+     - 1,357,638
+     - 5.0
    * - ``offsets``
      - Two periods of R = 32 in groups of 26 samples. The first has no noise
        and four preambles of cell 5 at the equivalents of 0, 30, -30 and
@@ -183,7 +187,7 @@ Runs
        (the RTL of b8afedc reports ``0xa48`` for ``0x13c`` in the second
        period and fails)
      - 3,252,942
-     - 7.0
+     - 11.8
    * - ``coherence``
      - No noise, R = 8 in full groups, cell 28, ``kp = 1``, ``ki = 10``,
        candidates 17, 29, 46 and 3 at 10 us and 30 Hz. Each report must be
@@ -192,24 +196,24 @@ Runs
      - the timing loop, design review case 29; the RTL of e8f3a2c reports
        ``0x0c2`` for ``0x090`` and fails
      - 4,823,734
-     - 9.4
+     - 17.1
    * - ``reset`` (traffic)
      - Random traffic, then resets in mid-traffic, each followed by a replay
        (see below).
      - reset from any state, access in the first cycle after reset
      - 1,489,786
-     - 3.3
+     - 5.0
    * - ``reset`` (transfer)
      - Resets around report transfers and one in test mode, each followed by
        a replay (see below).
      - design review cases 8 and 16
      - 3,245,674
-     - 6.2
+     - 11.0
 
 The seconds are wall time of the simulation alone (``make sim-bench`` on the
-RTL of 9aeab19 with the cases of 8f00fb0) for the twelve runs beside a
-layout run and the model studies, 47.5 in all. In run
-r16 the sign-off bench check reported 47 seconds of simulation for the twelve
+RTL of 9aeab19 with the bench of 9a41482) for the twelve runs beside a
+synthesis run and the bench of stepping B, 77.9 in all. In run
+r16 the sign-off bench check, with the bench before 9a41482, reported 47 seconds of simulation for the twelve
 runs (45 in the CI run on commit 1632d43), over its limit of 40, which it
 passes with a note because gatesim and mutants then run slowly. The
 ``coherence`` case, with R = 8 in full groups, takes about 10 of them. Building the bench with
@@ -250,6 +254,29 @@ The bench finds the final word of a period from the words themselves. It
 follows the staged and committed ``FORMAT`` fields, the period and group marks
 and the sample index of stream 0, as the ingest does, and takes the stream-7
 word with ``m = 319`` in group ``4R - 1``.
+
+Queue merges
+~~~~~~~~~~~~
+
+From reset the case's merge always falls on queue entry 0, because the
+first report goes to the output register and the next 16 fill the queue. The
+``backpressure`` run therefore goes on after the case, without a reset.
+
+* With ``rpt_ready`` low, 19 ``smp_period`` words (stream 0, I and Q zero)
+  follow each other 1,200 cycles apart. Every word after the first closes the
+  period that the one before opened, so 18 closed-early records are made. One
+  waits in the output register, 16 fill the queue and the last merges into
+  the tail.
+* Then 16 times over, ``rpt_ready`` is high for a single cycle, exactly one
+  more report must have left, and two more words follow. The first refills
+  the queue one entry further on and the second merges into that entry.
+* ``rpt_ready`` then stays high, and the 17 waiting reports must leave in 17
+  cycles.
+
+The merges fall on all 16 entries, whatever entry the queue starts from. The
+list grows by 16 records with metric ``0x00110000`` (closed early, one
+period) and 17 with ``0x00120000`` (two periods). No report may be taken
+while ``rpt_ready`` is low.
 
 Reset runs
 ~~~~~~~~~~
@@ -353,8 +380,8 @@ Make targets
    * - ``sim-long``
      - writes the long case into ``build/long`` and runs the bench on it
 
-Fault found by the bench
-------------------------
+Faults found by the bench
+-------------------------
 
 The ``finalgroup`` run failed on its first report when it was added:
 
@@ -367,6 +394,20 @@ The stream-0 word that carries the ``smp_group`` ending the final group has
 that word, so it kept counting ``s`` and integrated the word as ``m = 96``
 before the group ended. The ingest now leaves the word that ends a group by
 its marker out of the integration, and the run passes.
+
+Two faults in the tail select of the report queue passed every run before
+the queue merges were added, because the case's merge falls on entry 0. Each
+was planted in a copy of the RTL. In ``npd_report.sv`` a one-hot tail shifted
+right instead of left fails the new run with 16 mismatching records:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 1357607: report 33 is 1 0 00 000 000 00110000, expected 1 0 00 000 000 00120000
+
+In ``npd_report_b.sv`` a tail tied to entry 0 fails it with 17, and a tail
+rotated the wrong way already failed the case itself. The check of
+closed-early records against the upper bounds was seen to fail on the
+``config`` case with the drain bound set to 10 in a copy of the bench.
 
 Mutants
 -------
@@ -410,6 +451,13 @@ What is not covered
   previous group still waits for its drain. The random traffic keeps group
   and period marks 1,200 cycles apart to stay out of this case.
 * No case has a commit in the cycle before ``smp_period``.
+* The merges at every queue entry join closed-early records only, so the
+  adding of detection and drop counts in a merge is seen at entry 0 alone.
+  The interface does not state the drain and tone-update fields of a merged
+  record, and the bench does not compare them. It also does not compare the
+  zero drain of a period closed before any drain.
+* No run ends a period in the same cycle as a report leaves a full queue.
+  The interface does not say whether that end record is merged or queued.
 * The saturation of the end-record counts (255 detections, 15 periods) is not
   reached.
 * In CI only the ``offsets`` case (two periods of R = 32, in short groups)
@@ -461,9 +509,10 @@ Cases of many repetitions cut their groups short with an early ``smp_group``,
 as the specification allows, and send words outside the integration windows
 closer together, so that 128 repetitions and the gap fit the bench's time.
 
-The twelve runs, as ``make sim-bench-b SIM_B_JOBS=4`` timed them on a loaded
-machine, on the RTL of commit 449ea7d before its last edits, which changed
-comments only:
+B's bench has the same queue merges after its ``backpressure`` case. The
+twelve runs, as ``make sim-bench-b SIM_B_JOBS=3`` timed them on the RTL of
+9aeab19 with the bench of 9a41482, beside the released bench and a synthesis
+run:
 
 .. list-table::
    :header-rows: 1
@@ -473,45 +522,45 @@ comments only:
      - seconds
    * - ``test=workload``
      - 3,104,502
-     - 12.9
+     - 13.9
    * - ``test=format1``
      - 744,390
-     - 3.3
+     - 3.2
    * - ``test=nodetect``
      - 652,230
-     - 2.4
+     - 2.8
    * - ``test=fullscale``
      - 652,230
-     - 2.2
+     - 3.2
    * - ``test=tones``
      - 652,230
-     - 2.2
+     - 3.0
    * - ``test=config``
      - 1,659,172
-     - 7.1
+     - 6.9
    * - ``test=finalgroup``
      - 222,630
-     - 1.0
+     - 1.3
    * - ``test=backpressure``
-     - 1,296,390
-     - 3.7
+     - 1,357,638
+     - 5.9
    * - ``test=reset +mode=traffic +seed=3``
      - 1,489,786
-     - 5.6
+     - 6.6
    * - ``test=reset +mode=transfer``
      - 3,245,770
-     - 11.8
+     - 15.2
    * - ``test=hops,offsets32,fullscale1``
      - 1,875,502
-     - 10.4
+     - 10.7
    * - ``test=fullscale128,close``
      - 2,189,194
-     - 10.0
+     - 12.1
 
 Every run passes, and the workload run prints ``drain_cycles 782``,
 ``report_latency_cycles 913`` and ``tone_update_cycles 56``. The runs took
-73 s together with four at a time on a loaded machine, over the 40 s that
-sign-off asks for speed; sign-off notes it and passes the bench. The released
+84.8 s together, over the 40 s that sign-off asks for speed. Sign-off notes
+it and passes the bench. The released
 RTL fails every new case and the workload of stepping B, with 4 to 11
 mismatching reports each.
 

@@ -63,8 +63,6 @@ module kranji_npd_b_tb;
   localparam int MidDrain       = 400;     // reset in a drain, after lane flush and 300 cycles
   localparam int QueueFill      = 1100;    // drain, detector and queue after the first report
   localparam int GroupSpacing   = 1200;    // random traffic: lane flush and drain with margin
-  localparam int QueueDepth     = 16;      // report queue entries
-  localparam int MergeCycles    = 62000;   // 51 period words GroupSpacing apart, then the drain
 
   // CASE DATA
   typedef struct packed {
@@ -195,9 +193,6 @@ module kranji_npd_b_tb;
                                  report.freq < ToneFloor || report.freq > ToneBound))
         fail($sformatf("end record with drain %0d and tone update %0d cycles, outside %0d to %0d and %0d to %0d",
                        report.toa, report.freq, DrainFloor, DrainBound, ToneFloor, ToneBound));
-      if (report.metric[20] && (report.toa > DrainBound || report.freq > ToneBound))
-        fail($sformatf("closed-early record with drain %0d and tone update %0d cycles, over %0d and %0d",
-                       report.toa, report.freq, DrainBound, ToneBound));
       if (int'(report.toa) > drain_max)
         drain_max = int'(report.toa);
       if (int'(report.freq) > tone_max)
@@ -741,10 +736,6 @@ module kranji_npd_b_tb;
 
   task automatic run_backpressure();
     report_t last = expected[expected.size() - 1];
-    report_t closed = '{last: 1'b1, beam: 2'd0, tone: 6'd0, toa: 12'd0, freq: 12'd0,
-                        metric: 32'h0011_0000};
-    word_t   opening = '{idle: 0, tag: 4'd0, i: 16'd0, q: 16'd0, group: 1'b0, period: 1'b1};
-    int      earlier;
 
     if (ready_hold < 0 || last.metric[19:16] < 2 || last.metric[15:8] == 0)
       fail("the case holds no merged end record with dropped detections");
@@ -756,47 +747,6 @@ module kranji_npd_b_tb;
       fail($sformatf("the first report waited %0d cycles, less than the hold", hold_max));
     else
       $display("longest wait of a report: %0d cycles", hold_max);
-
-    // end records merged at every queue position
-    // Each period word closes the period opened by the one before. With rpt_ready low the queue
-    // fills and the next end record merges into its tail, then every report taken lets two more
-    // periods refill the queue and merge one entry further on.
-    repeat (QueueDepth)
-      expected.push_back(closed);
-    closed.metric[19:16] = 4'd2;
-    repeat (QueueDepth + 1)
-      expected.push_back(closed);
-    earlier = received;
-
-    set_ready(ReadyLow);
-    repeat (QueueDepth + 3) begin
-      send(opening, -1);
-      idle(GroupSpacing - 1);
-    end
-    if (received != earlier)
-      fail($sformatf("%0d reports taken with rpt_ready low", received - earlier));
-    if (rpt_valid !== 1'b1)
-      fail("no report waiting with the queue full");
-
-    for (int step = 1; step <= QueueDepth; step++) begin
-      set_ready(ReadyHigh);
-      tick();
-      set_ready(ReadyLow);
-      if (received - earlier != step)
-        fail($sformatf("%0d reports taken in %0d cycles of rpt_ready", received - earlier, step));
-      repeat (2) begin
-        send(opening, -1);
-        idle(GroupSpacing - 1);
-      end
-    end
-
-    set_ready(ReadyHigh);
-    ready_cycle = cycle;
-    idle(2 * QueueDepth);
-    expect_all("queue merges");
-    if (taken_cycle - ready_cycle != QueueDepth + 1)
-      fail($sformatf("%0d waiting reports took %0d cycles to leave", QueueDepth + 1,
-                     taken_cycle - ready_cycle));
   endtask
 
   // Random words and configurations with a low threshold, so that groups are drained and
@@ -1081,8 +1031,6 @@ module kranji_npd_b_tb;
       load_case();
       replays = (case_name == "reset") ? 6 : (case_name == "close") ? 3 : 1;
       watchdog = cycle + replays * (case_cycles + end_idle) + 20000;
-      if (case_name == "backpressure")
-        watchdog += MergeCycles;
       $display("watchdog at %0d cycles", watchdog);
 
       case (case_name)

@@ -388,14 +388,15 @@ plan-check:
 
 
 # ==== CONTINUOUS INTEGRATION =================================================
-# The test command: the function checks of sign-off, then the flow through global placement with
-# its own checks, detailed placement, the floorplan check and sign-off's early check.
+# The test command: the function checks of sign-off and the queue bench, then the flow through
+# global placement with its own checks, detailed placement, the floorplan check and sign-off's
+# early check.
 
 .PHONY: ci ci-function ci-flow ci-function-b ci-flow-b
 
 ci: ci-function ci-flow ci-function-b ci-flow-b
 
-ci-function: model-check model-cases tables-check plan-check
+ci-function: model-check model-cases tables-check plan-check sim-queue sim-queue-selftest
 	signoff run signoff/kranji_npd.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 		--out build/signoff/ci_function
 
@@ -406,10 +407,10 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) early
 
-# Stepping B: its function checks from its RTL freeze on, then its flow through global placement
-# with the same checks, detailed placement, the floorplan check and the early check, and the
-# report queue's proof with its self-test on the synthesized netlist.
-ci-function-b:
+# Stepping B: its function checks from its RTL freeze on and its queue bench, then its flow
+# through global placement with the same checks, detailed placement, the floorplan check and the
+# early check, and the report queue's proof with its self-test on the synthesized netlist.
+ci-function-b: sim-queue-b sim-queue-b-selftest
 	signoff run signoff/kranji_npd_b.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 		--out build/signoff/ci_function_b
 

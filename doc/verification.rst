@@ -73,7 +73,9 @@ they are held to the bounds of the schedule instead:
      - 56
      - 24 writes a lane, one every other cycle, lane bound
 
-A record of a period closed early is held to the upper bounds only.
+A record of a period closed early is not held to these bounds by this bench.
+The queue bench below holds its closed-early records to a drain of 0 and the
+upper bound of the tone update.
 Every end record must also have ``rpt_beam``, ``rpt_tone`` and metric bits
 31 to 22 at zero. A report beyond the expected list fails at once, and a
 missing one fails at the end of the case.
@@ -94,7 +96,7 @@ flops for the east registers, as the interface description gives in its Reset
 section), or follows ``rst_n`` directly while ``test_mode`` is high.
 
 Every run has a watchdog of the case's cycles times the number of replays,
-plus 20,000 cycles (62,000 more in the ``backpressure`` run), and each wait for a report gives up after 4,000 cycles.
+plus 20,000 cycles, and each wait for a report gives up after 4,000 cycles.
 A run ends with ``BENCH PASS`` only when no check has failed. Otherwise each
 fault is printed as ``BENCH FAIL`` with its cycle, and the run stops after 20.
 
@@ -117,30 +119,30 @@ Runs
      - throughput and latency goals, repetition indices up to 3, design
        review cases 1, 2 and 11
      - 3,104,502
-     - 11.1
+     - 8.1
    * - ``format1``
      - One period in format 1 (64-sample prefix), two of its five preambles
        at 100 and 150 us, so ``p`` is near +1,500 and (wrapped) -1,750.
      - format 1 timing of the ingest, large ``p`` in the ambiguity
        resolution
      - 744,390
-     - 2.8
+     - 1.8
    * - ``nodetect``
      - Noise only, so the list is the end record alone.
      - threshold, end record without detections
      - 652,230
-     - 2.7
+     - 1.4
    * - ``fullscale``
      - Inputs at full scale, accumulators above ``2^22``.
      - saturation, design review case 7
      - 652,230
-     - 2.4
+     - 1.3
    * - ``tones``
      - One noiseless full-scale tone on each stream, on subcarriers at the
        lane and band edges (0, 11, 12, 23, 24, 35, 36, 47).
      - lane twiddles and ``m`` over 320 samples, design review case 3
      - 652,230
-     - 2.5
+     - 1.5
    * - ``config``
      - Seven periods. A ``smp_period`` before any commit, groups ended early
        by ``smp_group``, words staged and committed twice during a period, a
@@ -153,26 +155,22 @@ Runs
        saturation, both entries of the ingest's request hold, design review
        case 9
      - 1,659,172
-     - 5.8
+     - 3.9
    * - ``finalgroup``
      - One period whose final group is ended by ``smp_group`` after 96
        samples.
      - the final group ended early by ``smp_group``
      - 222,630
-     - 0.8
+     - 0.5
    * - ``backpressure``
      - ``rpt_ready`` low from reset until 2,000 cycles after the last word of
        two periods, then high. The list holds 16 detections and one merged end
        record (two periods, 66 detections dropped). The first report must
        have waited the whole time, and the 17 reports must then leave in 17
-       cycles. Then 51 ``smp_period`` words 1,200 cycles apart, each closing
-       the period that the one before opened, with ``rpt_ready`` low except
-       for single cycles (see below). The bench expects 16 closed-early
-       records and 17 records of two merged periods.
-     - queue reserve, drop count and merge, report hold, merge into every
-       queue entry, design review case 6
-     - 1,357,638
-     - 5.0
+       cycles.
+     - queue reserve, drop count and merge, report hold, design review case 6
+     - 1,296,390
+     - 3.1
    * - ``offsets``
      - Two periods of R = 32 in groups of 26 samples. The first has no noise
        and four preambles of cell 5 at the equivalents of 0, 30, -30 and
@@ -187,7 +185,7 @@ Runs
        (the RTL of b8afedc reports ``0xa48`` for ``0x13c`` in the second
        period and fails)
      - 3,252,942
-     - 11.8
+     - 7.0
    * - ``coherence``
      - No noise, R = 8 in full groups, cell 28, ``kp = 1``, ``ki = 10``,
        candidates 17, 29, 46 and 3 at 10 us and 30 Hz. Each report must be
@@ -196,24 +194,24 @@ Runs
      - the timing loop, design review case 29; the RTL of e8f3a2c reports
        ``0x0c2`` for ``0x090`` and fails
      - 4,823,734
-     - 17.1
+     - 9.4
    * - ``reset`` (traffic)
      - Random traffic, then resets in mid-traffic, each followed by a replay
        (see below).
      - reset from any state, access in the first cycle after reset
      - 1,489,786
-     - 5.0
+     - 3.3
    * - ``reset`` (transfer)
      - Resets around report transfers and one in test mode, each followed by
        a replay (see below).
      - design review cases 8 and 16
      - 3,245,674
-     - 11.0
+     - 6.2
 
 The seconds are wall time of the simulation alone (``make sim-bench`` on the
-RTL of 9aeab19 with the bench of 9a41482) for the twelve runs beside a
-synthesis run and the bench of stepping B, 77.9 in all. In run
-r16 the sign-off bench check, with the bench before 9a41482, reported 47 seconds of simulation for the twelve
+RTL of 9aeab19 with the cases of 8f00fb0) for the twelve runs beside a
+layout run and the model studies, 47.5 in all. In run
+r16 the sign-off bench check reported 47 seconds of simulation for the twelve
 runs (45 in the CI run on commit 1632d43), over its limit of 40, which it
 passes with a note because gatesim and mutants then run slowly. The
 ``coherence`` case, with R = 8 in full groups, takes about 10 of them. Building the bench with
@@ -254,29 +252,6 @@ The bench finds the final word of a period from the words themselves. It
 follows the staged and committed ``FORMAT`` fields, the period and group marks
 and the sample index of stream 0, as the ingest does, and takes the stream-7
 word with ``m = 319`` in group ``4R - 1``.
-
-Queue merges
-~~~~~~~~~~~~
-
-From reset the case's merge always falls on queue entry 0, because the
-first report goes to the output register and the next 16 fill the queue. The
-``backpressure`` run therefore goes on after the case, without a reset.
-
-* With ``rpt_ready`` low, 19 ``smp_period`` words (stream 0, I and Q zero)
-  follow each other 1,200 cycles apart. Every word after the first closes the
-  period that the one before opened, so 18 closed-early records are made. One
-  waits in the output register, 16 fill the queue and the last merges into
-  the tail.
-* Then 16 times over, ``rpt_ready`` is high for a single cycle, exactly one
-  more report must have left, and two more words follow. The first refills
-  the queue one entry further on and the second merges into that entry.
-* ``rpt_ready`` then stays high, and the 17 waiting reports must leave in 17
-  cycles.
-
-The merges fall on all 16 entries, whatever entry the queue starts from. The
-list grows by 16 records with metric ``0x00110000`` (closed early, one
-period) and 17 with ``0x00120000`` (two periods). No report may be taken
-while ``rpt_ready`` is low.
 
 Reset runs
 ~~~~~~~~~~
@@ -363,6 +338,50 @@ netlist of run r05 (chains of 1,211 and 1,210 flops, 54 s), and
 simulation has no delays, so shift timing is left to the ``scan_shift`` mode
 of sign-off.
 
+Queue bench
+-----------
+
+From reset the ``backpressure`` case always merges into queue entry 0,
+because the first report goes to the output register and the next 16 fill
+the queue. ``tb/kranji_npd_queue_tb.sv`` merges end records into every entry.
+It drives ``kranji_npd``, or ``kranji_npd_b`` when built with
+``STEPPING_B``, at its ports only. It is a bench of its own because
+sign-off's bench has one top module and at most 12 runs, all taken, and
+because both main testbenches are held unchanged by sign-off's lock.
+
+After reset a commit alone gives format 0 and R = 1, since every staged field
+is 0 after reset. Stream-0 words with ``smp_period`` (I and Q zero) follow,
+1,200 cycles apart, and each one closes the period that the one before
+opened:
+
+* With ``rpt_ready`` low, 19 words make 18 closed-early records. One waits in
+  the output register, 16 fill the queue and the last merges into the tail.
+* Then 16 times over, ``rpt_ready`` is high for one cycle, 1,100 cycles
+  after a word (past the 1,028-cycle latency budget of the record that the
+  word closes), and exactly one report must leave. Two more words follow.
+  The first refills the queue one entry further on, and the second merges
+  into that entry.
+* ``rpt_ready`` then stays high, and the 17 waiting reports must leave in 17
+  consecutive cycles.
+
+The merges fall on all 16 entries, whatever entry the queue starts from.
+The bench expects 16 records with metric ``0x00110000`` (closed early, one
+period) and then 17 with ``0x00120000`` (two periods), with ``rpt_beam``
+and ``rpt_tone`` zero. ``rpt_toa`` and ``rpt_freq`` must be 0 in every
+record, because no group of these periods is drained, their only word lies
+in the cyclic prefix, and a merge keeps the larger figures. A waiting report
+must not change, and ``rpt_valid`` and ``rpt_last`` must never be unknown.
+The run ends with ``QUEUE PASS`` or ``QUEUE FAIL``.
+
+It takes 62,333 cycles and 0.2 s for each design, and about 25 s with the
+Verilator build. ``make sim-queue-selftest`` builds it on a copy of the RTL
+whose tail select in ``npd_report.sv`` shifts right instead of left, and
+passes only when the bench fails. ``make sim-queue-b-selftest`` does the
+same with the tail of ``npd_report_b.sv`` tied to entry 0. Both end in
+``QUEUE FAIL 15 errors``, because one of the 16 merges still lands on the
+right entry. A copy with 1 and 2 added to the drain and tone-update fields
+of every end record showed the two zero checks failing.
+
 Make targets
 ------------
 
@@ -379,9 +398,13 @@ Make targets
      - builds and runs the four-state check in Icarus Verilog
    * - ``sim-long``
      - writes the long case into ``build/long`` and runs the bench on it
+   * - ``sim-queue``, ``sim-queue-selftest``
+     - builds and runs the queue bench, and its self-test on a copy of the
+       RTL with a planted fault (``sim-queue-b`` and
+       ``sim-queue-b-selftest`` for stepping B)
 
-Faults found by the bench
--------------------------
+Fault found by the bench
+------------------------
 
 The ``finalgroup`` run failed on its first report when it was added:
 
@@ -395,19 +418,14 @@ that word, so it kept counting ``s`` and integrated the word as ``m = 96``
 before the group ended. The ingest now leaves the word that ends a group by
 its marker out of the integration, and the run passes.
 
-Two faults in the tail select of the report queue passed every run before
-the queue merges were added, because the case's merge falls on entry 0. Each
-was planted in a copy of the RTL. In ``npd_report.sv`` a one-hot tail shifted
-right instead of left fails the new run with 16 mismatching records:
+A tail select of the report queue that shifts right instead of left passes
+every run of the bench, because the ``backpressure`` case merges only into
+entry 0, where the two agree. The queue bench fails it with 15 mismatching
+records:
 
 .. code-block:: text
 
-   BENCH FAIL cycle 1357607: report 33 is 1 0 00 000 000 00110000, expected 1 0 00 000 000 00120000
-
-In ``npd_report_b.sv`` a tail tied to entry 0 fails it with 17, and a tail
-rotated the wrong way already failed the case itself. The check of
-closed-early records against the upper bounds was seen to fail on the
-``config`` case with the drain bound set to 10 in a copy of the bench.
+   QUEUE FAIL cycle 61118: report 17 is 1 0 00 000 000 00110000, expected 1 0 00 000 000 00120000
 
 Mutants
 -------
@@ -451,13 +469,13 @@ What is not covered
   previous group still waits for its drain. The random traffic keeps group
   and period marks 1,200 cycles apart to stay out of this case.
 * No case has a commit in the cycle before ``smp_period``.
-* The merges at every queue entry join closed-early records only, so the
-  adding of detection and drop counts in a merge is seen at entry 0 alone.
-  The interface does not state the drain and tone-update fields of a merged
-  record, and the bench does not compare them. It also does not compare the
-  zero drain of a period closed before any drain.
-* No run ends a period in the same cycle as a report leaves a full queue.
-  The interface does not say whether that end record is merged or queued.
+* The queue bench is not part of sign-off's bench, so sign-off's coverage
+  and mutant draws do not see it. A mutant of the tail select would survive
+  sign-off's draw and is caught only by ``make sim-queue`` in CI.
+* The queue bench merges closed-early records only. The adding of detection
+  and drop counts in a merge is seen only at entry 0, in the
+  ``backpressure`` case.
+* No run ends a period in the cycle in which a report leaves a full queue.
 * The saturation of the end-record counts (255 detections, 15 periods) is not
   reached.
 * In CI only the ``offsets`` case (two periods of R = 32, in short groups)
@@ -509,10 +527,9 @@ Cases of many repetitions cut their groups short with an early ``smp_group``,
 as the specification allows, and send words outside the integration windows
 closer together, so that 128 repetitions and the gap fit the bench's time.
 
-B's bench has the same queue merges after its ``backpressure`` case. The
-twelve runs, as ``make sim-bench-b SIM_B_JOBS=3`` timed them on the RTL of
-9aeab19 with the bench of 9a41482, beside the released bench and a synthesis
-run:
+The twelve runs, as ``make sim-bench-b SIM_B_JOBS=4`` timed them on a loaded
+machine, on the RTL of commit 449ea7d before its last edits, which changed
+comments only:
 
 .. list-table::
    :header-rows: 1
@@ -522,45 +539,45 @@ run:
      - seconds
    * - ``test=workload``
      - 3,104,502
-     - 13.9
+     - 12.9
    * - ``test=format1``
      - 744,390
-     - 3.2
+     - 3.3
    * - ``test=nodetect``
      - 652,230
-     - 2.8
+     - 2.4
    * - ``test=fullscale``
      - 652,230
-     - 3.2
+     - 2.2
    * - ``test=tones``
      - 652,230
-     - 3.0
+     - 2.2
    * - ``test=config``
      - 1,659,172
-     - 6.9
+     - 7.1
    * - ``test=finalgroup``
      - 222,630
-     - 1.3
+     - 1.0
    * - ``test=backpressure``
-     - 1,357,638
-     - 5.9
+     - 1,296,390
+     - 3.7
    * - ``test=reset +mode=traffic +seed=3``
      - 1,489,786
-     - 6.6
+     - 5.6
    * - ``test=reset +mode=transfer``
      - 3,245,770
-     - 15.2
+     - 11.8
    * - ``test=hops,offsets32,fullscale1``
      - 1,875,502
-     - 10.7
+     - 10.4
    * - ``test=fullscale128,close``
      - 2,189,194
-     - 12.1
+     - 10.0
 
 Every run passes, and the workload run prints ``drain_cycles 782``,
 ``report_latency_cycles 913`` and ``tone_update_cycles 56``. The runs took
-84.8 s together, over the 40 s that sign-off asks for speed. Sign-off notes
-it and passes the bench. The released
+73 s together with four at a time on a loaded machine, over the 40 s that
+sign-off asks for speed; sign-off notes it and passes the bench. The released
 RTL fails every new case and the workload of stepping B, with 4 to 11
 mismatching reports each.
 

@@ -18,7 +18,7 @@ SIM_MODELS   = $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v \
                $(KIT_SRAMS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                $(KIT_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: sim-bench sim-xcheck sim-long
+.PHONY: sim-bench sim-xcheck sim-long sim-queue sim-queue-selftest
 
 # ---- Verilator bench --------------------------------------------------------
 $(SIM_BENCH): $(DESIGN_JSON) $(SIM_RTL) $(wildcard rtl/*.sv) $(SIM_TB)
@@ -74,3 +74,54 @@ sim-long: $(SIM_BENCH)
 	$(SIM_BENCH) +test=long +dir=build/long +period_ns=$(SIM_PERIOD) > $(SIM_WORK)/long.log 2>&1 || true
 	grep -E '^(case|replay|longest|BENCH)' $(SIM_WORK)/long.log
 	test "$$(grep -v '^- ' $(SIM_WORK)/long.log | tail -1)" = "BENCH PASS"
+
+# ---- report queue -------------------------------------------------------------
+QUEUE_BENCH   = $(SIM_WORK)/queue/verilator/kranji_npd_queue_tb
+QUEUE_FAULTY  = $(SIM_WORK)/queue_selftest
+QUEUE_VERILATOR = verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		+define+FUNCTIONAL --top-module kranji_npd_queue_tb -o kranji_npd_queue_tb
+
+$(QUEUE_BENCH): $(DESIGN_JSON) $(SIM_RTL) $(wildcard rtl/*.sv) tb/kranji_npd_queue_tb.sv
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	mkdir -p $(SIM_WORK)/queue
+	$(QUEUE_VERILATOR) -Irtl --Mdir $(SIM_WORK)/queue/verilator tb/kranji_npd_queue_tb.sv \
+		$(SIM_RTL) $(SIM_MODELS) > $(SIM_WORK)/queue/verilator.log 2>&1 || \
+		{ grep -m 20 '%Error' $(SIM_WORK)/queue/verilator.log; exit 1; }
+
+# A run passes with a last line of QUEUE PASS and no QUEUE FAIL.
+sim-queue: $(QUEUE_BENCH)
+	@log=$(SIM_WORK)/queue/run.log; \
+	start=$$(date +%s.%N); \
+	$(QUEUE_BENCH) +period_ns=$(SIM_PERIOD) > $$log 2>&1 || true; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	cycles=$$(sed -n 's/^FIGURE cycles //p' $$log | tail -1); \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	grep '^QUEUE FAIL' $$log | head -20; \
+	if [ "$$last" = "QUEUE PASS" ] && ! grep -q 'QUEUE FAIL' $$log; then result=pass; else result=FAIL; fi; \
+	printf '%-32s %-6s %10s %8s\n' run result cycles seconds; \
+	printf '%-32s %-6s %10s %8.1f\n' queue $$result "$${cycles:--}" $$seconds; \
+	test $$result = pass
+
+# The self-test plants a fault in a copy of the RTL, a tail select that shifts the wrong way,
+# and passes only if the queue bench then fails.
+$(QUEUE_FAULTY)/verilator/kranji_npd_queue_tb: $(DESIGN_JSON) $(SIM_RTL) $(wildcard rtl/*.sv) tb/kranji_npd_queue_tb.sv
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	rm -rf $(QUEUE_FAULTY)
+	mkdir -p $(QUEUE_FAULTY)
+	cp -r rtl $(QUEUE_FAULTY)/rtl
+	sed -i "s/\(newest_hot *<= *16'(1) \)<</\1>>/" $(QUEUE_FAULTY)/rtl/npd_report.sv
+	! cmp -s rtl/npd_report.sv $(QUEUE_FAULTY)/rtl/npd_report.sv || \
+		{ echo "npd_report.sv has no tail select to change"; exit 1; }
+	$(QUEUE_VERILATOR) -I$(QUEUE_FAULTY)/rtl --Mdir $(QUEUE_FAULTY)/verilator tb/kranji_npd_queue_tb.sv \
+		$(addprefix $(QUEUE_FAULTY)/,$(SIM_RTL)) $(SIM_MODELS) > $(QUEUE_FAULTY)/verilator.log 2>&1 || \
+		{ grep -m 20 '%Error' $(QUEUE_FAULTY)/verilator.log; exit 1; }
+
+sim-queue-selftest: $(QUEUE_FAULTY)/verilator/kranji_npd_queue_tb
+	@log=$(QUEUE_FAULTY)/run.log; \
+	$< +period_ns=$(SIM_PERIOD) > $$log 2>&1 || true; \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	grep -m 3 '^QUEUE FAIL cycle' $$log; \
+	case "$$last" in \
+	"QUEUE FAIL "*) echo "queue self-test pass: the bench fails with the planted fault ($$last)";; \
+	*) echo "queue self-test FAIL: the bench ends in '$$last' with the planted fault"; exit 1;; \
+	esac

@@ -19,7 +19,7 @@ SIM_B_MODELS   = $(SIM_B_CELLS)/sg13g2_udp.v $(SIM_B_CELLS)/sg13g2_stdcell.v \
                  $(SIM_B_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                  $(SIM_B_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: sim-bench-b sim-xcheck-b sim-long-b
+.PHONY: sim-bench-b sim-xcheck-b sim-long-b sim-queue-b sim-queue-b-selftest
 
 # ---- Verilator bench --------------------------------------------------------
 $(SIM_B_BENCH): $(B_DESIGN_JSON) $(SIM_B_RTL) $(wildcard rtl/*.sv) $(SIM_B_TB)
@@ -85,3 +85,56 @@ sim-long-b: $(SIM_B_BENCH)
 	$(SIM_B_BENCH) +test=long +dir=$(SIM_B_WORK)/long +period_ns=$(SIM_B_PERIOD) > $(SIM_B_WORK)/long.log 2>&1 || true
 	grep -E '^(case|replay|longest|BENCH)' $(SIM_B_WORK)/long.log
 	test "$$(grep -v '^- ' $(SIM_B_WORK)/long.log | tail -1)" = "BENCH PASS"
+
+# ---- report queue -------------------------------------------------------------
+SIM_B_QUEUE_BENCH  = $(SIM_B_WORK)/queue/verilator/kranji_npd_queue_tb
+SIM_B_QUEUE_FAULTY = $(SIM_B_WORK)/queue_selftest
+SIM_B_QUEUE_VERILATOR = verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		+define+FUNCTIONAL +define+STEPPING_B --top-module kranji_npd_queue_tb -o kranji_npd_queue_tb
+
+$(SIM_B_QUEUE_BENCH): $(B_DESIGN_JSON) $(SIM_B_RTL) $(wildcard rtl/*.sv) tb/kranji_npd_queue_tb.sv
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	mkdir -p $(SIM_B_WORK)/queue
+	$(SIM_B_QUEUE_VERILATOR) -Irtl --Mdir $(SIM_B_WORK)/queue/verilator tb/kranji_npd_queue_tb.sv \
+		$(SIM_B_RTL) $(SIM_B_MODELS) > $(SIM_B_WORK)/queue/verilator.log 2>&1 || \
+		{ grep -m 20 '%Error' $(SIM_B_WORK)/queue/verilator.log; exit 1; }
+
+# A run passes with a last line of QUEUE PASS and no QUEUE FAIL.
+sim-queue-b: $(SIM_B_QUEUE_BENCH)
+	@log=$(SIM_B_WORK)/queue/run.log; \
+	start=$$(date +%s.%N); \
+	$(SIM_B_QUEUE_BENCH) +period_ns=$(SIM_B_PERIOD) > $$log 2>&1 || true; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	cycles=$$(sed -n 's/^FIGURE cycles //p' $$log | tail -1); \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	grep '^QUEUE FAIL' $$log | head -20; \
+	if [ "$$last" = "QUEUE PASS" ] && ! grep -q 'QUEUE FAIL' $$log; then result=pass; else result=FAIL; fi; \
+	printf '%-40s %-6s %10s %8s\n' run result cycles seconds; \
+	printf '%-40s %-6s %10s %8.1f\n' queue $$result "$${cycles:--}" $$seconds; \
+	test $$result = pass
+
+# The self-test plants a fault in a copy of the RTL, a tail select held at entry 0, and passes
+# only if the queue bench then fails.
+$(SIM_B_QUEUE_FAULTY)/verilator/kranji_npd_queue_tb: $(B_DESIGN_JSON) $(SIM_B_RTL) $(wildcard rtl/*.sv) tb/kranji_npd_queue_tb.sv
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	rm -rf $(SIM_B_QUEUE_FAULTY)
+	mkdir -p $(SIM_B_QUEUE_FAULTY)
+	cp -r rtl $(SIM_B_QUEUE_FAULTY)/rtl
+	sed -i 's/\(assign newest_hot *= *\){write_hot\[0\], write_hot\[15:1\]};/\116'"'"'h0001;/' \
+		$(SIM_B_QUEUE_FAULTY)/rtl/npd_report_b.sv
+	! cmp -s rtl/npd_report_b.sv $(SIM_B_QUEUE_FAULTY)/rtl/npd_report_b.sv || \
+		{ echo "npd_report_b.sv has no tail select to change"; exit 1; }
+	$(SIM_B_QUEUE_VERILATOR) -I$(SIM_B_QUEUE_FAULTY)/rtl --Mdir $(SIM_B_QUEUE_FAULTY)/verilator \
+		tb/kranji_npd_queue_tb.sv $(addprefix $(SIM_B_QUEUE_FAULTY)/,$(SIM_B_RTL)) $(SIM_B_MODELS) \
+		> $(SIM_B_QUEUE_FAULTY)/verilator.log 2>&1 || \
+		{ grep -m 20 '%Error' $(SIM_B_QUEUE_FAULTY)/verilator.log; exit 1; }
+
+sim-queue-b-selftest: $(SIM_B_QUEUE_FAULTY)/verilator/kranji_npd_queue_tb
+	@log=$(SIM_B_QUEUE_FAULTY)/run.log; \
+	$< +period_ns=$(SIM_B_PERIOD) > $$log 2>&1 || true; \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	grep -m 3 '^QUEUE FAIL cycle' $$log; \
+	case "$$last" in \
+	"QUEUE FAIL "*) echo "queue self-test pass: the bench fails with the planted fault ($$last)";; \
+	*) echo "queue self-test FAIL: the bench ends in '$$last' with the planted fault"; exit 1;; \
+	esac

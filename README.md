@@ -57,8 +57,7 @@ the bench's run count, and the bench case was folded into another
 The run used the tree of commit 8f00fb0, and the floorplan check of commit
 1632d43, whose band of placed utilization was widened to 61% during the run
 (`runs/r16_branch_rule.rst`); later commits change documents, run records and
-the model check's limits only, and the bench of commit 9a41482 adds the
-queue merges of the `backpressure` run, which r16 did not run. Stepping B was not built again: its figures
+the model check's limits only. Stepping B was not built again: its figures
 are those of run r13, the release run of 1.2 on commit 005871d
 (`runs/r13_release.rst`). Figures from the model and bench name their commit.
 
@@ -109,7 +108,7 @@ Closed:
 * The hand-off views of all three revisions (`make views`, `make b-views`), each corner's timing view written in a session of its own, described in `doc/integration.rst`.
 * The flow (`flow/`): timing-driven placement with the chains stitched after it, the clock tree with the SRAM clock advance and the far-register buffers, B's regional clock tree (`doc/floorplan.rst`, Clock tree of stepping B), and the routed ECOs: the hold ECO of release 1.0 in rounds and, since run r15, a routed setup round at 138.24 MHz with sign-off's parasitics (`make eco-setup`). The ECO scripts are in `eco/` (`doc/eco.rst`). On the layout of r16 the hold ECO and the setup round found nothing to repair; both stay in `make eco`, where they time the routed database and edit only what misses, and they last edited a database in run r15 (tree of commit 1812a29). The 144 MHz round finds its edits from the timing of the database it is given, so none of its scripts became unneeded.
 * Stepping B's low-SNR timing estimate (design review, cases 15 and 17): 1.5 dB (format 0) and 1.4 dB (format 1) short of true timing at -5 dB and within 1 dB from -3 dB (specification, Operating range of stepping B).
-* Both benches merge end records into each of the 16 queue entries in their `backpressure` run (bench of 9a41482), and a tail select planted in a copy of either queue that the case alone passed now fails it (`doc/verification.rst`, Queue merges).
+* The queue bench (`tb/kranji_npd_queue_tb.sv`) merges end records into each of the 16 queue entries of both designs at their ports and passes on both; a tail select planted in a copy of either queue, which every run of the main benches passes, fails it (`doc/verification.rst`, Queue bench).
 * Continuous integration (`make ci`): the function checks of both designs, the plan check, their flows through global placement with the early check and the floorplan check, and the report queue's proof with its self-test.
 
 Open:
@@ -121,8 +120,8 @@ Open:
 * Release 1.0's placed design stands at 60.0% utilization on its frozen outline after three tracker changes, so the floorplan check's band was widened from 60% to 61% in run r16 (`runs/r16_branch_rule.rst`); a further change of its RTL has little room left on that outline.
 * The low-SNR estimate of release 1.0 itself (design review case 15) stays; stepping B is its fix.
 * Two mutants survive in both designs (29 of 30 and 19 of 20 are caught); both are explained in `doc/verification.rst`.
-* Release 1.0's twelve bench runs took 47 s in r16 and stepping B's twelve 57 s in r13, over the 40 s that sign-off asks for speed, and 77.9 s and 84.8 s with the bench of 9a41482 beside a synthesis run. Sign-off passes them with a note.
-* The bench does not compare the drain and tone-update fields of merged and closed-early end records beyond their upper bounds, the interface does not state them for a merged record, and no run ends a period in the cycle in which a report leaves a full queue (`doc/verification.rst`, What is not covered).
+* The queue bench is not part of sign-off's bench, whose twelve runs are all taken and whose testbenches are held by its lock, so sign-off's mutant draw does not see it; a mutant of the queue's tail select is caught only by `make sim-queue` in CI. The adding of counts in a merge is checked at queue entry 0 only.
+* Release 1.0's twelve bench runs took 47 s in r16 and stepping B's twelve 57 s in r13, over the 40 s that sign-off asks for speed. Sign-off passes them with a note.
 * In stepping B, 44 of 31,369 compare points of the comparison with the RTL (write data of the previous-group memories) rest on its 64 random runs of 20,000 cycles rather than on a proof.
 * `rtl/npd_report_b.sv` is a copy of the released queue but for four lines, so a fix to either must be made in both.
 * Power and IR drop rest on the kit's typical SRAM Liberty and are estimates.
@@ -135,7 +134,7 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, case and table freshness, `signoff run --only lock,design,bench,coverage,mutants` for `kranji_npd` and `kranji_npd_b`, and for each the flow through global placement with its checks, detailed placement, the floorplan check and `signoff run --early` on that database, and for B the report queue's proof |
+| `make ci` | the test command: model self-checks, case and table freshness, `signoff run --only lock,design,bench,coverage,mutants` and the queue bench with its self-test for `kranji_npd` and `kranji_npd_b`, and for each the flow through global placement with its checks, detailed placement, the floorplan check and `signoff run --early` on that database, and for B the report queue's proof |
 | `make release` | the release: both revisions of 1.0 and stepping B built from this checkout and signed off in two lanes side by side, with each step's time and peak memory in `build/release/steps.tsv`; passes only with SIGNOFF PASS for all three, so it fails while B's power goal is open |
 | `make signoff` | builds both revisions from this checkout: the flow to GDS in `build/flow` with the routed ECO, then, side by side, the sign-off of that 138.24 MHz database and the 144 MHz ECO on a copy of it in `build/eco144` with its own sign-off; each revision also gets the scan shift simulation, the floorplan and chain check, the clock report and its views, and the 138.24 MHz one the four-state reset check and the routed slack; `SIGNOFF_FLAGS=--record` writes the record |
 | `make synth floorplan place cts grt route finish` | the flow stage by stage; a stage reruns when the content of its inputs changes |
@@ -146,6 +145,7 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make slack`, `make clock-report` | slack at 7.2338 and 6.944 ns; insertion delay, skew by branch and the SRAM clock advance |
 | `make scan-sim`, `make scan-sim-selftest` | the shift through every chain of the netlist, and its failure on a broken chain |
 | `make sim-bench`, `make sim-xcheck`, `make sim-long` | the bench outside sign-off, the four-state reset check in Icarus, and the 128-repetition run |
+| `make sim-queue`, `make sim-queue-selftest` | the queue bench, which merges end records into every queue entry, and its failure on a planted tail-select fault (`sim-queue-b`, `sim-queue-b-selftest` for stepping B) |
 | `make model-study` | the model studies that the bench cannot reach; `python3 model/study.py stepping-b` the operating range of stepping B |
 | `make b-synth b-floorplan b-place b-cts b-grt b-route b-finish b-eco` | stepping B's flow in `build/flow_b` (`make b-help` lists the reports and checks) |
 | `make b-eco-setup` | stepping B's routed setup ECO: rounds with sign-off's parasitics in the flow variant `eco`, then its GDS (`b-eco-base`, `b-eco-round N=n`, `b-eco-gds`) |

@@ -247,6 +247,17 @@ corner. Cells count the synthesized logic without ABC's buffers.
        (14 of 81,113 cells touched); 129 min from the routed database,
        machine peak 39.2 GB
 
+   * - r17
+     - release 1.0 from the RTL of r16 through the flow and the routed ECO,
+       sign-off stopped on the lock after the testbenches changed
+     - 9aeab19
+     - +0.122; -0.168 at 6.9444 before its ECO round
+     - 0 at 7.2338
+     - +0.031 (fast)
+     - 0 (global route)
+     - not run
+     - the same as r16; sign-off stopped, r16 stands
+
 Records:
 
 * ``r01_first_synthesis.rst``: cell count by unit and the lane count.
@@ -270,3 +281,4 @@ Records:
 * ``r14_respin.rst``: release 1.0 laid out again from its mended timing estimate on the frozen plan, the hold ECO in rounds, and both revisions signed off.
 * ``r15_timing_loop.rst``: release 1.0 laid out again from its timing loop, the setup miss at 138.24 MHz and the routed setup round that closed it, and both revisions signed off.
 * ``r16_branch_rule.rst``: release 1.0 laid out again with the branch rule of its timing acquisition, the bench's run count, the placed utilization band, and both revisions signed off.
+* ``r17_bench_lock.rst``: release 1.0 laid out again, identical to r16, and the sign-off stopped by its lock on the changed testbenches.

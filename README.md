@@ -57,7 +57,10 @@ the bench's run count, and the bench case was folded into another
 The run used the tree of commit 8f00fb0, and the floorplan check of commit
 1632d43, whose band of placed utilization was widened to 61% during the run
 (`runs/r16_branch_rule.rst`); later commits change documents, run records and
-the model check's limits only. Stepping B was not built again: its figures
+the model check's limits, and add the queue bench, which sign-off does not
+run. Run r17 laid the same RTL out again with identical figures, and its
+sign-off was stopped by the lock on testbenches that were then restored
+(`runs/r17_bench_lock.rst`). Stepping B was not built again: its figures
 are those of run r13, the release run of 1.2 on commit 005871d
 (`runs/r13_release.rst`). Figures from the model and bench name their commit.
 

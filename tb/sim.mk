@@ -96,7 +96,7 @@ sim-queue: $(QUEUE_BENCH)
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	cycles=$$(sed -n 's/^FIGURE cycles //p' $$log | tail -1); \
 	last=$$(grep -v '^- ' $$log | tail -1); \
-	grep '^QUEUE FAIL' $$log | head -20; \
+	grep '^QUEUE FAIL' $$log | head -20 || true; \
 	if [ "$$last" = "QUEUE PASS" ] && ! grep -q 'QUEUE FAIL' $$log; then result=pass; else result=FAIL; fi; \
 	printf '%-32s %-6s %10s %8s\n' run result cycles seconds; \
 	printf '%-32s %-6s %10s %8.1f\n' queue $$result "$${cycles:--}" $$seconds; \
@@ -120,7 +120,7 @@ sim-queue-selftest: $(QUEUE_FAULTY)/verilator/kranji_npd_queue_tb
 	@log=$(QUEUE_FAULTY)/run.log; \
 	$< +period_ns=$(SIM_PERIOD) > $$log 2>&1 || true; \
 	last=$$(grep -v '^- ' $$log | tail -1); \
-	grep -m 3 '^QUEUE FAIL cycle' $$log; \
+	grep -m 3 '^QUEUE FAIL cycle' $$log || true; \
 	case "$$last" in \
 	"QUEUE FAIL "*) echo "queue self-test pass: the bench fails with the planted fault ($$last)";; \
 	*) echo "queue self-test FAIL: the bench ends in '$$last' with the planted fault"; exit 1;; \

@@ -156,4 +156,4 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make b-signoff` | stepping B from this checkout to GDS with the routed hold and setup ECOs, then its sign-off, the queue proof, scan shift, four-state reset check, floorplan and chain check, clock report, routed slack and views |
 | `make sim-bench-b`, `make sim-xcheck-b`, `make sim-long-b` | B's bench outside sign-off, its four-state reset check, and its 128-repetition run at -5 dB |
 
-`build/` holds every result and is rebuilt from the committed files. `make ci` (`.ci/run`) ran to its end with exit status 0 in 43 minutes (2,556 s) on a clean clone of commit 1632d43 with eight threads and an empty HOME, niced beside the sign-off run of r16; later commits change documents and run records only. The run before it, on a clean clone of commit 7b7efed, failed the floorplan check of the placed database (utilization 60.0% against the band's 60%), which commit 1632d43 answers (`runs/r16_branch_rule.rst`).
+`build/` holds every result and is rebuilt from the committed files. `make ci` (`.ci/run`) ran to its end with exit status 0 in 48 minutes (2,869 s) on a clean clone of commit 05178df with eight threads and an empty HOME, with the queue bench and its self-test passing for both designs; later commits change documents only. The run before it, on a clean clone of commit 7ebf381, stopped in `make sim-queue` although the bench had printed QUEUE PASS, because a grep that found no failure line ended the recipe under the Makefile's shell flags; commit 05178df mends it.

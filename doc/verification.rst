@@ -403,8 +403,8 @@ Make targets
        RTL with a planted fault (``sim-queue-b`` and
        ``sim-queue-b-selftest`` for stepping B)
 
-Fault found by the bench
-------------------------
+Faults found by the benches
+---------------------------
 
 The ``finalgroup`` run failed on its first report when it was added:
 

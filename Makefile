@@ -15,7 +15,7 @@ help:
 	@echo "signoff:  release signoff signoff-run eco eco-hold eco-setup"
 	@echo "eco144:   eco144 eco144-base eco144-round eco144-budget eco144-gds eco144-signoff eco144-selftest"
 	@echo "views:    views views-138 views-144 views-selftest"
-	@echo "bench:    sim-bench sim-xcheck sim-long model-check model-cases model-study tables-check"
+	@echo "bench:    sim-bench sim-xcheck sim-long model-check model-cases model-study model-branch tables-check"
 	@echo "B:        b-synth b-floorplan b-place ... b-signoff b-ci-flow (make b-help lists them)"
 
 
@@ -361,7 +361,7 @@ include eco/eco144.mk
 include flow/b/flow.mk
 include flow/release.mk
 
-.PHONY: model-check model-cases model-study tables-check plan-check
+.PHONY: model-check model-cases model-study model-branch model-branch-selftest tables-check plan-check
 
 model-check:
 	$(PYTHON) model/test_model.py
@@ -373,6 +373,17 @@ model-cases:
 
 model-study:
 	$(PYTHON) model/study.py all
+
+# Paired low-SNR trials of release 1.0 against its tracker without the branch rule, about 13,000
+# trial pairs, so they stay out of CI. The self-test runs the rule of commit 9aeab19 at -5 dB in
+# format 0, which must fail.
+STUDY_JOBS ?= 7
+
+model-branch:
+	$(PYTHON) model/study.py branch --jobs $(STUDY_JOBS)
+
+model-branch-selftest:
+	! $(PYTHON) model/study.py branch --jobs $(STUDY_JOBS) --tracker every --format 0 --points -5
 
 # The generated tables must equal what their generators write.
 tables-check:

@@ -21,7 +21,7 @@ DETECTOR_PIPELINE = 64
 DRAIN_BUDGET = 768 + TRACKER_PIPELINE
 ACQUISITION_REPETITIONS = 2
 BRANCH_DISTANCE = 341      # half of 4096 / 6
-BRANCH_REPETITION = 8
+BRANCH_REPETITIONS = (8, 16, 32, 64)
 
 
 class ModelError(Exception):
@@ -379,6 +379,9 @@ class Tracker:
         self.sums = [[[(0, 0)] * 8 for _ in range(TONES)] for _ in range(BEAMS)]
         self.toa = [[0] * TONES for _ in range(BEAMS)]
 
+    def branch_check(self, repetition):
+        return repetition in BRANCH_REPETITIONS
+
     def drain(self, values, group, final=False, candidates=None):
         """values[q][k] is the group value of stream q on subcarrier k."""
         hop = group.hop
@@ -424,7 +427,7 @@ class Tracker:
             if hop == 3:
                 estimate = timing_estimate(sums, first)
                 far = abs(wrap12(estimate - 4 * tau_new)) > BRANCH_DISTANCE
-                if repetition < ACQUISITION_REPETITIONS or (repetition >= BRANCH_REPETITION and far):
+                if repetition < ACQUISITION_REPETITIONS or (self.branch_check(repetition) and far):
                     tau_new = wrap10((estimate + 2) >> 2)
             self.state[beam][tone] = (((phi_new + 2) >> 2) % 1024, nu_new, tau_new)
 

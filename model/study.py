@@ -376,6 +376,24 @@ class TrackerBefore(model.Tracker):
 model.TRACKERS['before'] = TrackerBefore
 
 
+class TrackerLoop(model.Tracker):
+    """Release 1.0's tracker of commit b8afedc: acquisition and the timing loop, no branch rule."""
+
+    def branch_check(self, repetition):
+        return False
+
+
+class TrackerEveryEnd(model.Tracker):
+    """The branch rule of commit 9aeab19, checked at every repetition end from repetition 8 on."""
+
+    def branch_check(self, repetition):
+        return repetition >= 8
+
+
+model.TRACKERS['loop'] = TrackerLoop
+model.TRACKERS['every'] = TrackerEveryEnd
+
+
 def range_trial(job):
     # Seeds depend on the trial only, so every SNR point and both trackers see the same noise
     # and phases
@@ -507,6 +525,65 @@ def study_range(trials, jobs, formats, points=None):
           "from which every higher point is within the bound")
 
 
+# (G) BRANCH RULE AT LOW SNR
+
+BRANCH_POINTS = (-8.0, -7.0, -6.0, -5.0, -4.0, -3.0)
+BRANCH_TRIALS = {-5.0: 2000}
+BRANCH_DEFAULT_TRIALS = 900
+
+
+def paired_interval(rows, reference, snr, draws=1000):
+    """95% interval of the loss difference, rows less reference, by a paired bootstrap over trials."""
+    rng = np.random.default_rng(11)
+    count = len(rows)
+    differences = []
+    for _ in range(draws):
+        sample = rng.integers(0, count, count)
+        differences.append(range_loss(rows[sample, 0], rows[sample, 1], snr)
+                           - range_loss(reference[sample, 0], reference[sample, 1], snr))
+    return np.percentile(differences, (2.5, 97.5))
+
+
+def study_branch(jobs, formats, tracker='a', points=None, scale=1.0):
+    """Paired trials of the range study against the tracker without the branch rule. The rule must
+    not raise the loss at low SNR, so every point's interval must reach 0 dB or below."""
+    points = points or BRANCH_POINTS
+    print(f"(g) branch rule at low SNR: tracker '{tracker}' against 'loop' (commit b8afedc) on the same "
+          f"trials of the range study, 95% interval of the loss difference by paired bootstrap")
+    pool = multiprocessing.Pool(jobs) if jobs > 1 else None
+    mapper = pool.map if pool else lambda function, items: list(map(function, items))
+    worse = []
+    try:
+        for fmt in formats:
+            print(f"format {fmt}")
+            print("  SNR dB  trials  loss dB  loop loss dB  difference dB  95% interval     failed  loop failed")
+            for snr in points:
+                trials = max(1, round(BRANCH_TRIALS.get(snr, BRANCH_DEFAULT_TRIALS) * scale))
+                rows = np.array(mapper(range_trial, [(fmt, snr, trial, tracker) for trial in range(trials)]),
+                                dtype=np.float64)
+                reference = np.array(mapper(range_trial, [(fmt, snr, trial, 'loop') for trial in range(trials)]),
+                                     dtype=np.float64)
+                loss = range_loss(rows[:, 0], rows[:, 1], snr)
+                reference_loss = range_loss(reference[:, 0], reference[:, 1], snr)
+                low, high = paired_interval(rows, reference, snr)
+                # an interval that cannot be formed counts as a miss
+                if not low <= 0:
+                    worse.append(f"format {fmt} {snr:+.1f} dB")
+                print(f"  {snr:+6.1f} {trials:7d} {loss:8.2f} {reference_loss:13.2f} {loss - reference_loss:+14.2f}"
+                      f"  {low:+.2f} to {high:+.2f}  {int(range_failed(rows).sum()):6d} "
+                      f"{int(range_failed(reference).sum()):12d}")
+                sys.stdout.flush()
+    finally:
+        if pool:
+            pool.close()
+            pool.join()
+    if worse:
+        print(f"BRANCH FAIL: loss above the tracker without the rule at {', '.join(worse)}")
+        return 1
+    print("BRANCH PASS: no point's loss is above the tracker without the rule")
+    return 0
+
+
 # (F) STEPPING B AT R = 128
 
 B_VARIANTS = ('a', 'b', 'b-true')
@@ -632,7 +709,7 @@ def study_limits(jobs, cell_step, loop=(1, 10), steppings=('a', 'b')):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('name', choices=('repetitions', 'fullscale', 'lowsnr', 'offset', 'range', 'stepping-b',
-                                         'limits', 'all'))
+                                         'limits', 'branch', 'all'))
     parser.add_argument('--trials', type=int, default=None)
     parser.add_argument('--format', type=int, default=None, choices=(0, 1))
     parser.add_argument('--snr', type=float, default=6.0, help='group SNR per antenna for the repetition study')
@@ -645,6 +722,10 @@ def main():
                         help='loop shifts of the limits study')
     parser.add_argument('--stepping', choices=('a', 'b'), default=None,
                         help='only this stepping in the limits study')
+    parser.add_argument('--tracker', choices=('a', 'every', 'loop'), default='a',
+                        help='release 1.0 tracker of the branch check (every: the rule of commit 9aeab19)')
+    parser.add_argument('--scale', type=float, default=1.0,
+                        help='fraction of the branch check\'s trials, for a quick look only')
     args = parser.parse_args()
     started = time.time()
     if args.name in ('repetitions', 'all'):
@@ -664,8 +745,12 @@ def main():
     if args.name == 'limits':
         study_limits(args.jobs, args.cell_step or 1, tuple(args.loop),
                      (args.stepping,) if args.stepping else ('a', 'b'))
+    status = 0
+    if args.name == 'branch':
+        formats = (0, 1) if args.format is None else (args.format,)
+        status = study_branch(args.jobs, formats, args.tracker, args.points, args.scale)
     print(f"run time {time.time() - started:.0f} s")
-    return 0
+    return status
 
 
 if __name__ == '__main__':

@@ -1466,10 +1466,11 @@ module npd_tracker (
   // carry their magnitudes, so the last stages only compare.
   // The hop 0 to 1 angle leads the full one-tone angle by the frequency term r. The chosen
   // trial gets floor((r + 3) / 6), formed as floor((r + 2049) / 6) - 341 to stay unsigned.
-  // The estimates of repetitions 0 and 1 set tau. From repetition 8 on, an estimate replaces tau
-  // only when it lies more than half a six-fold step (341 units) from the loop's value, so that a
-  // wrong branch taken at acquisition is left once the sums favour another one. Earlier, while
-  // the loop still pulls in the offset, the estimate itself is often a branch off.
+  // The estimates of repetitions 0 and 1 set tau. At the ends of repetitions 8, 16, 32 and 64 an
+  // estimate replaces tau only when it lies more than half a six-fold step (341 units) from the
+  // loop's value, so that a wrong branch taken at acquisition can be left. Other ends are not
+  // checked, because at low SNR most far estimates are noise and every jump of tau breaks the
+  // coherence of the sums.
   logic [11:0]        up_turn;
   logic [11:0]        freq_term;
   logic [12:0]        freq_biased;
@@ -1594,7 +1595,7 @@ module npd_tracker (
   assign tau_next        = arrival_round[11:2];
   assign branch_distance = 12'(arrival) - {tau_tracked, 2'b00};
   assign branch_far      = (branch_distance > 12'd341) && (branch_distance < 12'd3755);
-  assign branch_open     = (cfg_rep[6:3] != '0);
+  assign branch_open     = (cfg_rep == 7'd8) || (cfg_rep == 7'd16) || (cfg_rep == 7'd32) || (cfg_rep == 7'd64);
   assign tau_load        = hop3 && (acquire || (branch_open && branch_far));
 
   always_ff @(posedge clk_slot[1] or negedge rst_n) begin

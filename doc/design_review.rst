@@ -8,10 +8,11 @@ plan of stepping B added cases 17 to 22, two readings of the first change of
 release 1.0's timing estimate added cases 23 to 28, and two readings of its
 second change, the timing loop (specification, Tracker, Loop update and
 Timing acquisition), added cases 29 to 35. Readings of its third change,
-the branch rule of the timing acquisition, added cases 36 to 40. The table
-keeps each fault, its
-severity, the fix taken into the specification, and the test or run that
-covers it.
+the branch rule of the timing acquisition, added cases 36 to 40, and a
+reading of its fourth change, the branch rule checked at four repetition
+ends only, added cases 42 and 43 to case 41, which led to that change. The
+table keeps each fault, its severity, the fix taken into the specification,
+and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -462,3 +463,47 @@ covers it.
      - None. The sign test against the frozen tracker passes at this point
        (case 36).
      - model study ``range``
+   * - 41
+     - The branch rule at every repetition end from repetition 8 (commit
+       9aeab19), range study at -5 dB, trial 105 of format 0: both
+       acquisitions are far off (1,380 and 432 units, 338 true), repetition
+       8 takes -168, and 26 more estimates replace ``tau`` by repetition 115.
+       The period ends at -188 units with a metric of 213 against 5,375
+       without the rule. Paired against the tracker without the rule
+       (commit b8afedc), the loss rises by 0.39 dB (0.07 to 0.72) in format
+       0 and 0.63 dB in format 1 at -5 dB over 2,000 trials, and by 1.31 and
+       1.86 dB at -8 dB.
+     - serious
+     - The rule checks only the ends of repetitions 8, 16, 32 and 64
+       (specification, Timing acquisition). The paired check still fails
+       from -8 to -6 dB in format 0 (+0.96, +0.99 and +0.63 dB). There the
+       estimate of a period whose ``tau`` is right is often a branch off at
+       repetition 8 (-8 dB, trial 43: ``tau`` 122 units off, estimates of
+       1,001 to 1,134 at repetitions 4 to 8, a metric of 137 against 2,419
+       without the rule). At repetition 8 the sums of such a period hold
+       about 22 times the noise power of one group, those of a period at
+       +3 dB whose ``tau`` is a branch off about 27 times, and those of
+       noise alone 9 times, so the sums cannot tell the two periods apart,
+       and the state word has no room for more. The case stays open.
+     - model study ``branch`` (``make model-branch``), which fails on the
+       rule of 9aeab19 (``make model-branch-selftest``)
+   * - 42
+     - Format 0 at +6 dB, trial 114 of the range study: acquisition leaves
+       ``tau`` about 660 units off, no check finds the estimate far, and the
+       period ends 706 units off with a metric of 3,554, where the rule at
+       every end leaves it at repetitions 10, 11 and 70 and ends 18 units
+       off. A wrong branch that the four checks miss is never left, and
+       none follows repetition 64.
+     - minor
+     - None. The sign test against the frozen tracker passes at every
+       point, with less margin at +6 and +7 dB in format 0 (8 against 4 and
+       5 against 4 periods failing with one tracker only).
+     - model study ``range``
+   * - 43
+     - Format 0 at +4 dB with a 50 Hz offset, trials 7 and 41 of 70: the
+       check at repetition 8 moves a correct ``tau`` to a wrong branch while
+       the loop still pulls in the offset, and no later check returns it.
+     - minor
+     - None. Over the 70 trials 15 periods fail against 22 with the frozen
+       tracker.
+     - none

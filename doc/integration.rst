@@ -443,7 +443,7 @@ figures below come from the views of that run.
 The operating range of the two designs at R = 128 (22 us, 20 Hz, 10 Hz/s), as
 the gain falls short of the gain with the timing held at its true value. The
 figures of both columns come from the same 50 trials of one run of
-``python3 model/study.py stepping-b`` on the model of commit 9aeab19, whose
+``python3 model/study.py stepping-b`` on the model of commit 291ec57, whose
 stepping B is that of commit 449ea7d (Kranji-NPD specification, section
 Operating range of stepping B).
 
@@ -454,22 +454,22 @@ Operating range of stepping B).
      - release 1.0, format 0 / 1
      - stepping B, format 0 / 1
    * - -8 dB
-     - 11.4 / 11.6 dB short
+     - 10.8 / 11.1 dB short
      - 7.7 / 5.9 dB short
    * - -5 dB
-     - 6.6 / 5.7 dB short
+     - 6.6 / 6.5 dB short
      - 1.5 / 1.4 dB short
    * - -3 dB
-     - 4.4 / 4.7 dB short
+     - 4.9 / 4.3 dB short
      - 0.6 / 0.8 dB short
    * - 0 dB
-     - 1.7 / 1.7 dB short
+     - 1.6 / 1.6 dB short
      - 0.2 / 0.2 dB short
    * - +5 dB
-     - 0.4 / 0.2 dB short
+     - 0.4 / 0.3 dB short
      - 0.0 / 0.0 dB short
    * - +10 dB
-     - 0.1 / 0.0 dB short
+     - 0.0 / 0.1 dB short
      - 0.0 / 0.0 dB short
 
 A chip that uses stepping B sees the same reports, fields and back-pressure

@@ -25,7 +25,8 @@ the report queue:
 * the tracker in drain order: phase prediction, timing rotation,
   de-rotation, ``norm12``, the phase error from the CORDIC ``angle``, the loop
   and timing update, the coherent sums, the timing acquisition at the ends
-  of repetitions 0 and 1 and the branch rule from repetition 8 on
+  of repetitions 0 and 1 and the branch rule at the ends of repetitions 8,
+  16, 32 and 64
 * the detector and the report queue, with drops, end records and merging
 
 The pieces are module-level functions (``angle``, ``norm12``, ``lane_twiddle``,
@@ -326,7 +327,7 @@ Repetitions
 at a group SNR of +6 dB per antenna (``--snr``), with a time of arrival of
 6 us (92 units), a 20 Hz offset and a 10 Hz/s drift, over four trials
 (``--trials``). The gain is the rise of the preamble's metric above the mean
-noise metric, relative to the input SNR. On the model of commit 9aeab19 the
+noise metric, relative to the input SNR. On the model of commit 291ec57 the
 run took 13 s beside a layout run.
 
 .. list-table::
@@ -352,33 +353,34 @@ run took 13 s beside a layout run.
      - 19
    * - 32
      - 15.1
-     - 14.6
-     - 13.4
+     - 14.7
+     - 13.5
      - 15
-     - 518
+     - 25
    * - 64
      - 18.1
-     - 17.3
-     - 18.0
-     - 14
+     - 16.7
+     - 17.7
+     - 129
      - 11
    * - 128
      - 21.1
-     - 20.2
-     - 20.9
-     - 9
+     - 19.6
+     - 20.8
+     - 690
      - 7
 
 The gain keeps rising from R = 64 to R = 128 in both formats, so the prediction
 ``nu dt`` bridges the 40 ms gap. At small R the loop has learnt only part of
-the offset (a mean ``nu`` of 66 against 89 at R = 8 in format 0). One row,
-format 1 at R = 32, carries an rms error of 518 units, because a single trial
-of the four ends about one step of the six-fold ambiguity (683 units) away,
-and it falls 1.7 dB short of ideal. The rows of format 0 at R = 64 and 128
-had such a trial on the model of 48e7515 and now end with rms errors of 14
-and 9 units, since the branch rule (specification, Timing acquisition)
-returns ``tau`` from a wrong step. Every R has its own seeds, so the failing trial differs from row
-to row.
+the offset (a mean ``nu`` of 66 against 89 at R = 8 in format 0). Two rows,
+format 0 at R = 64 and 128, carry rms errors of 129 and 690 units, because a
+single trial of the four ends off the arrival (683 units is one step of the
+six-fold ambiguity), and they fall 1.4 and 1.5 dB short of ideal. Those
+trials kept their timing on the model of 9aeab19, whose branch rule checked
+every repetition end, and the checks at repetitions 8, 16, 32 and 64 do not
+return them (design review, case 42). The row of format 1 at R = 32 had such
+a trial on that model (518 units) and now ends with 25. Every R has its own
+seeds, so the failing trial differs from row to row.
 
 Frequency offset
 ~~~~~~~~~~~~~~~~
@@ -542,8 +544,8 @@ Lowest SNR
 
 ``python3 model/study.py lowsnr`` (``--format 1`` for format 1) runs R = 128
 with the gap at a group SNR of -5 dB per antenna, mostly with a time of
-arrival of 22 us, over 20 trials a row. On the model of commit 9aeab19 the
-two formats took 193 and 169 s beside a layout run. Ideal coherent addition
+arrival of 22 us, over 20 trials a row. On the model of commit 291ec57 the
+two formats took 216 and 234 s beside a layout run. Ideal coherent addition
 gives 21.1 dB. "Top" counts the trials in which the preamble's metric is the
 largest of its beam.
 
@@ -556,52 +558,55 @@ largest of its beam.
      - format 1 gain (dB)
      - format 1 top
    * - -5 dB, 22 us, 20 Hz with 10 Hz/s drift
-     - 13.8
-     - 7/20
-     - 11.4
-     - 5/20
+     - 13.5
+     - 9/20
+     - 9.6
+     - 9/20
    * - -5 dB, 22 us, 0 Hz
-     - 15.7
+     - 16.0
      - 11/20
-     - 13.8
-     - 7/20
+     - 12.7
+     - 10/20
    * - -5 dB, 0 us, 0 Hz
-     - 15.3
-     - 10/20
-     - 14.5
-     - 10/20
+     - 14.1
+     - 8/20
+     - 13.2
+     - 8/20
    * - +10 dB, 22 us, 20 Hz (control)
      - 20.9
      - 20/20
-     - 20.9
+     - 20.8
      - 20/20
 
-At -5 dB the rms error of the reported time of arrival lies between 626 and
-1,220 units at every repetition end up to R = 128, also with the preamble at
+At -5 dB the rms error of the reported time of arrival lies between 665 and
+1,225 units at every repetition end up to R = 128, also with the preamble at
 0 us. That is the spread of a wrong estimate (683 units is one step of the
-six-fold ambiguity). The branch rule acts from repetition 8 on, but at this
-SNR the error stays as large after it. At +10 dB the error falls from 27 and 38 units after
+six-fold ambiguity). The branch rule's checks at repetitions 8 to 64 do not
+lower it at this SNR. At +10 dB the error falls from 27 and 38 units after
 repetition 0 to 7 and 6 at the end, as the timing loop refines the
 acquisition. Other loop shifts do not reach coherent gain either. At -5 dB
-and 20 Hz, ``kp``/``ki`` of 1/10, 2/12, 2/14 and 4/15 give 4.3, 12.5, 13.2
-and 12.3 dB in format 0 and 1.8, 8.0, 10.6 and 1.1 dB in format 1 (10 trials
-each).
+and 20 Hz, ``kp``/``ki`` of 1/10, 2/12, 2/14 and 4/15 give 3.6, 9.5, 12.8
+and 11.6 dB in format 0 and 4.2, 10.3, 13.5 and 2.7 dB in format 1 (10 trials
+each). Twenty trials a row leave these gains a few decibels apart from one
+model to the next, because single periods that keep their timing weigh
+heavily in the mean metric. The paired study below compares trackers on
+many more trials.
 
 Three variants of the tracker, which are not the specified design, locate the
 loss. Each overwrites ``tau`` after every group, which also stops the timing
 loop. ``tau`` counts steps of 4 units of ``p``, so its true value at 22 us is
 85. With ``tau`` held at 0 and a time of arrival of 0, the gain at -5 dB and
-20 Hz is 19.8 dB (format 0) and 19.5 dB (format 1), so the phase and
+20 Hz is 19.7 dB (format 0) and 19.5 dB (format 1), so the phase and
 frequency loop works at this SNR. With ``tau`` held at 85 at 22 us, the gain
 is 20.0 and 19.8 dB. With ``tau`` held at 0 at 22 us, it falls to 4.6 and
-5.3 dB, so the timing rotation is needed.
+5.2 dB, so the timing rotation is needed.
 
 At -5 dB the specified design does not reach coherent gain. The acquisition
 reads the sums of one and two repetitions, whose hop differences are mostly
 noise at this SNR, so ``tau`` starts far from the arrival. The timing loop
 corrects only small errors of the acquisition (specification, Loop update),
-and the later estimates of the branch rule are still mostly noise, so many
-repetitions are turned by a wrong ``theta`` and add at wrong phases. The
+and the estimates at the branch rule's checks are still mostly noise, so
+many repetitions are turned by a wrong ``theta`` and add at wrong phases. The
 estimate needs a source that gains from repetitions without depending on
 ``tau``, such as the hop-pair products that stepping B sums over the
 repetitions.
@@ -622,8 +627,7 @@ independent. For each point the study also counts the periods that end
 300 units or more off with each tracker, and those that fail with one
 tracker only, and marks a point where the second count of the specified
 tracker exceeds the frozen tracker's by more than twice the square root of
-their sum. On the model of commit 9aeab19 the run took 3,795 s with seven
-worker processes beside a layout run.
+their sum.
 
 .. list-table::
    :header-rows: 1
@@ -634,92 +638,97 @@ worker processes beside a layout run.
      - format 1 loss (dB)
      - format 1 frozen (dB)
    * - -5
-     - 7.98
+     - 7.83
      - 9.22
-     - 8.63
+     - 8.17
      - 10.67
    * - -4
-     - 6.94
+     - 6.44
      - 8.18
-     - 7.01
+     - 6.57
      - 7.59
    * - -3
-     - 5.25
+     - 5.45
      - 6.11
-     - 5.56
+     - 5.30
      - 6.34
    * - -2
-     - 4.30
+     - 4.11
      - 4.93
-     - 4.24
+     - 4.10
      - 5.28
    * - -1
-     - 3.19
+     - 3.09
      - 3.89
-     - 3.34
+     - 3.35
      - 4.14
    * - -0.5
-     - 2.61
+     - 2.75
      - 3.21
-     - 2.95
+     - 2.92
      - 3.80
    * - 0
-     - 2.16
+     - 2.12
      - 3.04
-     - 2.48
+     - 2.62
      - 3.48
    * - +1
-     - 1.55
+     - 1.53
      - 2.24
-     - 1.88
+     - 1.93
      - 2.77
    * - +2
-     - 1.27
+     - 1.21
      - 1.79
-     - 1.29
+     - 1.31
      - 2.03
    * - +2.5
-     - 0.99
+     - 1.06
      - 1.54
-     - 1.13
-     - 1.72
+     - not run
+     - not run
    * - +3
      - 0.89
      - 1.27
-     - 0.99
+     - 1.06
      - 1.45
+   * - +3.5
+     - not run
+     - not run
+     - 0.88
+     - 1.19
    * - +4
-     - 0.63
+     - 0.71
      - 0.97
-     - 0.74
+     - 0.77
      - 1.07
    * - +5
-     - 0.46
+     - 0.48
      - 0.67
-     - 0.55
+     - 0.59
      - 0.81
    * - +6
-     - 0.39
+     - 0.38
      - 0.55
-     - 0.42
+     - 0.44
      - 0.64
    * - +7
-     - 0.29
+     - 0.30
      - 0.43
-     - 0.29
+     - 0.30
      - 0.45
    * - +8
-     - 0.27
-     - 0.37
      - 0.26
+     - 0.37
+     - 0.27
      - 0.39
    * - +9
-     - 0.22
+     - 0.21
      - 0.32
      - 0.23
      - 0.33
    * - +10
-     - 0.22
+     - 0.21
      - 0.28
      - 0.21
      - 0.28
@@ -736,31 +745,85 @@ bootstrap resamples of the trials, are:
      - frozen, within 1 dB
      - frozen, within 3 dB
    * - 0
-     - +2.5 dB (+2.5 to +3.0)
+     - +3.0 dB (+2.5 to +4.0)
      - -0.5 dB (-1.0 to -0.5)
      - +4.0 dB
      - +1.0 dB
    * - 1
-     - +3.0 dB (+3.0 to +4.0)
+     - +3.5 dB (+3.0 to +3.5)
      - -0.5 dB (-0.5 to 0.0)
      - +5.0 dB
      - +1.0 dB
 
-Release 1.0 loses less than the frozen tracker at every point, and no point
-fails the sign test. The specification (Operating range at R = 128) gives
-the failure counts from 0 dB up. The rms error of the reported time of
-arrival is below the frozen tracker's at most points. It is above it at -5,
-+2 and +6 dB in format 0 (111 against 79 units at +6 dB) and at -4, +4, +5
-and +6 dB in format 1 (183 against 120 units at +6 dB), where a few periods
-that end a step or more off weigh heavily. From +7 dB it is at most 68 units
-in format 0 and 12 units in format 1.
+Release 1.0 loses less than the frozen tracker at every point. The sign test
+passes at every point but -0.5 dB in format 0, where 81 periods fail with
+the specified tracker only against 51, and the specification (Operating
+range at R = 128) gives the failure counts from 0 dB up. The rms error of
+the reported time of arrival is above the frozen tracker's at several
+points, among them -5, -0.5, +2 to +3, +6 and +7 dB in format 0 (126
+against 79 units at +7 dB) and -4 to -1, 0 and +3 to +6 dB in format 1 (157
+against 120 units at +6 dB), where a few periods that end a step or more
+off weigh heavily. From +8 dB it is at most 61 units in format 0, and from
++7 dB at most 68 units in format 1. On the model of commit 291ec57 the run
+took 7,253 s with five worker processes beside a layout run.
 
-``python3 model/study.py range --points 8 --format 1 --trials 2000`` (model
-of 9aeab19, 1,978 s with two worker processes) gives 3 periods failing with
-the specified tracker only and 4 with the frozen tracker only, and a loss of
-0.25 dB against 0.38 dB. With the branch rule taken from repetition 2 the
-same run gave 8 against 1, which is why the rule waits for repetition 8
-(design review, case 36).
+With the rule at every repetition end from repetition 8 (model of 9aeab19),
+``python3 model/study.py range --points 8 --format 1 --trials 2000`` (1,978 s
+with two worker processes) gave 3 periods failing with the specified tracker
+only and 4 with the frozen tracker only, and a loss of 0.25 dB against
+0.38 dB. With the rule taken from repetition 2 the same run gave 8 against
+1, which is why the first check waits for repetition 8 (design review, case
+36). That run was not repeated on the model of 291ec57.
+
+Branch rule at low SNR
+~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 model/study.py branch --jobs 7`` (``make model-branch``) runs the
+trials of the operating-range study from -8 to -3 dB in both formats, 2,000
+at -5 dB and 900 at the other points, once with release 1.0's tracker and
+once with the same tracker without the branch rule, which is the tracker of
+commit b8afedc. Both see the same noise and phases. For each point it forms
+the loss difference and its 95% interval from 1,000 paired bootstrap
+resamples of the trials, and it fails where the interval lies wholly above
+0 dB, since the rule must not cost coherent gain where its estimates are
+mostly noise. ``--tracker every`` runs the rule of commit 9aeab19 instead,
+which checked every repetition end from repetition 8 on, and
+``make model-branch-selftest`` runs that rule at -5 dB in format 0 and
+passes only when the check fails. On the model of commit 291ec57 the check
+took 5,378 s with six worker processes beside a layout run and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SNR (dB)
+     - format 0, difference (95% interval)
+     - format 1, difference (95% interval)
+   * - -8
+     - +0.96 dB (+0.14 to +1.73)
+     - +0.73 dB (-0.12 to +1.55)
+   * - -7
+     - +0.99 dB (+0.27 to +1.66)
+     - +0.71 dB (-0.04 to +1.37)
+   * - -6
+     - +0.63 dB (+0.11 to +1.15)
+     - +0.47 dB (-0.09 to +1.01)
+   * - -5
+     - +0.12 dB (-0.19 to +0.43)
+     - +0.32 dB (-0.01 to +0.63)
+   * - -4
+     - +0.20 dB (-0.14 to +0.56)
+     - -0.01 dB (-0.40 to +0.35)
+   * - -3
+     - +0.04 dB (-0.23 to +0.33)
+     - -0.17 dB (-0.47 to +0.10)
+
+From -5 to -3 dB, and in format 1 from -8 dB, the interval reaches 0 dB.
+From -8 to -6 dB in format 0 the rule still costs up to 1 dB, because the
+check at repetition 8 moves the timing of periods that had kept it (design
+review, case 41). At every point fewer periods end 300 units or more off
+with the rule (format 0 at -5 dB: 1,245 against 1,390 of 2,000). The rule of
+9aeab19 gives +0.39 dB (+0.05 to +0.71) at -5 dB in format 0, so
+``make model-branch-selftest`` passes (685 s).
 
 Stepping B
 ~~~~~~~~~~
@@ -768,15 +831,16 @@ Stepping B
 ``python3 model/study.py stepping-b --jobs 7`` runs release 1.0, stepping B
 and stepping B with its timing held at the true value on the same 50 trials a
 point, from -10 to +10 dB with the setting of the operating range above. On
-the model of commit 9aeab19, whose stepping B is that of commit 449ea7d, it
-took 941 s with seven worker processes beside a layout run. The
+the model of commit 291ec57, whose stepping B is that of commit 449ea7d, it
+took 1,950 s with six worker processes beside a layout run. The
 specification (Operating range of stepping B) gives its table.
 
 In both formats stepping B is within 3 dB of the gain with true timing from
 -5 dB (1.5 dB short in format 0, 1.4 dB in format 1) and within 1 dB from
 -3 dB. At -5 dB its median time-of-arrival error is 12 and 16 units, against
-510 and 292 units for release 1.0. Stepping B is at or above release 1.0 at
-every point from -10 to +10 dB in format 0 and from -10 to +6 dB in format 1.
-At +7 to +10 dB in format 1 it is below release 1.0, by at most 0.1 dB. There
-release 1.0 comes within 0.2 dB of ideal, and stepping B pays for the half
-weight of its first eight repetitions.
+488 and 518 units for release 1.0. Stepping B is at or above release 1.0 at
+every point from -10 to +8 dB in format 0 and from -10 to +6 dB in format 1.
+At +9 and +10 dB in format 0 and at +7, +8 and +10 dB in format 1 it is below
+release 1.0, by less than 0.05 dB. There release 1.0 comes within 0.2 dB of
+ideal, and stepping B pays for the half weight of its first eight
+repetitions.

@@ -272,10 +272,10 @@ update (``S'(a, 3)`` for hop 3, the stored sums for hops 0 to 2):
   has the smallest magnitude is taken (the lowest ``t`` on a tie), and
   ``p = wrap12(p(t) + floor((r + 3) / 6))``.
 * In repetitions 0 and 1, ``tau' = wrap10((p + 2) >> 2)``.
-* From repetition 8 on, ``tau' = wrap10((p + 2) >> 2)`` only where
-  ``|wrap12(p - 4 tau_l)| > 341``, ``tau_l`` being the loop's ``tau'`` of this
-  group (Loop update), and ``tau' = tau_l`` otherwise.
-* In repetitions 2 to 7, ``tau' = tau_l``.
+* In repetitions 8, 16, 32 and 64, ``tau' = wrap10((p + 2) >> 2)`` only
+  where ``|wrap12(p - 4 tau_l)| > 341``, ``tau_l`` being the loop's ``tau'``
+  of this group (Loop update), and ``tau' = tau_l`` otherwise.
+* In every other repetition, ``tau' = tau_l``.
 
 ``p`` is the phase that the time of arrival turns on one subcarrier step, in
 1/4096 of a turn, so one unit is 65.1 ns and the range is +-133 us. ``tau``
@@ -292,13 +292,19 @@ sixth is added after the six-fold choice, so that its noise cannot change
 that choice. The second estimate, from two repetitions, halves the noise of
 the first at low SNR. At low and moderate SNR the acquisition sometimes
 takes a wrong six-fold branch, from which a loop of single steps cannot
-return. From repetition 8 on, the estimate is therefore taken where it lies
-more than half a step (341 of 683 units) from the loop's value, and within
-that distance the loop's finer value is kept. The rule waits for
-repetition 8 because, while the loop still pulls in the offset, the sums
-hold groups of both branches and the estimate is often a branch off itself.
-Taken from repetition 2, it moved ``tau`` off the true branch at several
-repetition ends in a row (design review, cases 36 and 37).
+return. At four later repetition ends the estimate is therefore taken where
+it lies more than half a step (341 of 683 units) from the loop's value, and
+within that distance the loop's finer value is kept. The first check waits
+for repetition 8 because, while the loop still pulls in the offset, the
+sums hold groups of both branches and the estimate is often a branch off
+itself (design review, cases 36 and 37). Each later check comes after the
+repetition count has doubled, so its sums hold at least as many repetitions
+again as at the check before. Other ends are not checked. Once ``tau`` is on
+a wrong branch the sums no longer add coherently, and at -3 dB and below an
+estimate that lies far from ``tau`` is mostly noise, whichever branch
+``tau`` is on. Every jump of ``tau`` rotates the repetitions that follow
+against the sums, so checking every end let noise move ``tau`` from branch
+to branch and cost coherent gain (design review, case 41).
 
 The state word written back is ``{phi', nu', tau'}``.
 
@@ -609,11 +615,11 @@ noise of 4,000 per component and cell 77, and the period includes the gap.
      - SNR within 3 dB
      - frozen tracker, within 1 and 3 dB
    * - 0
-     - +2.5 dB (+2.5 to +3.0)
+     - +3.0 dB (+2.5 to +4.0)
      - -0.5 dB (-1.0 to -0.5)
      - +4.0 and +1.0 dB
    * - 1
-     - +3.0 dB (+3.0 to +4.0)
+     - +3.5 dB (+3.0 to +3.5)
      - -0.5 dB (-0.5 to 0.0)
      - +5.0 and +1.0 dB
 
@@ -638,28 +644,28 @@ against frozen tracker, are:
      - +7
      - +8 and up
    * - format 0
-     - 76 / 90
-     - 53 / 71
-     - 44 / 51
-     - 28 / 29
-     - 14 / 21
-     - 10 / 12
+     - 72 / 90
+     - 66 / 71
+     - 48 / 51
+     - 34 / 29
+     - 27 / 21
+     - 16 / 12
+     - 9 / 5
      - 6 / 5
-     - 3 / 5
      - at most 2 / 3
    * - format 1
-     - 87 / 99
-     - 75 / 86
-     - 42 / 63
-     - 31 / 43
+     - 108 / 99
+     - 80 / 86
+     - 50 / 63
+     - 45 / 43
      - 26 / 26
-     - 18 / 18
-     - 9 / 10
-     - 0 / 2
-     - 0 / at most 1
+     - 22 / 18
+     - 13 / 10
+     - 4 / 2
+     - at most 1 / 1
 
-The figures come from ``python3 model/study.py range --trials 400 --jobs 7``
-on the model of commit 9aeab19, which ran for 3,795 s beside a layout run.
+The figures come from ``python3 model/study.py range --trials 400 --jobs 5``
+on the model of commit 291ec57, which ran for 7,253 s beside a layout run.
 The sweep covers -5 to +10 dB in 1 dB steps and adds a half step below each
 threshold. A threshold is the lowest SNR of the sweep from which every
 higher point is within the bound, and the gain is taken from the mean metric
@@ -668,11 +674,12 @@ points are not independent. The ranges in parentheses are the 10th and 90th
 percentiles of the threshold over 1,000 bootstrap resamples of the trials.
 
 The loss is below the frozen tracker's at every point of the sweep, and the
-sign test passes at every point from -5 to +10 dB. The loss is 2.16 and
-2.48 dB at 0 dB in formats 0 and 1 (frozen tracker 3.04 and 3.48 dB), 0.2 dB
-at +10 dB, and 8.0 and 8.6 dB at -5 dB. Over 2,000 trials of format 1 at
-+8 dB, 4 periods fail against 5 with the frozen tracker (3 and 4 with one
-tracker only).
+sign test passes at every point from -5 to +10 dB but -0.5 dB in format 0
+(81 periods failing with the specified tracker only against 51). The loss
+is 2.12 and 2.62 dB at 0 dB in formats 0 and 1 (frozen tracker 3.04 and
+3.48 dB), 0.2 dB at +10 dB, and 7.8 and 8.2 dB at -5 dB. Below -3 dB the
+branch rule costs up to 1 dB against the same tracker without it (design
+review, case 41).
 
 Fixed-point summary
 -------------------
@@ -909,13 +916,15 @@ The flow reads them from the committed plan in ``flow/plan``, which
 ``flow/floorplan.py`` writes from the frozen core size, and no longer from a
 synthesis.
 
-Three changes of the tracker's timing estimate followed the freeze, each
+Four changes of the tracker's timing estimate followed the freeze, each
 with its own review: the frequency term taken out of the six-tone difference
 (commits 719c041 and 75313ee, design review cases 23 to 28), the acquisition
 at the ends of repetitions 0 and 1 with the timing loop that tracks ``tau``
-after it (commits 008a248 and 48e7515, cases 29 to 35), and the branch rule
-from repetition 8 on (commits 3035340 and 9aeab19, cases 36 to 39). The
-design was laid out again from the RTL of 9aeab19 on the frozen plan.
+after it (commits 008a248 and 48e7515, cases 29 to 35), the branch rule
+from repetition 8 on (commits 3035340 and 9aeab19, cases 36 to 40), and the
+same rule checked at the ends of repetitions 8, 16, 32 and 64 only (commit
+291ec57, cases 41 to 43). The design was laid out again from the RTL of
+291ec57 on the frozen plan.
 
 .. list-table::
    :header-rows: 1
@@ -946,7 +955,7 @@ unchanged.
      - logic cells
      - flops
    * - ``u_tracker``
-     - 38,445
+     - 38,439
      - 5,785
    * - ``u_report``
      - 6,332
@@ -967,12 +976,12 @@ unchanged.
      - 16
      - 3
    * - total
-     - 63,788 (67,939 with ABC's buffers)
+     - 63,782 (67,937 with ABC's buffers)
      - 9,807
 
 Logic cells exclude the buffers that ABC inserts, which the floorplan
 removes. The counts are those of ``scripts/cell_report.py`` on the synthesis
-of commit 9aeab19 in run r16.
+of commit 291ec57 in run r18.
 
 A later change of the RTL needs its own review against this specification
 and the design review table, must fit the frozen outline and pins, and takes
@@ -1324,41 +1333,41 @@ Format 0:
      - 14.5
      - 7.9 (6.0 to 10.1)
      - 14.5
-     - -4.2
+     - 4.6
      - 3.0 / 41.8
-     - 63.5 / 124.4
+     - 48.8 / 134.5
    * - -9
      - 8.5
      - 16.7
      - 8.2 (6.7 to 10.1)
      - 12.6
-     - 0.7
+     - 6.7
      - 1.6 / 5.8
-     - 61.1 / 136.1
+     - 45.0 / 96.8
    * - -8
      - 9.9
      - 17.6
      - 7.7 (6.2 to 9.9)
      - 11.2
-     - 6.2
+     - 6.8
      - 1.4 / 4.2
-     - 48.0 / 102.0
+     - 41.5 / 95.3
    * - -7
      - 14.3
      - 18.4
      - 4.2 (3.5 to 5.0)
      - 6.8
-     - 10.5
+     - 11.2
      - 1.1 / 2.9
-     - 48.7 / 96.5
+     - 29.0 / 113.1
    * - -6
      - 16.0
      - 19.3
      - 3.3 (2.6 to 4.1)
      - 5.1
-     - 7.8
+     - 11.8
      - 0.8 / 2.3
-     - 38.7 / 98.8
+     - 37.4 / 101.9
    * - -5
      - 18.4
      - 19.9
@@ -1366,77 +1375,77 @@ Format 0:
      - 2.7
      - 13.3
      - 0.8 / 1.9
-     - 33.2 / 116.3
+     - 31.8 / 102.2
    * - -4
      - 19.1
      - 20.2
      - 1.1 (0.9 to 1.4)
      - 2.0
-     - 13.7
+     - 13.8
      - 0.7 / 1.6
-     - 21.7 / 74.7
+     - 44.8 / 96.9
    * - -3
      - 19.8
      - 20.3
      - 0.6 (0.4 to 0.7)
      - 1.3
-     - 15.9
+     - 15.4
      - 0.5 / 1.3
-     - 2.3 / 79.0
+     - 9.2 / 91.4
    * - -2
      - 20.1
      - 20.5
      - 0.4 (0.3 to 0.5)
      - 1.0
-     - 16.8
+     - 16.7
      - 0.5 / 1.1
-     - 1.3 / 59.0
+     - 5.2 / 86.1
    * - -1
      - 20.3
      - 20.5
      - 0.2 (0.2 to 0.3)
      - 0.8
-     - 17.7
+     - 18.0
      - 0.5 / 1.0
-     - 1.0 / 43.9
+     - 1.2 / 69.7
    * - +0
      - 20.5
      - 20.7
      - 0.2 (0.1 to 0.2)
      - 0.6
-     - 19.0
+     - 19.1
      - 0.4 / 0.9
-     - 0.9 / 42.3
+     - 0.9 / 38.9
    * - +2
      - 20.6
      - 20.7
      - 0.1 (0.0 to 0.2)
      - 0.4
-     - 19.9
+     - 20.0
      - 0.3 / 0.7
-     - 0.9 / 39.1
+     - 0.8 / 3.4
    * - +4
      - 20.8
      - 20.8
      - 0.1 (0.0 to 0.1)
      - 0.3
-     - 20.3
+     - 20.2
      - 0.3 / 0.5
-     - 0.7 / 2.3
+     - 0.7 / 25.6
    * - +6
      - 20.8
      - 20.8
      - 0.0 (-0.0 to 0.1)
      - 0.3
-     - 20.7
+     - 20.6
      - 0.2 / 0.4
-     - 0.5 / 0.9
+     - 0.7 / 0.9
    * - +8
      - 20.8
      - 20.9
      - 0.1 (0.0 to 0.1)
      - 0.3
-     - 20.7
+     - 20.6
      - 0.1 / 0.3
      - 0.4 / 0.9
    * - +10
@@ -1444,7 +1453,7 @@ Format 0:
      - 20.9
      - 0.0 (-0.0 to 0.1)
      - 0.2
-     - 20.8
+     - 20.9
      - 0.1 / 0.3
      - 0.4 / 0.7
 
@@ -1467,97 +1476,97 @@ Format 1:
      - 15.3
      - 9.5 (7.6 to 12.7)
      - 15.3
-     - 3.9
+     - 2.9
      - 3.7 / 43.2
-     - 57.6 / 112.1
+     - 71.9 / 131.6
    * - -9
      - 9.1
      - 16.4
      - 7.3 (5.7 to 9.7)
      - 12.0
-     - 3.9
+     - 4.3
      - 2.7 / 43.2
-     - 53.8 / 107.2
+     - 49.6 / 110.9
    * - -8
      - 11.7
      - 17.6
      - 5.9 (4.8 to 7.2)
      - 9.3
-     - 6.0
+     - 6.5
      - 1.7 / 5.5
-     - 46.9 / 98.0
+     - 41.7 / 92.6
    * - -7
      - 14.5
      - 18.8
      - 4.3 (3.5 to 5.3)
      - 6.6
-     - 9.8
+     - 7.4
      - 1.4 / 3.3
-     - 44.1 / 100.5
+     - 29.8 / 105.6
    * - -6
      - 16.1
      - 19.4
      - 3.4 (2.7 to 4.1)
      - 5.0
-     - 11.5
+     - 12.7
      - 1.2 / 2.9
-     - 38.7 / 90.6
+     - 34.2 / 116.1
    * - -5
      - 18.3
      - 19.8
      - 1.4 (1.1 to 1.8)
      - 2.7
-     - 14.1
+     - 13.3
      - 1.0 / 2.0
-     - 19.0 / 97.3
+     - 33.7 / 110.1
    * - -4
      - 18.9
      - 20.1
      - 1.2 (0.9 to 1.5)
      - 2.2
-     - 13.5
+     - 14.2
      - 0.8 / 1.5
-     - 34.9 / 124.3
+     - 43.0 / 92.1
    * - -3
      - 19.6
      - 20.3
      - 0.8 (0.6 to 1.0)
      - 1.5
-     - 15.6
+     - 16.0
      - 0.7 / 1.3
-     - 9.4 / 61.0
+     - 17.3 / 85.7
    * - -2
      - 19.9
      - 20.5
      - 0.6 (0.3 to 0.8)
      - 1.2
-     - 17.6
+     - 17.2
      - 0.6 / 1.0
-     - 1.2 / 69.4
+     - 2.0 / 99.3
    * - -1
      - 20.3
      - 20.6
      - 0.3 (0.1 to 0.4)
      - 0.8
-     - 18.2
+     - 18.1
      - 0.5 / 0.9
-     - 1.2 / 44.8
+     - 1.2 / 79.7
    * - +0
      - 20.4
      - 20.6
      - 0.2 (0.1 to 0.4)
      - 0.7
-     - 18.9
+     - 19.0
      - 0.4 / 0.8
-     - 0.9 / 45.1
+     - 0.9 / 45.4
    * - +2
      - 20.7
      - 20.7
      - 0.0 (-0.0 to 0.1)
      - 0.4
-     - 19.6
+     - 19.8
      - 0.3 / 0.6
-     - 0.9 / 22.0
+     - 0.7 / 26.2
    * - +4
      - 20.8
      - 20.8
@@ -1565,7 +1574,7 @@ Format 1:
      - 0.3
      - 20.4
      - 0.2 / 0.4
-     - 0.7 / 1.4
+     - 0.7 / 1.2
    * - +6
      - 20.8
      - 20.8
@@ -1579,7 +1588,7 @@ Format 1:
      - 20.8
      - 0.0 (-0.0 to 0.1)
      - 0.3
-     - 20.9
+     - 20.8
      - 0.1 / 0.3
      - 0.4 / 0.9
    * - +10
@@ -1587,7 +1596,7 @@ Format 1:
      - 20.9
      - 0.0 (-0.0 to 0.1)
      - 0.2
-     - 20.9
+     - 20.8
      - 0.1 / 0.2
      - 0.4 / 0.7
 
@@ -1596,18 +1605,19 @@ In both formats stepping B is within 3 dB of the gain with true timing at
 -3 dB upward. Against the ideal coherent gain it is within 3 dB from -5 dB and
 within 1 dB from -2 dB (format 0) and -1 dB (format 1), well below the
 released design's thresholds (Operating range at R = 128). From -5 to
-+10 dB in format 0 and -5 to +6 dB in format 1 it is at or above the
-released tracker, but at +7 to +10 dB in format 1 it is up to 0.1 dB below
-it, because the released tracker comes within 0.2 dB of ideal there, where
-stepping B's weight of its first repetitions costs about 0.07 dB.
++8 dB in format 0 and -5 to +6 dB in format 1 it is at or above the
+released tracker, but less than 0.05 dB below it at +9 and +10 dB in format
+0 and at +7, +8 and +10 dB in format 1, because the released tracker comes
+within 0.2 dB of ideal there, where stepping B's weight of its first
+repetitions costs about 0.07 dB.
 Below -6 dB the final time-of-arrival error is still small in most trials,
 while the gain falls well behind the ideal loop. That points to the
 repetitions added before the estimate converged, which the weight of the
 first sixteenth only partly removes.
 
-The figures come from ``python3 model/study.py stepping-b --trials 50 --jobs 7``
-on the model of commit 9aeab19, whose stepping B is that of commit 449ea7d,
-which ran for 941 s with seven worker processes beside a layout run.
+The figures come from ``python3 model/study.py stepping-b --trials 50 --jobs 6``
+on the model of commit 291ec57, whose stepping B is that of commit 449ea7d,
+which ran for 1,950 s with six worker processes beside a layout run.
 
 The weight of the first repetitions was chosen with the same study, run with
 the weight changed in the model. With no weight, the shortfall at -3 dB was

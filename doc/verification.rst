@@ -320,7 +320,7 @@ The long case is one period of 128 repetitions in format 0, one word every 72
 cycles, with time and frequency offsets on all four beams, so the gap handling
 and the loop over many repetitions are checked against the model. It is
 104.6 million cycles and takes about four minutes, which keeps it outside
-CI. On the RTL of 9aeab19 it passes with the same figures as the workload run
+CI. On the RTL of 291ec57 it passes with the same figures as the workload run
 (drain 790, tone update 56 and latency 889 cycles).
 
 Scan shift simulation
@@ -402,6 +402,10 @@ Make targets
      - builds and runs the queue bench, and its self-test on a copy of the
        RTL with a planted fault (``sim-queue-b`` and
        ``sim-queue-b-selftest`` for stepping B)
+   * - ``model-branch``, ``model-branch-selftest``
+     - the paired low-SNR check of release 1.0's branch rule against its
+       tracker without the rule, and the check's failure on the rule of
+       9aeab19 (model notes, Branch rule at low SNR), outside CI
 
 Faults found by the benches
 ---------------------------
@@ -481,6 +485,11 @@ What is not covered
 * In CI only the ``offsets`` case (two periods of R = 32, in short groups)
   and the ``coherence`` case (R = 8) have more than four repetitions, so repetition
   indices above 31 and the 40 ms gap are only reached in the long run.
+* The branch rule acts only at its check of repetition 8 in the bench. With
+  the checks of repetitions 16, 32 and 64 taken out of the model, every
+  case and the long case are written unchanged, so a fault in those three
+  checks goes unseen by the bench and by sign-off's mutant draw. The model's
+  own studies reach them.
 * ``scan_en`` and the scan chains are left to the scan shift simulation.
   ``test_mode`` is used only for the one direct reset.
 * The bench compares reports, not internal values. A fault that changes

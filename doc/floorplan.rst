@@ -38,7 +38,8 @@ Scan flops, tie cells and repair buffers come on top of the area that sized
 the core, so the placed utilization is several points above 52%. The
 floorplan check accepts 48% to 61% on the placed database. The changes of the
 tracker after the freeze add cells on the frozen outline, and the placed
-design of 9aeab19 is at 60.0% (run r16).
+design of 291ec57 is at 60.0% (1,200,875 um2 of cells in the CI run on a
+clean clone of 291ec57, 1,202,314 um2 for 9aeab19 in run r16).
 
 The first synthesis of the complete RTL had 936,163 um2 of cells without
 buffers, which gave a core of 2,443.68 x 1,224.72 um (51.9%). After scan

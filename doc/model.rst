@@ -392,8 +392,11 @@ that of an ideal coherent sum of the same preamble. It covers every 21st cell
 formats, with loop shifts of 1/10, 2/12 and 3/15, at times of arrival of 0
 and 10 us and at offsets from 0 to 90 Hz in steps of 15 Hz. Besides the loss
 it prints the largest errors of the reported time of arrival and of ``nu``
-(in Hz). On the model of commit 9aeab19 the run took 236 s with seven worker
-processes beside a layout run.
+(in Hz). On the model of commit 291ec57 the run took 624 s with four worker
+processes at low priority beside a layout run. Within the ranges of the
+specification's limits its figures are those of the model of 9aeab19; only
+the pairs that lose coherence (75 Hz in format 1 with ``kp = 1`` and
+``kp = 3``, and 90 Hz) changed.
 
 The first table gives the largest loss over the 1,152 pairs with ``kp = 1``
 and ``ki = 10``, and in parentheses the number of pairs that lose more than
@@ -435,13 +438,13 @@ and ``ki = 10``, and in parentheses the number of pairs that lose more than
    * - 75
      - 0.37
      - 0.37
-     - 18.29 (1,152)
-     - 19.78 (1,152)
+     - 16.97 (1,152)
+     - 18.65 (1,152)
    * - 90
-     - 23.81 (1,152)
-     - 21.07 (1,152)
-     - 19.06 (1,152)
-     - 19.61 (1,152)
+     - 21.83 (1,152)
+     - 19.62 (1,152)
+     - 21.53 (1,152)
+     - 21.26 (1,152)
 
 No pair loses more than 0.37 dB up to 75 Hz in format 0 or 0.32 dB up to 60 Hz
 in format 1, and a time of arrival of 10 us costs at most 0.02 dB more than
@@ -490,19 +493,19 @@ The other loop shifts give, at a time of arrival of 0:
      - 0.37
      - 0.45
      - 3.68 (1,152)
-     - 23.33 (1,152)
+     - 25.94 (1,152)
    * - 90
-     - 21.85 (1,152)
-     - 19.24 (1,152)
-     - 26.07 (1,152)
-     - 24.89 (1,152)
+     - 20.79 (1,152)
+     - 20.30 (1,152)
+     - 29.83 (1,152)
+     - 23.83 (1,152)
 
 With ``kp = 2`` and ``ki = 12`` every pair stays within 0.46 dB up to 75 Hz
 in both formats and at both times of arrival, with the time of arrival within
 6.4 units and ``nu`` within 1.4 Hz. The slower loop of ``kp = 3`` and
 ``ki = 15``, which the other studies use, stays within 0.66 dB only up to
 30 Hz. From 45 Hz every pair loses more than 1 dB, and in format 1 at 75 Hz
-the time of arrival is lost as well (up to 2,189.6 units). The groups of
+the time of arrival is lost as well (up to 2,197.6 units). The groups of
 repetition 0 are summed without a frequency correction, because ``nu`` is 0
 until the first update, so the loop must learn the offset within the first
 repetitions. The tracked range of ``nu`` (about 469 Hz) is therefore far
@@ -510,10 +513,11 @@ wider than the range of coherent addition.
 
 ``python3 model/study.py limits --stepping a --loop KP KI --jobs 7`` repeats
 the measurement on all 504 cells (24,192 pairs per point) at 0, 30, 60 and
-75 Hz. On the model of commit 9aeab19, with seven worker processes beside a
-layout run, the runs took 840 s (1/10), 890 s (2/12) and 979 s (3/15), and
-the specification (Limits on a clean preamble) gives their maxima, rounded
-up. The whole sweep finds worse pairs than the grid above. With ``kp = 1``
+75 Hz. On the model of commit 291ec57, with seven worker processes at low
+priority beside a layout run, the runs took 1,562 s (1/10), 930 s (2/12) and
+807 s (3/15), with the same maxima and worst pairs as on the model of
+9aeab19, and the specification (Limits on a clean preamble) gives them,
+rounded up. The whole sweep finds worse pairs than the grid above. With ``kp = 1``
 and ``ki = 10`` the largest loss is 0.402 dB (format 0, 75 Hz, 10 us) and
 the largest time-of-arrival error 13.6 units (format 0, 10 us). With
 ``kp = 2`` and ``ki = 12`` they are 0.501 dB and 30.4 units (format 1,

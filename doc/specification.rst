@@ -575,9 +575,10 @@ model/study.py limits`` over all 504 cells and 48 candidates, rounded up.
      - 4 units (0.3 us)
      - not stated
 
-The figures of release 1.0 are from the model of commit 9aeab19 (840, 890
-and 979 s for the default run, ``--loop 2 12`` and ``--loop 3 15``, all
-``--stepping a`` with seven worker processes beside a layout run). The
+The figures of release 1.0 are from the model of commit 291ec57 (1,562, 930
+and 807 s for the default run, ``--loop 2 12`` and ``--loop 3 15``, all
+``--stepping a`` with seven worker processes at low priority beside a layout
+run), whose maxima equal those of the model of 9aeab19. The
 largest losses, 0.402 dB (``kp = 1``, format 0, cell 120, candidate 28,
 10 us, 75 Hz) and 0.501 dB (``kp = 2``, format 1, cell 148, candidate 8,
 10 us, 75 Hz), lie just above a tenth of a decibel, so those rows read 0.5

@@ -437,7 +437,9 @@ Mutants
 The sign-off draw of 50 mutants on the frozen RTL (commit 0636bc3) is caught
 29 of 30 over all modules and 19 of 20 in control logic, and the draw of run
 r16 on the RTL of commit 9aeab19 gives the same counts and the same two
-survivors. Three lost resets were
+survivors. The draw of run r18 on the RTL of commit 291ec57 catches 30 of 30
+and 19 of 20, with ``det_end_overrun`` below as its one survivor and one
+mutant proved equivalent. Three lost resets were
 set aside by the command's rule without proof (a change seen only at a RAM's
 idle pins, in unused reads, in the order of words or in scan mode), and one
 mutant was proved equivalent. Two survive, and both look

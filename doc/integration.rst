@@ -11,7 +11,7 @@ The views of a revision are built from its routed database and GDS with
 ``make views-138`` (138.24 MHz) or ``make views-144`` (the 144 MHz ECO), and
 ``make views`` builds both. They land in ``build/views/<revision>/`` and are
 never committed. ``make signoff`` builds them for both revisions. Unless
-another run is named, every figure below comes from the views of run r16,
+another run is named, every figure below comes from the views of run r18,
 and where the two revisions differ both figures are given.
 
 Views
@@ -73,7 +73,8 @@ misses at the chip.
 The platform's extraction rules are nominal. We scale coupling and ground
 capacitance by the corner's factor and keep resistance nominal, as sign-off
 does for its maximum and minimum RC corners. The three extractions give
-677.5, 604.9 and 532.3 pF in all, on 80,313 nets in both revisions.
+677.2, 604.6 and 532.1 pF in all, on 80,929 nets of the 138.24 MHz
+revision and 80,934 of the 144 MHz one.
 
 The models are written without the SDC's driving cells. ``write_timing_model``
 would add the delay of the cell on ``clk`` to every arc, so each input is
@@ -175,7 +176,7 @@ show.
 Clock
 -----
 
-``clk`` feeds a tree of 2,980 buffers and dummy loads and 17 clock gates
+``clk`` feeds a tree of 3,067 buffers and dummy loads and 17 clock gates
 inside the block. The ECO changed no clock net, so both revisions have the
 same tree. The table gives the clock arrival at the 9,807 registers, as the
 mean with the range in parentheses, and the tree paths that the models carry
@@ -189,24 +190,24 @@ on ``clk``.
      - typ
      - fast
    * - ``make clock-report`` on the final databases, flow extraction
-     - 2.53 ns (2.27 to 2.82)
+     - 2.48 ns (2.13 to 2.89)
      -
-     - 1.17 ns (1.02 to 1.31)
+     - 1.15 ns (0.99 to 1.34)
    * - models, ``min_clock_tree_path`` to ``max_clock_tree_path``
-     - 1.64 to 2.81 ns
-     - 1.08 to 1.83 ns
-     - 0.75 to 1.28 ns
+     - 1.58 to 2.89 ns
+     - 1.03 to 1.84 ns
+     - 0.71 to 1.29 ns
 
 The port budgets hold only if the chip's registers at the west and east edges
 are clocked together with the block's register mean. The chip's tree must
 therefore reach ``clk`` earlier than those registers by the block's own
-insertion, 2.53 ns at the slow corner and 1.17 ns at the fast corner from an
+insertion, 2.48 ns at the slow corner and 1.15 ns at the fast corner from an
 ideal edge. The delay of the chip's last buffer is its own. The minimum tree
 path of the models is an SRAM clock pin, which is clocked ahead of the
-registers on purpose, by 0.52 to 0.83 ns at the slow corner (see Timing
-constraints, section SRAM clock advance). The register skew is 0.55 ns at the
-slow corner and 0.29 ns at the fast corner. The input capacitance of ``clk``
-is 0.143 pF at the slow corner, 0.133 pF at typical and 0.124 pF at the fast
+registers on purpose, by 0.35 to 0.83 ns at the slow corner (see Timing
+constraints, section SRAM clock advance). The register skew is 0.76 ns at the
+slow corner and 0.35 ns at the fast corner. The input capacitance of ``clk``
+is 0.149 pF at the slow corner, 0.138 pF at typical and 0.129 pF at the fast
 corner.
 
 Timing models
@@ -228,34 +229,34 @@ from a port.
      - fast
    * - ``smp_*``
      - setup / hold
-     - -1.99 to -0.02 / 1.00 to 2.10 ns
-     - -1.27 to -0.14 / 0.70 to 1.34 ns
-     - -0.91 to -0.22 / 0.54 to 0.95 ns
+     - -2.01 to 0.04 / 0.80 to 2.12 ns
+     - -1.29 to -0.10 / 0.59 to 1.36 ns
+     - -0.93 to -0.17 / 0.48 to 0.96 ns
    * - ``rpt_ready``
      - setup / hold
-     - 0.15 / 1.31 ns
-     - 0.02 / 0.90 ns
-     - -0.10 / 0.68 ns
+     - 0.22 / 1.13 ns
+     - 0.05 / 0.80 ns
+     - -0.06 / 0.63 ns
    * - ``scan_in*``
      - setup / hold
-     - -1.57 to -0.77 / 0.93 to 1.74 ns
-     - -1.06 to -0.57 / 0.66 to 1.14 ns
-     - -0.76 to -0.43 / 0.49 to 0.82 ns
+     - -1.64 to -0.99 / 1.11 to 1.77 ns
+     - -1.08 to -0.66 / 0.73 to 1.15 ns
+     - -0.76 to -0.47 / 0.52 to 0.81 ns
    * - ``rst_n``
      - setup
-     - -1.94 ns
-     - -1.27 ns
+     - -1.92 ns
+     - -1.26 ns
      - -0.92 ns
    * - ``rpt_*`` outputs
      - clock to output
-     - 3.07 to 3.91 ns
-     - 1.96 to 2.47 ns
-     - 1.36 to 1.69 ns
+     - 3.53 to 3.96 ns
+     - 2.25 to 2.50 ns
+     - 1.57 to 1.70 ns
    * - ``scan_out*``
      - clock to output
-     - 3.09 to 4.27 ns
-     - 1.99 to 2.68 ns
-     - 1.38 to 1.79 ns
+     - 2.93 to 3.98 ns
+     - 1.90 to 2.49 ns
+     - 1.32 to 1.66 ns
 
 The hold values near 2 ns at the slow corner are the block's insertion seen
 from the pin. They are met once the chip's tree leads the block as described
@@ -291,7 +292,7 @@ A trace of each revision's final netlist (``tests/scan/scan_chain.py``)
 finds all 9,807 scan flops on the chains, 1,226 on chains 0 to 6 and 1,225
 on chain 7, as the floorplan notes require (see Floorplan, section
 Scan). ``make signoff`` simulated the shift through every chain of both
-netlists in run r16 (``make scan-sim``).
+netlists in run r18 (``make scan-sim``).
 
 Supplies
 --------
@@ -306,9 +307,9 @@ every 84.48 um, with the first ``VSS`` strap at x = 48.08 um and the last
 TopMetal2 straps through TopVia2.
 
 The specification's limit is 3% static drop on each rail. Sign-off measured
-0.11% (1.38 mV) inside the block at 138.24 MHz and 0.12% (1.44 mV) at
-144 MHz on the workload, at 43.7 and 45.6 mW (run r16), with the grid fed at
-every TopMetal1 strap. That leaves 2.88% (about 34.6 mV at 1.2 V) of the supply for the chip's grid
+0.13% (1.54 mV) inside the block at 138.24 MHz and 0.13% (1.61 mV) at
+144 MHz on the workload, at 44.0 and 45.8 mW (run r18), with the grid fed at
+every TopMetal1 strap. That leaves 2.87% (about 34.4 mV at 1.2 V) of the supply for the chip's grid
 and package up to the straps.
 These figures rest on the kit's typical SRAM Liberty and are estimates.
 
@@ -331,9 +332,9 @@ Known limits
 * The timing estimate does not converge at low SNR (Design review, cases 15
   and 34). The coherent gain at R = 128 is within 3 dB of ideal only from a
   group SNR per antenna of -0.5 dB in both formats, and within 1 dB from
-  +2.5 dB (format 0) and +3.0 dB (format 1) (see Kranji-NPD specification, section Operating
+  +3.0 dB (format 0) and +3.5 dB (format 1) (see Kranji-NPD specification, section Operating
   range at R = 128). Preambles below that range are detected with less gain.
-* The register skew of 0.55 ns at the slow corner is inside the block and
+* The register skew of 0.76 ns at the slow corner is inside the block and
   costs no setup or hold at sign-off, but the chip sees it as the spread of
   the clock-to-output and setup arcs in the models.
 * The 144 MHz revision is timed in sign-off with the same port budgets as the
@@ -360,10 +361,11 @@ finds a fault in the views. The check covers:
 
 The views are then read back in OpenROAD. The netlist links on the kit's
 views and takes each corner's parasitics, with no driver left without them
-except the 690 outputs that drive nothing (clock-tree dummy loads and delay
-buffers at the end of SRAM clock chains). The abstract and the three models
-load as a macro. Timed flat from the netlist, the parasitics and the
-constraints alone, each revision reads as sign-off read it in run r16:
+except the 725 outputs of each revision that drive nothing
+(clock-tree dummy loads and delay buffers at the end of SRAM clock chains).
+The abstract and the three models load as a macro. Timed flat from the
+netlist, the parasitics and the constraints alone, each revision reads as
+sign-off read it in run r18:
 
 .. list-table::
    :header-rows: 1
@@ -372,26 +374,26 @@ constraints alone, each revision reads as sign-off read it in run r16:
      - setup, views / sign-off
      - hold, views / sign-off
    * - 138.24 MHz, ``func``, slow
-     - 0.122 / 0.122 ns
-     - 0.125 / 0.125 ns
+     - 0.102 / 0.102 ns
+     - 0.142 / 0.142 ns
    * - 138.24 MHz, ``func``, fast
-     - 2.364 / 2.355 ns
-     - 0.031 / 0.031 ns
+     - 2.351 / 2.341 ns
+     - 0.029 / 0.030 ns
    * - 138.24 MHz, ``scan_shift``, fast
-     - 28.986 / 28.977 ns
-     - 0.031 / 0.031 ns
+     - 29.065 / 29.055 ns
+     - 0.029 / 0.030 ns
    * - 144 MHz, ``func``, slow
-     - 0.113 / 0.113 ns
-     - 0.125 / 0.125 ns
+     - 0.010 / 0.010 ns
+     - 0.143 / 0.143 ns
    * - 144 MHz, ``func``, fast
-     - 2.060 / 2.066 ns
+     - 2.058 / 2.051 ns
      - 0.031 / 0.031 ns
    * - 144 MHz, ``scan_shift``, fast
-     - 28.971 / 28.977 ns
+     - 29.059 / 29.052 ns
      - 0.031 / 0.031 ns
 
 Slack at the slow corner and all hold slacks agree to the picosecond. Setup
-at the fast corner differs by up to 9 ps, on paths far from any limit.
+at the fast corner differs by up to 10 ps, on paths far from any limit.
 
 The typical corner and the slow corner in ``scan_shift`` were not timed flat.
 

@@ -367,13 +367,13 @@ Rounds on the release database
 ------------------------------
 
 The development runs above worked on the copy of r07. The 144 MHz revision
-itself starts from the routed database that ``make signoff`` builds. Run r16
-built it from the RTL of commit 9aeab19, whose tracker adds the branch rule
-of the timing acquisition, on the frozen plan. Neither the routed hold ECO
-nor the setup round at 138.24 MHz (below) found anything to repair on that
-database. Sign-off read it at -0.168 ns of setup on 10 endpoints (-0.819 ns
-in all) and +0.031 ns of hold at 6.9444 ns before any edit, and one round
-closed it.
+itself starts from the routed database that ``make signoff`` builds. Run r18
+built it from the RTL of commit 291ec57, whose tracker checks the branch
+rule of the timing acquisition at four repetition ends, on the frozen plan.
+The routed hold ECO placed 14 delay cells in its first round, and the setup
+round at 138.24 MHz (below) found nothing to repair. Sign-off read the
+database at -0.187 ns of setup on 15 endpoints (-1.021 ns in all) and
++0.030 ns of hold at 6.9444 ns before any edit, and one round closed it.
 
 .. list-table::
    :header-rows: 1
@@ -386,31 +386,32 @@ closed it.
      - equivalence
      - DRC, LVS
    * - start
-     - r16
-     - -0.168 / -0.819
-     - +0.031
+     - r18
+     - -0.187 / -1.021
+     - +0.030
      - 0 / 0
      - not applicable
      - as the 138.24 MHz revision
    * - 1
-     - r16
-     - +0.113 / 0
+     - r18
+     - +0.010 / 0
      - +0.031
-     - 14 / 14 of 81,113 (0.02%)
+     - 10 / 10 of 81,186 (0.01%)
      - pass
      - DRC 0, LVS clean
 
 .. code-block:: text
 
-   round 1: cells 14, nets 25, drc 0, antennas 0
-   touched 14 of 81113 (0.02%), budget 4.00% (3244 cells)
+   round 1: cells 10, nets 21, drc 0, antennas 0
+   touched 10 of 81186 (0.01%), budget 4.00% (3247 cells)
    BUDGET PASS
 
-The round passed its own sign-off run, so no second round was started. On
-the database of r15 the same round touched 20 of 81,045 cells and ended at
-+0.052 ns, on that of r14 3 of 80,547 cells at +0.108 ns, and on the
-database of the first freeze (runs r10 to r13) 7 of 80,022 cells at
-+0.131 ns. The round recipe finds its edits from the timing of the database
+The round passed its own sign-off run, so no second round was started. Its
+margin of 10 ps is the smallest of any 144 MHz round so far. On the database
+of r16 the same round touched 14 of 81,113 cells and ended at +0.113 ns, on
+that of r15 20 of 81,045 cells at +0.052 ns, on that of r14 3 of 80,547
+cells at +0.108 ns, and on the database of the first freeze (runs r10 to
+r13) 7 of 80,022 cells at +0.131 ns. The round recipe finds its edits from the timing of the database
 it is given, so no script of those runs became unneeded.
 
 Setup ECO at 138.24 MHz
@@ -428,18 +429,17 @@ parasitics edits it, and ORFS's final report and GDS are written again from
 the round's database as the fill stage. The round's new cells are named
 ``eco138_*``, so that the 144 MHz rounds on top cannot reuse a name. In r15
 the round touched 4 cells and rerouted 9 nets, with no DRC or antenna
-violation, and sign-off then passed setup at 7.2338 ns. In r16 sign-off read
-+0.122 ns at 7.2338 ns on the finished database, so the round made no edit.
+violation, and sign-off then passed setup at 7.2338 ns. In r18 sign-off read
++0.102 ns at 7.2338 ns on the finished database, so the round made no edit.
 Its last edit was on the database of r15, built from the tree of commit
-1812a29. The routed hold ECO likewise found no pin within its margins in its
-first round of r16, and last edited the database of r15 (17 delay cells,
-then 1).
+1812a29. The routed hold ECO placed 14 delay cells in its first round of
+r18 and found no pin within its margins in the second.
 
 What is open
 ------------
 
-* The register skew of 0.68 ns at the slow corner is the frozen tree's. The
-  ECO does not touch the clock tree.
+* The register skew of 0.76 ns at the slow corner (run r18) is the frozen
+  tree's. The ECO does not touch the clock tree.
 * Coverage, mutants and ``design`` judge the RTL, which the ECO does not
   change. They are run again in every sign-off run of the configuration.
 

@@ -258,6 +258,21 @@ corner. Cells count the synthesized logic without ABC's buffers.
      - not run
      - the same as r16; sign-off stopped, r16 stands
 
+   * - r18
+     - release 1.0 with the branch rule checked at the ends of repetitions
+       8, 16, 32 and 64: the flow from synthesis on the frozen plan, 14
+       routed hold delay cells, no setup edit at 138.24 MHz, and full
+       sign-off of both revisions
+     - 291ec57
+     - +0.102; +0.010 at 6.9444 (144 MHz)
+     - 0
+     - +0.030; +0.031 (fast)
+     - 0 (global route)
+     - 0 (kit deck), LVS clean, both
+     - 63,744 cells by sign-off's count, 60.0% placed; SIGNOFF PASS, PASS
+       (10 of 81,186 cells touched); 166 min from the routed database,
+       machine peak 36.1 GB
+
 Records:
 
 * ``r01_first_synthesis.rst``: cell count by unit and the lane count.
@@ -282,3 +297,4 @@ Records:
 * ``r15_timing_loop.rst``: release 1.0 laid out again from its timing loop, the setup miss at 138.24 MHz and the routed setup round that closed it, and both revisions signed off.
 * ``r16_branch_rule.rst``: release 1.0 laid out again with the branch rule of its timing acquisition, the bench's run count, the placed utilization band, and both revisions signed off.
 * ``r17_bench_lock.rst``: release 1.0 laid out again, identical to r16, and the sign-off stopped by its lock on the changed testbenches.
+* ``r18_branch_checks.rst``: the branch rule checked at four repetition ends, the sets of checks that were compared, the paired low-SNR check that still fails from -8 to -6 dB in format 0, and both revisions laid out again and signed off.

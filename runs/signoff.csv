@@ -3,19 +3,19 @@ kranji_npd,bench_cycles,3.1045e+06
 kranji_npd,bench_drain_cycles,790
 kranji_npd,bench_report_latency_cycles,889
 kranji_npd,bench_tone_update_cycles,56
-kranji_npd,cell_area_um2,1.36352e+06
+kranji_npd,cell_area_um2,1.36772e+06
 kranji_npd,core_area_um2,3.03023e+06
 kranji_npd,die_area_um2,3.1113e+06
-kranji_npd,excepted_endpoints,13986
+kranji_npd,excepted_endpoints,13978
 kranji_npd,exceptions,6
-kranji_npd,hold_slack_ns,0.030839
+kranji_npd,hold_slack_ns,0.029822
 kranji_npd,max_delays_ns,47.2338
 kranji_npd,period_ns,7.2338
-kranji_npd,power_mw,43.7291
-kranji_npd,setup_slack_ns,0.121761
-kranji_npd,synth_cells,67939
-kranji_npd,timed_endpoints,53845
-kranji_npd,wire_length_um,3.82566e+06
+kranji_npd,power_mw,43.9652
+kranji_npd,setup_slack_ns,0.102409
+kranji_npd,synth_cells,67937
+kranji_npd,timed_endpoints,53841
+kranji_npd,wire_length_um,3.84323e+06
 kranji_npd_b,bench_cycles,3.1045e+06
 kranji_npd_b,bench_drain_cycles,782
 kranji_npd_b,bench_report_latency_cycles,913
@@ -37,17 +37,17 @@ kranji_npd_eco144,bench_cycles,3.1045e+06
 kranji_npd_eco144,bench_drain_cycles,790
 kranji_npd_eco144,bench_report_latency_cycles,889
 kranji_npd_eco144,bench_tone_update_cycles,56
-kranji_npd_eco144,cell_area_um2,1.36363e+06
+kranji_npd_eco144,cell_area_um2,1.36779e+06
 kranji_npd_eco144,core_area_um2,3.03023e+06
 kranji_npd_eco144,die_area_um2,3.1113e+06
-kranji_npd_eco144,eco_touched_share,0.000197105
-kranji_npd_eco144,excepted_endpoints,13986
+kranji_npd_eco144,eco_touched_share,0.000159955
+kranji_npd_eco144,excepted_endpoints,13978
 kranji_npd_eco144,exceptions,6
-kranji_npd_eco144,hold_slack_ns,0.030831
+kranji_npd_eco144,hold_slack_ns,0.030784
 kranji_npd_eco144,max_delays_ns,46.9444
 kranji_npd_eco144,period_ns,6.9444
-kranji_npd_eco144,power_mw,45.5541
-kranji_npd_eco144,setup_slack_ns,0.113481
-kranji_npd_eco144,synth_cells,67939
-kranji_npd_eco144,timed_endpoints,53845
-kranji_npd_eco144,wire_length_um,3.82569e+06
+kranji_npd_eco144,power_mw,45.8001
+kranji_npd_eco144,setup_slack_ns,0.010177
+kranji_npd_eco144,synth_cells,67937
+kranji_npd_eco144,timed_endpoints,53841
+kranji_npd_eco144,wire_length_um,3.8432e+06
